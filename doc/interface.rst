@@ -254,7 +254,7 @@ Resets
    * - ``mc_rst_n``
      - pass-through registers, DFI ownership, the recovery; aborts a scan
      - core registers, the program, the queue outside a scan
-     - 64 ``clk_core`` cycles
+     - 72 ``clk_core`` cycles
 
 ``rst_n`` and ``presetn`` may be asserted at any time. Their release is
 synchronized. Inside the core the reset is delayed by four ``clk_core``
@@ -263,8 +263,10 @@ the partitions, so every register is reset on one edge and a command is
 never changed in part. The minimum length of ``rst_n`` covers that delay,
 the partitions' pipelines and the synchronizer that tells the APB side
 that the core is in reset. ``mc_rst_n`` is held long enough for every read
-return in flight to arrive and be discarded (largest ``T_RL`` 63 plus one
-burst).
+return in flight to arrive and be discarded (largest ``T_RL`` 63, plus
+the burst, the command register and R0), and for ``tRAS`` and ``tRTP`` of
+the engine's last ACT and RD to pass. After it the controller must treat
+every bank as open.
 
 While a reset is asserted, the ports of the logic behind it take no
 transfer:
@@ -287,10 +289,14 @@ What each reset does alone:
 - ``rst_n`` alone with no scan running never touches the controller's
   traffic. The pass-through keeps passing commands and read data.
 - ``rst_n`` alone while the engine owns the DFI starts the recovery in the
-  DFI multiplexer, which runs on ``mc_rst_n``. It waits until ``T_RAS``
-  has passed since the last ACT, ``T_RTP`` since the last RD and
-  ``T_RL`` + 6 since the last RD, sends PREab on both subchannels, waits
-  ``T_RP`` and drops ``mc_scan_req``. This goes on whether ``rst_n`` is
+  DFI multiplexer, which runs on ``mc_rst_n`` and keeps its own copies of
+  the timing values, taken when the engine takes the DFI. It waits until
+  ``T_RAS`` has passed since the last ACT, ``T_RTP`` since the last RD
+  and ``T_RL`` + 6 since the last RD, sends PREab on both subchannels,
+  waits ``T_RP`` and drops ``mc_scan_req``. If the engine has sent no ACT
+  since it took the DFI, the recovery sends nothing and drops
+  ``mc_scan_req`` at once, because the DRAM may still be inside the
+  controller's last ``tRFC``. This goes on whether ``rst_n`` is
   still low or not. The sequencer requests the DFI again only after the
   release is complete. Results of the interrupted scan are lost, and a
   packet on ``res_`` may end without its last word.
@@ -423,8 +429,8 @@ DFI ownership
 -------------
 
 Ownership changes by a four-phase handshake. The engine raises
-``mc_scan_req``. The controller precharges all banks, completes its own
-timings and raises ``mc_scan_gnt``. The engine owns the DFI from the cycle
+``mc_scan_req``. The controller precharges all banks, receives the data of
+its last RD, completes its own timings and raises ``mc_scan_gnt``. The engine owns the DFI from the cycle
 after it sees ``mc_scan_gnt`` high, and waits ``T_GRANT`` cycles before its
 first command, which covers ``tRP`` or ``tRFC`` of the controller's last
 command. To take the DFI back, the controller drops ``mc_scan_gnt``. The
