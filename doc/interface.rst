@@ -279,6 +279,8 @@ transfer:
   is accepted.
 - ``mc_rst_n`` low: the PHY's command pins carry deselect, ``mc_scan_req``
   is 0, ``mc_dfi_rddata_valid_*`` are 0 and the engine issues nothing.
+  The ``dfi_reset_n`` register keeps following ``mc_dfi_reset_n``, so a
+  controller reset alone never pulses the DRAM reset.
 
 The first access after a reset ends may start in the first ``pclk`` cycle
 after ``presetn`` rises, and a core register access is then held in wait

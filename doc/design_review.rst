@@ -1,0 +1,205 @@
+Design review
+=============
+
+Before any design work the plan was read by engineers who had no part in
+it and were given only the specification's requirements and the plan.
+Three readings each looked for one kind of failure (ordinary operation,
+limits with errors and mode changes, and budgets). They worked concrete
+cases through the plan, recomputed its budgets and kept only the faults
+they could show with a failing case. The plan was then fixed. Cases 16 to
+19 come from a second reading of the fixed plan.
+
+A finding is serious when its case breaks a requirement or a target in
+normal use, and minor otherwise. Every serious finding names a test or run
+that would fail without its fix. Run names are those of the top-level
+testbench (*Design plan*, Bench runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 34 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - 64-bit records, all passing, every column projected, the scan
+       delivering about 233 bits a cycle. With one 128-bit result stream
+       and a single-port 256-bit buffer, results leave at 128 bits a cycle,
+       the 64 Kbit buffer fills in about 600 cycles and the scan settles
+       near 126 bits a cycle.
+     - serious
+     - ``res_`` carries two 128-bit packet lanes under one handshake
+       (``res_lane_valid``, ``res_last``), each cut through from one
+       partition, with ``u_rbuf0`` and ``u_rbuf1`` as the lanes' overflow
+       buffers, drained with read priority. The plan states 128 bits a
+       cycle for each lane.
+     - bench run ``full_select``
+   * - 2
+     - The same scan through ``u_result``. A row gives 260 result words,
+       each written and read back, so 520 accesses a row on one port hold
+       the filter to 0.49 words a cycle, and the packet is longer than the
+       256-word buffer.
+     - serious
+     - The packer feeds ``out_`` directly while ``u_result`` is empty and
+       ``out_ready`` is high. ``u_result`` takes only the overflow, and the
+       filter stalls while it drains.
+     - bench run ``full_select``
+   * - 3
+     - Two banks of 100 rows at DDR5-5600 (tRCD = tRP = 23, tRFC1 = 413,
+       tREFI = 5,460 core cycles). Row switches alone give 233.6 bits a
+       cycle, and a refresh hand-over every tREFI brings it to about 215,
+       below the goal of 230.
+     - serious
+     - The figure counts cycles in which the engine owns the DFI. The
+       workload scans four banks in four bank groups on each subchannel
+       with a hand-over every tREFI, and the sequencer activates the next
+       row ahead into a partition's freed second buffer, which hides the
+       row switch. The estimate is about 234.
+     - bench run ``workload``
+   * - 4
+     - A spine register added later to the upper pair only gives one pair
+       5 cycles and the other 6 behind one sequencer window, so reads count
+       as landed a cycle early.
+     - minor
+     - R3 stands at each pair now. Every partition sees 6 cycles, and the
+       window is sized to them.
+     - sequencer model in ``make model``, bench run ``workload``
+   * - 5
+     - x4 devices give an 8 KB subchannel row of 512 words, twice a staging
+       SRAM.
+     - minor
+     - The plan states x8 devices, so a row is 256 words.
+     - every bench run (the PHY model has 4 KB rows)
+   * - 6
+     - No scan running, a RD on ``mc_dfi_*`` at edge n and ``rst_n``
+       asserted before edge n+1. The command register loads its idle value
+       and the RD is lost. During a scan, ``mc_scan_req`` falls with four
+       banks open and the engine's reads still return on
+       ``mc_dfi_rddata_valid``.
+     - serious
+     - The pass-through and the ownership state are reset only by
+       ``mc_rst_n``. After an engine reset during a scan the recovery
+       precharges all banks, waits for the returns in flight and only then
+       releases the DFI (see 18).
+     - bench run ``reset_engine``
+   * - 7
+     - The controller issues REFab at cycle m and grants at m+1, and the
+       engine's ACT reaches the PHY about 3 cycles after the REF against a
+       tRFC of 413. On release the controller's REF can follow the engine's
+       last PRE by 4 to 6 nCK against a tRP of about 45 nCK.
+     - serious
+     - The hand-over point includes tRP, tRTP and tRFC elapsed since the
+       giving side's last command. The engine waits ``T_RP`` before it
+       releases and ``T_GRANT`` before its first ACT. The PHY model checks
+       DDR5 timing across owners, and the Murphi hand-over model carries
+       the settling.
+     - bench run ``handover``, hand-over model in ``make model``
+   * - 8
+     - The controller has no clock for its side of ``mc_`` and ``res_``
+       but a divider of its own on ``ck_ref``. That divider can start on
+       either edge, 357 ps apart, so one power-up phase misses the 394 ps
+       window.
+     - serious
+     - ``ctrl_clk`` forwards ``clk_core`` at the notch west edge, balanced
+       to the mean register arrival, and carries ``scan_clk`` in shift.
+     - the top's placement timing run, with ``ctrl_clk`` as a generated
+       clock and the ``mc_`` and ``res_`` budgets timed on the placed top
+   * - 9
+     - The PHY's single 260 ps output arc is also its minimum at FF, so
+       hold into R0 shows about 250 ps of margin that nothing guarantees.
+     - minor
+     - The fast view lets the PHY outputs change 0 ps after ``dfi_clk``,
+       and hold at R0 is fixed against that.
+     - hold at the fast corner in the top's sign-off
+   * - 10
+     - The command registers are scan flops and ``dfi_clk`` runs on
+       ``scan_clk`` in shift, so every shift cycle toggles ``dfi_cs_n``.
+     - minor
+     - The command outputs to the PHY are held at deselect while
+       test_mode is 1.
+     - the scan shift simulation
+   * - 11
+     - A 140 x 135 um partition less the SRAMs with 2 um halos leaves
+       13,430 um2, and 56% of it is 7,521 um2, or 0.118 um2 a cell. About
+       8,100 scan flops take 2,955 um2 and the rest at 0.10 um2 bring the
+       cells to 8,540 um2, 64% before taps, the clock tree and hold
+       buffers.
+     - serious
+     - About 150 x 140 um as the first outline, redone from the first
+       synthesis at 56%. The plan states the utilization we count, and
+       that sign-off's figure, which counts the macros, reads higher.
+     - the flow's floorplan check
+   * - 12
+     - A 30 um spine holds registers and selects of about 175 um2, and
+       above the upper pair's pins nothing runs in it. It is a near-empty
+       channel over the 10 um limit.
+     - serious
+     - The spine is 10 um wide and holds only the R3 registers, the pair
+       selects and repeaters. Its long vertical buses run on M7 over the
+       partition columns.
+     - the flow's floorplan check
+   * - 13
+     - With ``cells`` at 128,000, synthesis may put 192,000 cells in a
+       partition, above the roughly 110,000 that sign-off can take in one
+       level on our machines.
+     - minor
+     - No change. The locked value is a ceiling at twice each level's
+       estimate, because synthesis settings alone move the count by half.
+       The cell count of every synthesis is recorded and watched against
+       that reach.
+     - the size check, and the cell counts in runs/
+   * - 14
+     - An obstruction over M1 to M7 on the whole PHY outline covers its M7
+       supply pins and every north-edge signal pin. The grid cannot reach
+       the 70 mW supply and the DFI pins cannot be routed.
+     - serious
+     - The obstruction is cut back around every pin shape, supply pins
+       included.
+     - the PHY view check, and the top's placement and grid with the PHY
+       LEF reached at every pin
+   * - 15
+     - Partition -min budgets taken from the upper pair leave the lower
+       pair's wires about 180 um shorter, some 60 ps at FF.
+     - minor
+     - The -max budgets come from the farthest instance and the -min
+       budgets from the nearest. With R3 at each pair's pins the two differ
+       little.
+     - flat timing across both levels at the fast corner
+   * - 16
+     - ``rst_n`` asserted asynchronously just before a clock edge clears
+       some of the sequencer's command bits in time for the command
+       register and not others. A RD (CA[4:0] = 11101) can reach the PHY
+       with only CA4 cleared, which the DRAM takes as a WR (01101).
+     - serious
+     - Assertion is made synchronous by two plain ``clk_core`` stages
+       behind the synchronizer (``sfe_reset_sync``), and the minimum reset
+       length counts them.
+     - bench run ``reset_engine``
+   * - 17
+     - ``mc_rst_n`` alone during a scan gave the DFI back to the controller
+       but left the sequencer's read tags, bank state and queue. At the
+       next grant the stale tags steered new data into the wrong buffers.
+     - serious
+     - ``mc_rst_n`` aborts the scan. Tags, bank state and queue are
+       dropped, later returns are discarded, every partial row is closed
+       and its packet flagged ``aborted``, and ``EVENTS.ABORT`` is set.
+     - bench run ``reset_mc``
+   * - 18
+     - ``rst_n`` held low during a scan kept the sequencer in reset, so it
+       could neither precharge nor release the DFI. The controller was
+       locked out and refresh stopped.
+     - serious
+     - The recovery lives in the DFI multiplexer on ``mc_rst_n`` and is
+       started by the engine reset. It waits tRAS, tRTP and the read
+       returns, sends PREab, waits tRP and releases, using its own copies
+       of the timings, which only ``mc_rst_n`` resets.
+     - bench run ``reset_engine`` (long hold)
+   * - 19
+     - A program or timing write meant for the next descriptor, made while
+       a scan ran, changed the running scan from the next word on.
+     - serious
+     - Program and timing writes are refused with ``apb_pslverr`` while
+       ``BUSY`` is 1, and ``BUSY`` is in ``STATUS``.
+     - bench run ``apb``

@@ -1,0 +1,201 @@
+Integration notes
+=================
+
+Tombua-SFE is delivered as one hard block, ``sfe_top``, with the DDR5 PHY
+macro and four instances of the hardened partition ``sfe_part`` inside it.
+Its outline is an L whose notch, at the bottom-right corner, is left for
+the memory controller. The block talks to the controller across the two
+notch edges and to the host over APB on its west edge. The die sizes, the
+placement of every macro and the partitions' pin plan are given in the
+*Design plan*, Floorplan, as first figures that the first synthesis
+replaces.
+
+Clock for the controller
+------------------------
+
+The block sends ``clk_core`` to the controller as ``ctrl_clk``, on the notch
+west edge. ``ctrl_clk`` is a leaf of the core tree, balanced to the mean
+clock arrival at the block's ``mc_`` and ``res_`` port registers. Every
+``mc_`` and ``res_`` budget counts from that same mean, so at the notch
+edge the budgets read directly against the ``ctrl_clk`` edge at the
+block's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - the block guarantees, from the ``ctrl_clk`` edge at its pin
+     - the controller must meet
+   * - ``mc_`` inputs, ``mc_scan_gnt``, ``mc_rst_n``
+     - captures data that arrives between 0 and 320 ps after the edge
+     - its own clock latency from ``ctrl_clk``, clock-to-output and wire
+       within 320 ps
+   * - ``mc_`` outputs
+     - valid by 394 ps (714 - 320), changing no earlier than the edge
+     - wire and setup within 320 ps, and hold for its own clock latency
+   * - ``res_`` outputs
+     - valid by 429 ps (714 - 285), changing no earlier than the edge
+     - wire and setup within 285 ps, and hold for its own clock latency
+   * - ``res_ready``
+     - captures a value that arrives between 0 and 355 ps after the edge
+     - clock latency, clock-to-output and wire within 355 ps
+
+The controller's own tree latency from the ``ctrl_clk`` pin counts in its
+share. It delays its launch, which costs setup on its outputs to us, and
+delays its capture, which it must cover with hold margin on its side,
+because our outputs are held only to change no earlier than the edge.
+
+- In the block's constraints ``ctrl_clk`` is a generated clock of
+  ``clk_core`` on the output port, and the ``mc_`` and ``res_`` budgets are
+  set against the mean register arrival. The top's placement timing run
+  times them on the placed top, and sign-off checks that the port
+  registers lie within its spread limit of the mean.
+- How far the ``ctrl_clk`` pin sits from the mean arrival is to be measured
+  after the clock tree is built. It will be recorded with that run.
+- In shift mode ``ctrl_clk`` carries ``scan_clk``. The ``mc_`` and ``res_``
+  budgets apply only in the functional mode.
+- APB is timed on ``pclk``, asynchronous to ``clk_core``, with 2.5 ns each
+  way at the west edge.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous and may be asserted at any
+time. ``mc_rst_n`` must come from a register of the controller clocked by
+``ctrl_clk``, since the block samples it on ``clk_core`` with no
+synchronizer. What each reset does alone is in *Interface*, Resets, and the
+minimum lengths with their derivations are in the *Design plan*, Resets.
+
+At power-up:
+
+1. Hold ``rst_n``, ``presetn`` and ``mc_rst_n`` low with ``ck_ref`` and
+   ``pclk`` running.
+2. Wait for the PHY's PLL to lock. The PHY has no lock pin among its
+   ports, so the integrator takes the lock time from the PHY's data.
+   ``clk_core`` and ``ctrl_clk`` are not valid before it.
+3. Keep each reset low for at least its minimum length with its clocks
+   running, then release them in any order.
+
+After release the controller owns the DFI. The engine requests it only
+once software has pushed a descriptor, and software programs the timing
+registers and ``T_GRANT`` first.
+
+During operation each reset may be used alone:
+
+- ``rst_n`` alone never disturbs the controller's traffic. If the engine
+  owned the DFI, the block precharges its banks and releases it by itself.
+- ``mc_rst_n`` alone during a scan returns the DFI to the controller at
+  once. Banks that the engine opened may still be open, so the
+  controller's first command after its reset must be a PREab. The minimum
+  length of ``mc_rst_n`` already covers tRAS, tRTP and tRP of the engine's
+  last commands at DDR5-5600.
+- The DRAM reset (``mc_dfi_reset_n``) passes through one register like the
+  other DFI inputs. The controller keeps the DRAM in reset through
+  power-up.
+
+In shift mode the reset synchronizers are bypassed, and ``rst_n`` and
+``presetn`` act directly.
+
+PHY
+---
+
+``u_phy`` (``ddr5_phy``) sits on the bottom edge, placed R0 and never
+rotated, with its east side 5 um from the notch and a 5 um placement halo.
+
+- No block routing crosses the PHY. Its LEF obstructs M1 to M7 over the
+  whole outline and is cut back around every pin shape, so every signal
+  pin and both supply pins can be reached.
+- Its signal pins lie on its north edge. ``ck_ref`` and ``clk_core`` are in
+  the 20 x 20 um PLL corner at the north-east, with ``dfi_clk`` beside it
+  and the ``dfi_`` pins to the west. ``ck_ref`` enters the block on the
+  notch west edge just north of the PHY, a short wire from the PLL corner.
+- The core supply pins ``VDD`` and ``VSS`` are on M7 and draw 70 mW. The
+  top's M8 and M9 mesh reaches them by via stacks, with bumps over the
+  PHY, and leaves the PLL corner free of straps.
+- The PLL and I/O supplies go to the PHY's own bumps. They are not
+  modelled in the block and are the integrator's to connect.
+
+The block's PHY views (LEF, Liberty for SS, TT and FF, and the simulation
+model) are written by us from the PHY's published figures. They carry no
+GDS. The integrator checks them against the interface team's own views
+and places the interface team's GDS at ``u_phy``.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the checkout and the installed tools.
+None is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - built from
+   * - GDS
+     - the routed top with the four partition instances and the kit's
+       cells, and no layout inside ``u_phy``
+     - the top's final layout merged with the partition's GDS
+   * - LEF
+     - the L outline, the pins on their edges, routing obstructions up to
+       M7 and the supply pins on the mesh
+     - the routed top
+   * - Liberty
+     - timing views at SS, TT and FF
+     - the routed top with its extracted parasitics, one corner per session
+   * - netlist
+     - final netlists of ``sfe_top`` and ``sfe_part``
+     - the routed databases
+   * - SPEF
+     - parasitics of the top and of the partition, at each corner
+     - extraction of the final layouts
+   * - SDC
+     - the top's constraints for the functional and shift modes
+     - the committed constraints used at sign-off
+
+Partition abstract and budgets
+------------------------------
+
+``sfe_part`` is hardened once and placed four times (``u_part0`` R0,
+``u_part1`` MY, ``u_part2`` R0, ``u_part3`` MY). Its abstract is about
+150 x 140 um until the first synthesis fixes it at 56% utilization. It
+routes on M1 to M6, has its supply pins on M6 and has every signal pin on
+the southern half of its spine edge, one pin plan for all four instances.
+Its timing views are written at each corner in a session of their own.
+
+Every ``row_`` and ``cfg_`` input is registered at the partition's pins,
+and every ``out_`` output comes from a register. The R3 registers sit at
+each pair's pins, so the wires between the two levels are short and nearly
+equal for all four instances. The budgets follow from the top's placed
+wires:
+
+- input and output -max budgets from the farthest instance,
+- input and output -min budgets from the nearest instance.
+
+The figures stand in the partition's sign-off configuration and its
+constraints, and flat timing across both levels checks them at both
+corners. They are to be measured on the top's first placement.
+
+Static IR drop is shared out as 0.5% inside a partition and 1.5% at the
+top, the PHY's supply pins included.
+
+What the integrator provides
+----------------------------
+
+- The memory controller in the notch, with its ``mc_`` and ``res_`` pins
+  facing the block's on the notch west and north edges, timed from
+  ``ctrl_clk`` within the shares above.
+- ``mc_rst_n`` from a ``ctrl_clk`` register, and the power-up order above.
+- A controller that keeps the ownership handshake (*Interface*, DFI
+  ownership) and keeps refresh, dropping its grant to take the DFI back
+  when a refresh is due.
+- ``ck_ref`` at 2.8 GHz on the notch west edge, ``pclk`` at 200 MHz and an
+  APB3 master on the west edge, and ``scan_clk``, ``scan_en``,
+  ``test_mode`` and the 48 chains to the tester.
+- The bump array over the die that feeds the M8 and M9 mesh, including
+  the bumps over the PHY, and the PHY's own PLL and I/O supply bumps.
+- The interface team's PHY GDS and views, and a module built from x8
+  devices, so that a subchannel row is 4 KB.
+
+At the time of writing no view has been built and no figure above has been
+measured. The runs that give them are recorded in runs/.
