@@ -1,0 +1,18 @@
+// Behavioral model of the kit's integrated clock gate for the project's simulations.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // LATCH OPEN WHILE CLK IS LOW
+  always_latch begin
+    if (!CLK) enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

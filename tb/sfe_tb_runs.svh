@@ -1,0 +1,811 @@
+  // WAITS ON THE MODELS
+  task automatic wait_engine_reads(longint count, int max_cycles = 20000);
+    int cycles;
+    cycles = 0;
+    while (engine_reads < count && cycles < max_cycles) begin
+      @(posedge ctrl_clk);
+      cycles++;
+    end
+    if (cycles >= max_cycles) fail($sformatf("bench at %0t: engine issued only %0d of %0d reads", $realtime, engine_reads, count));
+  endtask
+
+  task automatic wait_grants(longint count, int max_cycles = 20000);
+    int cycles;
+    cycles = 0;
+    while (grants < count && cycles < max_cycles) begin
+      @(posedge ctrl_clk);
+      cycles++;
+    end
+    if (cycles >= max_cycles) fail($sformatf("bench at %0t: no grant %0d", $realtime, count));
+  endtask
+
+  task automatic check_banks_closed(string when);
+    if (open_banks[0] != 0 || open_banks[1] != 0) begin
+      fail($sformatf("bench at %0t: %0d and %0d banks open %s", $realtime, open_banks[0], open_banks[1], when));
+    end
+  endtask
+
+  // WORKLOAD
+  // Four banks in four bank groups on each subchannel, refresh every tREFI.
+  task automatic run_workload();
+    descriptor_t first;
+    descriptor_t second;
+    int rows_per_bank;
+    longint words;
+    logic [31:0] data;
+    if (!$value$plusargs("rows=%d", rows_per_bank)) rows_per_bank = 16;
+    watchdog_cycles = 20000 + 1100 * rows_per_bank;
+    start_run();
+    set_grant_delay(8);
+    load_program(light_program());
+    refresh_enable = 1'b1;
+    refresh_interval = t_refi;
+    grant_policy = GRANT_SETTLED;
+    count_owner = 1'b1;
+    first = make_descriptor(5'b00000, 5'b00101, 5'b01010, 5'b01111, 4, 16'h2000, rows_per_bank / 2, 3);
+    second = make_descriptor(5'b00000, 5'b00101, 5'b01010, 5'b01111, 4, 16'h2000 + rows_per_bank / 2, rows_per_bank - rows_per_bank / 2, 3);
+    push_descriptor(first);
+    push_descriptor(second);
+    wait_scan_done(watchdog_cycles);
+    count_owner = 1'b0;
+    refresh_enable = 1'b0;
+
+    print_figure();
+    words = engine_words[0] + engine_words[1];
+    if (words != 256 * 8 * rows_per_bank) fail($sformatf("bench: %0d words read, expected %0d", words, 256 * 8 * rows_per_bank));
+    check_reg(ROWS_READ, 8 * rows_per_bank);
+    check_reg(ECC_CORR, 0);
+    check_reg(ECC_UNCORR, 0);
+    check_reg(EVENTS, 0);
+    check_banks_closed("after the workload");
+    if (bench_cycle > 2 * t_refi && takebacks == 0) fail("bench: no refresh hand-over during the workload");
+  endtask
+
+  // FULL SELECTIVITY
+  // Every record passes with all 64 bits projected, 262 words a row.
+  task automatic run_full_select();
+    image_t image;
+    descriptor_t d;
+    watchdog_cycles = 30000;
+    start_run();
+    set_grant_delay(8);
+    image = make_image(1, 64, 4'b0001);
+    set_column(image, 0, 0, 64, 3, 1'b1, 64'h0);
+    set_literal(image, 0, 0, 1);
+    load_program(image);
+    ready_mode = READY_LOW;
+    d = make_descriptor(5'b00000, 5'b00101, 5'b01010, 5'b01111, 4, 16'h0300, 2, 3);
+    push_descriptor(d);
+    // every partition, u_result and both u_rbuf fill while res_ready stays low
+    core_cycles(3000);
+    if (lane_packets[0] + lane_packets[1] != 0) fail("bench: packets complete while res_ready was low");
+    burst_on = 300;
+    burst_off = 100;
+    ready_mode = READY_BURSTS;
+    wait_scan_done(25000);
+    if (lane_packets[0] == 0 || lane_packets[1] == 0) begin
+      fail($sformatf("bench: full selectivity used one lane only, %0d and %0d packets", lane_packets[0], lane_packets[1]));
+    end
+    ready_mode = READY_ALWAYS;
+    check_reg(ROWS_READ, 16);
+  endtask
+
+  // ECC
+  task automatic run_ecc();
+    image_t image;
+    descriptor_t d;
+    int bank;
+    int row;
+    watchdog_cycles = 12000;
+    start_run();
+    set_grant_delay(8);
+    image = make_image(1, 32, 4'b0001);
+    set_column(image, 0, 0, 32, 3, 1'b1, 64'h0);
+    set_literal(image, 0, 0, 1);
+    load_program(image);
+    bank = 5'b10110;
+    row = 16'h0ABC;
+    // single errors on subchannel a, in data and check bits
+    inject(0, bank >> 2, bank & 3, row, 0, 40'h00_0000_0001);
+    inject(0, bank >> 2, bank & 3, row, 1, 40'h00_8000_0000);
+    inject(0, bank >> 2, bank & 3, row, 100, 40'h00_0002_0000);
+    inject(0, bank >> 2, bank & 3, row, 513, 40'h01_0000_0000);
+    inject(0, bank >> 2, bank & 3, row, 1023, 40'h80_0000_0000);
+    inject(0, bank >> 2, bank & 3, row, 700, 40'h00_0000_0020);
+    // double errors and two single errors on subchannel b
+    inject(1, bank >> 2, bank & 3, row, 3, 40'h00_0000_0003);
+    inject(1, bank >> 2, bank & 3, row, 400, 40'h08_0000_0080);
+    inject(1, bank >> 2, bank & 3, row, 900, 40'h42_0000_0000);
+    inject(1, bank >> 2, bank & 3, row, 4, 40'h00_0000_0200);
+    inject(1, bank >> 2, bank & 3, row, 1000, 40'h00_4000_0000);
+    d = make_descriptor(bank, 0, 0, 0, 1, row, 1, 3);
+    push_descriptor(d);
+    wait_scan_done(8000);
+    check_reg(ECC_CORR, 8);
+    check_reg(ECC_UNCORR, 3);
+    check_reg(EVENTS, 32'h2);
+    check_reg(ROWS_READ, 2);
+    // W1C and write-clear
+    write_reg(EVENTS, 32'h1);
+    check_reg(EVENTS, 32'h2);
+    write_reg(EVENTS, 32'h2);
+    check_reg(EVENTS, 32'h0);
+    write_reg(ECC_CORR, 32'h0);
+    write_reg(ECC_UNCORR, 32'hFFFF_FFFF);
+    check_reg(ECC_CORR, 0);
+    check_reg(ECC_UNCORR, 0);
+    // a second scan counts again from zero
+    d = make_descriptor(bank, 0, 0, 0, 1, row, 1, 2);
+    push_descriptor(d);
+    wait_scan_done(8000);
+    check_reg(ECC_CORR, 2);
+    check_reg(ECC_UNCORR, 3);
+    check_reg(EVENTS, 32'h2);
+  endtask
+
+  // FIELDS
+  // Programs and expected packets from the Python model in tests/cases.
+  logic [127:0] case_words [0:2047];
+
+  task automatic run_fields();
+    image_t image;
+    descriptor_t d;
+    int words;
+    int packets;
+    int index;
+    int most;
+    string path;
+    logic [127:0] vectors [0:63];
+    watchdog_cycles = 40000;
+    start_run();
+    set_grant_delay(8);
+
+    // content and code words against the Python model
+    $readmemh("tests/cases/dram_vectors.hex", vectors);
+    foreach (vectors[i]) begin
+      int unsigned key;
+      key = vectors[i][95:64];
+      if (code_word(key[31], key[30:28], key[27:26], key[25:10], key[9:0]) !== vectors[i][39:0]) begin
+        fail($sformatf("bench: code word %0d of dram_vectors.hex differs from the bench's content", i));
+      end
+    end
+
+    for (int n = 0; n < 5; n++) begin
+      path = $sformatf("tests/cases/fields_%0d.hex", n);
+      foreach (case_words[i]) case_words[i] = '0;
+      $readmemh(path, case_words);
+      if (case_words[0][127:96] !== 32'h5FE0CA5E) begin
+        fail($sformatf("bench: %s cannot be read", path));
+        continue;
+      end
+      words = int'(case_words[0][95:64]);
+      packets = int'(case_words[0][63:32]);
+      most = int'(case_words[0][31:0]);
+      image = '0;
+      for (int i = 1; i <= words; i++) image[case_words[i][41:32]] = case_words[i][31:0];
+      index = words + 1;
+      if (!program_valid(image)) fail($sformatf("bench: %s holds a program that is not valid", path));
+      if (fields_per_word(image) != most) fail($sformatf("bench: %s: models disagree on fields a word", path));
+      if (n == 1 && most <= lanes) fail($sformatf("bench: %s has %0d fields a word, not more than LANES %0d", path, most, lanes));
+      d.banks = case_words[index][115:96];
+      d.bank_count_m1 = case_words[index][117:116];
+      d.mask = case_words[index][121:120];
+      d.first_row = case_words[index][79:64];
+      d.count = case_words[index][47:32];
+      d.desc_id = case_words[index][55:48];
+      index++;
+
+      // the bench's model must give the Python model's packets
+      for (int p = 0; p < packets; p++) begin
+        int count;
+        int unsigned key;
+        logic [127:0] want [$];
+        int corrected;
+        int uncorrectable;
+        count = int'(case_words[index][127:96]);
+        key = case_words[index][95:64];
+        index++;
+        expected_packet(image, key[29:22], key[21], key[20:18], key[17:16], key[15:0], want, corrected, uncorrectable);
+        if (want.size() != count) fail($sformatf("bench: %s packet %0d: models give %0d and %0d words", path, p, want.size(), count));
+        for (int i = 0; i < count && i < want.size(); i++) begin
+          if (want[i] !== case_words[index + i]) begin
+            fail($sformatf("bench: %s packet %0d word %0d: models disagree", path, p, i));
+            break;
+          end
+        end
+        index += count;
+      end
+      if (case_words[index][127:96] !== 32'hE0F0E0F0) fail($sformatf("bench: %s does not end where expected", path));
+
+      load_program(image);
+      push_descriptor(d, 1'b0, int'(d.desc_id));
+      wait_scan_done(10000);
+    end
+  endtask
+
+  // BACK-PRESSURE
+  task automatic run_backpressure();
+    image_t image;
+    descriptor_t d;
+    int phase;
+    watchdog_cycles = 30000;
+    start_run();
+    set_grant_delay(8);
+    image = make_image(3, 128, 4'b0011);
+    set_column(image, 0, 0, 64, 2, 1'b1, 64'h8000_0000_0000_0000);
+    set_column(image, 1, 64, 32, 3, 1'b1, 64'h0);
+    set_column(image, 2, 100, 28, 4, 1'b0, 64'h100_0000, 64'h700_0000);
+    set_literal(image, 0, 0, 1);
+    set_literal(image, 1, 2, 2);
+    set_literal(image, 1, 0, 2);
+    load_program(image);
+    ready_percent = 30;
+    ready_mode = READY_RANDOM;
+    d = make_descriptor(5'b00011, 5'b11100, 0, 0, 2, 16'h5555, 2, 3);
+    push_descriptor(d);
+    phase = 0;
+    while (outstanding() > 0 && phase < 12) begin
+      core_cycles(800);
+      phase++;
+      case (phase % 4)
+        0: ready_mode = READY_RANDOM;
+        1: ready_mode = READY_TOGGLE;
+        2: begin
+          burst_on = 5;
+          burst_off = 60;
+          ready_mode = READY_BURSTS;
+        end
+        default: ready_mode = READY_LOW;
+      endcase
+    end
+    ready_mode = READY_ALWAYS;
+    wait_scan_done(10000);
+    check_reg(ROWS_READ, 8);
+  endtask
+
+  // PASS-THROUGH
+  task automatic run_passthrough();
+    descriptor_t d;
+    watchdog_cycles = 16000;
+    start_run();
+    traffic = 1'b1;
+    grant_policy = GRANT_SETTLED;
+    core_cycles(1500);
+
+    // engine and APB resets alone never touch the controller's traffic
+    engine_reset_pulse(32, 0.37);
+    core_cycles(300);
+    apb_reset_pulse(0.61);
+    first_access_after_reset("presetn");
+    core_cycles(200);
+
+    // a scan in the middle of the traffic, with dropped commands while the engine owns the DFI
+    set_grant_delay(8);
+    load_program(light_program());
+    d = make_descriptor(5'b01001, 0, 0, 0, 1, 16'h0077, 1, 3);
+    push_descriptor(d);
+    wait_scan_done(8000);
+    core_cycles(500);
+
+    // controller reset: deselect at the PHY, then its first command passes
+    controller_reset_pulse(64);
+    core_cycles(500);
+    traffic = 1'b0;
+    core_cycles(200);
+    if (passthrough_commands < 1000) fail($sformatf("bench: only %0d pass-through cycles compared", passthrough_commands));
+    if (passthrough_returns < 40) fail($sformatf("bench: only %0d controller read words compared", passthrough_returns));
+    if (controller_writes < 4) fail($sformatf("bench: only %0d controller writes", controller_writes));
+    if (grants < 1 || releases < 1) fail("bench: no hand-over during the pass-through run");
+  endtask
+
+  // HAND-OVER
+  // The controller grants right after its REFab, so T_GRANT at its reset value covers tRFC.
+  task automatic run_handover();
+    descriptor_t d;
+    longint release_offset;
+    longint reads;
+    watchdog_cycles = 30000;
+    start_run();
+    load_program(light_program());
+    grant_policy = GRANT_AT_ONCE;
+    refresh_on_takeback = 1'b1;
+    d = make_descriptor(5'b00001, 5'b00110, 5'b01011, 5'b10000, 4, 16'h0400, 2, 3);
+    push_descriptor(d);
+
+    // during the grant delay
+    wait_grants(1);
+    core_cycles(3);
+    takeback = 1'b1;
+    // between the first ACT and its RD
+    wait_grants(2);
+    while (engine_acts == 0) @(posedge ctrl_clk);
+    takeback = 1'b1;
+    // in the middle of rows
+    wait_grants(3);
+    wait_engine_reads(engine_reads + 40);
+    takeback = 1'b1;
+    wait_grants(4);
+    wait_engine_reads(engine_reads + 150);
+    takeback = 1'b1;
+    wait_scan_done(20000);
+    if (takebacks < 4) fail($sformatf("bench: %0d take-backs, expected 4", takebacks));
+
+    // take the DFI back in the cycles around the engine's own release
+    grant_policy = GRANT_SETTLED;
+    set_grant_delay(8);
+    d = make_descriptor(5'b11000, 0, 0, 0, 1, 16'h0500, 1, 1);
+    push_descriptor(d);
+    reads = engine_reads + 64;
+    wait_scan_done(4000);
+    release_offset = release_cycle - last_read_cycle[0];
+    for (int k = -1; k <= 1; k++) begin
+      d = make_descriptor(5'b11000, 0, 0, 0, 1, 16'h0501 + k, 1, 1);
+      push_descriptor(d);
+      reads = engine_reads + 64;
+      wait_engine_reads(reads);
+      takeback_at = last_read_cycle[0] + release_offset + k;
+      wait_scan_done(4000);
+      takeback_at = -1;
+    end
+    check_banks_closed("after the hand-overs");
+    if (collisions == 0) fail("bench: mc_scan_gnt never fell in the cycle of a release");
+  endtask
+
+  // APB
+  task automatic run_apb();
+    descriptor_t d;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    int accepted;
+    int total_rows;
+    longint words_before;
+    bit owner_seen;
+    logic [11:0] reserved [7] = '{12'h018, 12'h01C, 12'h050, 12'h05C, 12'h070, 12'h100, 12'h7FC};
+    logic [11:0] window [4] = '{12'h800, 12'h840, 12'hA40, 12'hFFC};
+    watchdog_cycles = 40000;
+    start_run();
+
+    // reset values
+    check_reg(STATUS, 0);
+    check_reg(EVENTS, 0);
+    check_reg(ECC_CORR, 0);
+    check_reg(ECC_UNCORR, 0);
+    check_reg(ROWS_READ, 0);
+    for (int i = 0; i < TIMING_REGS; i++) check_reg(T_RCD + 12'(4 * i), TIMING_RESET[i], (i == 10) ? 32'h3F : 32'h3FF);
+    check_reg(DESC_BANKS, 0);
+    check_reg(DESC_ROW, 0);
+    check_reg(DESC_COUNT, 0);
+
+    // field widths
+    for (int i = 0; i < TIMING_REGS; i++) begin
+      write_reg(T_RCD + 12'(4 * i), 32'hFFFF_FFFF);
+      check_reg(T_RCD + 12'(4 * i), (i == 10) ? 32'h3F : 32'h3FF, (i == 10) ? 32'h3F : 32'h3FF);
+      write_reg(T_RCD + 12'(4 * i), TIMING_RESET[i]);
+    end
+    write_reg(DESC_BANKS, 32'hFFFF_FFFF);
+    check_reg(DESC_BANKS, 32'h033F_FFFF, 32'h033F_FFFF);
+    write_reg(DESC_ROW, 32'hFFFF_FFFF);
+    check_reg(DESC_ROW, 32'h0000_FFFF, 32'h0000_FFFF);
+    write_reg(DESC_COUNT, 32'hFFFF_FFFF);
+    check_reg(DESC_COUNT, 32'h00FF_FFFF, 32'h00FF_FFFF);
+
+    // reserved addresses and the program window read 0 without an error
+    foreach (reserved[i]) begin
+      write_reg(reserved[i], 32'hFFFF_FFFF);
+      check_reg(reserved[i], 0);
+    end
+    foreach (window[i]) check_reg(window[i], 0);
+    write_reg(ID, 32'h0);
+    write_reg(STATUS, 32'hFFFF_FFFF);
+    check_reg(ID, {24'h5FE000, 8'(lanes)});
+    check_reg(STATUS, 0);
+
+    // refused pushes
+    set_grant_delay(8);
+    load_program(light_program());
+    grant_enable = 1'b0;
+    d = make_descriptor(5'b00001, 5'b00010, 0, 0, 2, 16'h0010, 0, 1);
+    push_descriptor(d, 1'b1);
+    d = make_descriptor(5'b00001, 5'b00010, 0, 0, 2, 16'h0010, 1, 0);
+    push_descriptor(d, 1'b1);
+    d = make_descriptor(5'b00001, 5'b00010, 5'b00001, 5'b00011, 4, 16'h0010, 1, 1);
+    push_descriptor(d, 1'b1);
+    check_reg(STATUS, 0);
+
+    // queue full while the grant is withheld; an unlisted fourth bank may repeat one
+    accepted = 0;
+    total_rows = 0;
+    for (int i = 0; i < 6; i++) begin
+      d = make_descriptor(5'b00100 + i, 5'b01000, 5'b01100, 5'b00100 + i, (i == 0) ? 3 : 1, 16'h0020 + i, 1, 1);
+      write_reg(DESC_BANKS, {6'd0, d.mask, 2'd0, d.bank_count_m1, d.banks[3], d.banks[2], d.banks[1], d.banks[0]});
+      write_reg(DESC_ROW, {16'd0, d.first_row});
+      next_desc_id++;
+      d.desc_id = 8'(next_desc_id);
+      write_reg(DESC_COUNT, {8'd0, d.desc_id, d.count});
+      apb_access(1'b1, DESC_PUSH, 32'h0, data, error);
+      if (error) break;
+      expect_descriptor(d, current_image_id);
+      engine_reads_expected += 64 * descriptor_rows(d);
+      accepted++;
+      total_rows += descriptor_rows(d);
+    end
+    read_status(status);
+    if (!error || accepted < 4 || accepted > 5) fail($sformatf("bench: %0d pushes accepted before the queue refused one", accepted));
+    if (!status[BUSY] || !status[QUEUE_FULL] || status[5:3] != 3'd4 || status[OWNER]) begin
+      fail($sformatf("bench: STATUS %h with the queue full and no grant", status));
+    end
+
+    // program and timing writes are refused while a descriptor is queued
+    write_reg(WINDOW | 12'(8'h01 << 2), 32'hFFFF_FFFF, 1'b1);
+    write_reg(WINDOW | 12'(8'h90 << 2), 32'h0000_0000, 1'b1);
+    write_reg(T_RCD, 32'd40, 1'b1);
+    write_reg(T_GRANT, 32'd100, 1'b1);
+    check_reg(T_RCD, 23);
+    check_reg(T_GRANT, 8);
+
+    // ... and while rows are read, and the scan keeps the old program
+    words_before = engine_words[0] + engine_words[1];
+    grant_enable = 1'b1;
+    owner_seen = 1'b0;
+    while (engine_words[0] + engine_words[1] < words_before + 256 * total_rows - 64) begin
+      write_reg(WINDOW | 12'(8'h01 << 2), 32'hFFFF_FFFF, 1'b1);
+      read_status(status);
+      if (status[OWNER] && status[BUSY]) owner_seen = 1'b1;
+    end
+    if (!owner_seen) fail("bench: STATUS never showed BUSY and OWNER during a scan");
+    wait_scan_done(20000);
+    check_reg(ROWS_READ, total_rows);
+    write_reg(ROWS_READ, 32'h0);
+    check_reg(ROWS_READ, 0);
+    write_reg(EVENTS, 32'hFFFF_FFFF);
+    check_reg(EVENTS, 0);
+
+    // idle again: writes are taken
+    load_program(light_program());
+    write_reg(T_RCD, 32'd23);
+  endtask
+
+  // ENGINE RESET
+  task automatic run_reset_engine();
+    descriptor_t d;
+    logic [31:0] data;
+    bit error;
+    longint precharges [2];
+    longint refreshes_before;
+    longint phy_refreshes_before;
+    watchdog_cycles = 40000;
+    start_run();
+    // recoveries and aborts close rows that were read in part
+    whole_rows = 1'b0;
+    traffic = 1'b1;
+    core_cycles(400);
+
+    // alone during the controller's traffic, with an APB access while it is low
+    fork
+      engine_reset_pulse(32, 0.21);
+      begin
+        wait (rst_n === 1'b0);
+        repeat (2) @(posedge pclk);
+        apb_access(1'b0, ID, 32'h0, data, error);
+        // The APB side learns of the core reset through a synchronizer, so "at once"
+        // is taken as a few wait states and never a wait for the core.
+        if (error !== 1'b1 || data !== 32'h0 || apb_waits > 4) begin
+          fail($sformatf("APB at %0t: access during rst_n gives pslverr %b data %h after %0d wait states",
+                         $realtime, error, data, apb_waits));
+        end
+      end
+    join
+    first_access_after_reset("rst_n");
+    core_cycles(300);
+    traffic = 1'b0;
+    core_cycles(100);
+
+    // asserted while the engine presents a RD, at several points of the command cycle
+    for (int j = 0; j < 4; j++) begin
+      set_grant_delay(8);
+      load_program(light_program());
+      d = make_descriptor(5'b00100 + j, 5'b10001, 0, 0, 2, 16'h0600 + 4 * j, 2, 3);
+      push_descriptor(d);
+      wait_engine_reads(engine_reads + 6 + 5 * j);
+      precharges[0] = all_bank_precharges[0];
+      precharges[1] = all_bank_precharges[1];
+      repeat (j % 2) @(posedge ctrl_clk);
+      release_outstanding();
+      engine_reset_pulse(32, 0.15 + 0.2 * j);
+      wait_released();
+      check_banks_closed("after the recovery");
+      if (all_bank_precharges[0] == precharges[0] || all_bank_precharges[1] == precharges[1]) begin
+        fail("bench: the recovery sent no PREab on one subchannel");
+      end
+      core_cycles(30);
+    end
+
+    // held low for long in a scan: the DFI comes back and refresh goes on
+    set_grant_delay(8);
+    load_program(light_program());
+    d = make_descriptor(5'b01100, 5'b10101, 0, 0, 2, 16'h0700, 1, 3);
+    push_descriptor(d);
+    wait_engine_reads(engine_reads + 10);
+    release_outstanding();
+    @(posedge ctrl_clk);
+    #(0.43 * ck_period * 2.0 * 1ns);
+    engine_reads_expected = engine_reads;
+    rst_n = 1'b0;
+    wait_released();
+    check_banks_closed("after the recovery under a long reset");
+    refreshes_before = controller_refreshes;
+    phy_refreshes_before = refreshes[0] + refreshes[1];
+    refresh_interval = 200;
+    refresh_enable = 1'b1;
+    traffic = 1'b1;
+    core_cycles(700);
+    refresh_enable = 1'b0;
+    traffic = 1'b0;
+    if (controller_refreshes == refreshes_before || refreshes[0] + refreshes[1] == phy_refreshes_before) begin
+      fail("bench: no refresh while rst_n was held low");
+    end
+    core_cycles(100);
+    #(0.43 * ck_period * 2.0 * 1ns);
+    rst_n = 1'b1;
+    first_access_after_reset("a long rst_n");
+
+    // asserted in each pclk cycle of a register write crossing to the core
+    for (int k = 0; k < 8; k++) begin
+      fork
+        apb_access(1'b1, T_RCD, 32'd30 + k, data, error);
+        begin
+          @(posedge pclk);
+          repeat (k) @(posedge pclk);
+          #((0.11 + 0.1 * k) * pclk_period * 1ns);
+          engine_reads_expected = engine_reads;
+          rst_n = 1'b0;
+        end
+      join
+      core_cycles(32);
+      #(0.2 * ck_period * 2.0 * 1ns);
+      rst_n = 1'b1;
+      apb_access(1'b0, T_RCD, 32'h0, data, error, 1'b1);
+      if (error !== 1'b0 || data[9:0] !== 10'd23) fail($sformatf("APB at %0t: T_RCD reads %h pslverr %b after rst_n", $realtime, data, error));
+    end
+
+    // scans work afterwards
+    set_grant_delay(8);
+    load_program(light_program());
+    d = make_descriptor(5'b00111, 0, 0, 0, 1, 16'h0800, 1, 3);
+    push_descriptor(d);
+    wait_scan_done(6000);
+  endtask
+
+  // APB RESET
+  task automatic run_reset_apb();
+    descriptor_t d;
+    logic [31:0] data;
+    logic [31:0] previous;
+    bit error;
+    watchdog_cycles = 30000;
+    start_run();
+    // recoveries and aborts close rows that were read in part
+    whole_rows = 1'b0;
+    set_grant_delay(8);
+    load_program(light_program());
+    write_reg(T_RP, 24);
+
+    // alone during a scan: the scan goes on
+    d = make_descriptor(5'b00010, 5'b10011, 0, 0, 2, 16'h0900, 2, 3);
+    push_descriptor(d);
+    wait_engine_reads(engine_reads + 20);
+    apb_reset_pulse(0.4);
+    first_access_after_reset("presetn");
+    wait_scan_done(8000);
+    check_reg(T_RP, 24);
+    check_reg(T_GRANT, 8);
+
+    // asserted in each pclk cycle of a write crossing to the core
+    previous = 23;
+    for (int k = 0; k < 8; k++) begin
+      fork
+        apb_access(1'b1, T_RCD, 32'd40 + k, data, error);
+        begin
+          @(posedge pclk);
+          repeat (k) @(posedge pclk);
+          #((0.17 + 0.09 * k) * pclk_period * 1ns);
+          presetn = 1'b0;
+        end
+      join
+      repeat (4) @(posedge pclk);
+      #((0.17 + 0.09 * k) * pclk_period * 1ns);
+      presetn = 1'b1;
+      apb_access(1'b0, T_RCD, 32'h0, data, error, 1'b1);
+      if (error !== 1'b0 || (data[9:0] !== previous[9:0] && data[9:0] !== 10'(40 + k))) begin
+        fail($sformatf("APB at %0t: T_RCD reads %h pslverr %b after presetn in cycle %0d of a write", $realtime, data, error, k));
+      end
+      previous = data;
+      check_reg(T_RP, 24);
+      write_reg(T_RTP, 12 + k);
+      check_reg(T_RTP, 12 + k, 32'h3FF);
+    end
+    write_reg(T_RTP, 11);
+
+    // an access driven while presetn is low is never taken, once the reset has acted
+    @(posedge pclk);
+    #(0.3 * pclk_period * 1ns);
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_pwrite <= 1'b1;
+    apb_paddr <= T_RP;
+    apb_pwdata <= 32'd99;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    repeat (3) @(posedge pclk);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    #(0.3 * pclk_period * 1ns);
+    presetn = 1'b1;
+    first_access_after_reset("presetn with a driven access");
+    check_reg(T_RP, 24);
+
+    // together with rst_n, both at their minimum
+    d = make_descriptor(5'b00110, 0, 0, 0, 1, 16'h0A00, 2, 3);
+    push_descriptor(d);
+    wait_engine_reads(engine_reads + 12);
+    release_outstanding();
+    fork
+      apb_reset_pulse(0.5);
+      engine_reset_pulse(32, 0.5);
+    join
+    first_access_after_reset("presetn and rst_n");
+    wait_released();
+    check_reg(T_RP, 23);
+    check_reg(T_GRANT, 413);
+    set_grant_delay(8);
+    load_program(light_program());
+    d = make_descriptor(5'b01110, 0, 0, 0, 1, 16'h0B00, 1, 3);
+    push_descriptor(d);
+    wait_scan_done(6000);
+  endtask
+
+  // CONTROLLER RESET
+  task automatic run_reset_mc();
+    descriptor_t first;
+    descriptor_t queued;
+    descriptor_t d;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    watchdog_cycles = 30000;
+    start_run();
+    // recoveries and aborts close rows that were read in part
+    whole_rows = 1'b0;
+    set_grant_delay(8);
+    load_program(light_program());
+    write_reg(T_RP, 24);
+    traffic = 1'b1;
+    core_cycles(300);
+
+    // alone with no scan: core state stays
+    controller_reset_pulse(64);
+    core_cycles(300);
+    traffic = 1'b0;
+    check_reg(T_RP, 24);
+    check_reg(T_GRANT, 8);
+    check_reg(EVENTS, 0);
+
+    // alone during a scan: abort, flagged packets, the queue dropped
+    first = make_descriptor(5'b00000, 5'b00101, 5'b01010, 5'b01111, 4, 16'h0C00, 2, 3);
+    push_descriptor(first);
+    queued = make_descriptor(5'b10100, 0, 0, 0, 1, 16'h0D00, 1, 1);
+    push_descriptor(queued);
+    while (engine_words[0] + engine_words[1] < 700) @(posedge ctrl_clk);
+    release_outstanding();
+    forget_descriptor(queued);
+    controller_reset_pulse(64);
+    for (int tries = 0; tries < 40; tries++) begin
+      read_status(status);
+      if (!status[BUSY]) break;
+    end
+    if (status[BUSY] || status[5:3] != 3'd0) fail($sformatf("bench: STATUS %h after the abort", status));
+    check_reg(EVENTS, 32'h1);
+    core_cycles(200);
+    if (packets_aborted == 0) fail("bench: no packet flagged aborted after mc_rst_n in a scan");
+    write_reg(EVENTS, 32'h1);
+    check_reg(EVENTS, 0);
+
+    // later scans work with the kept program
+    d = make_descriptor(5'b11011, 0, 0, 0, 1, 16'h0E00, 1, 3);
+    push_descriptor(d);
+    wait_scan_done(6000);
+
+    // asserted in each pclk cycle of a register read: APB never notices
+    for (int k = 0; k < 6; k++) begin
+      fork
+        begin
+          apb_access(1'b0, T_RP, 32'h0, data, error);
+          if (error !== 1'b0 || data[9:0] !== 10'd24) fail($sformatf("APB at %0t: T_RP reads %h pslverr %b across mc_rst_n", $realtime, data, error));
+        end
+        begin
+          @(posedge pclk);
+          repeat (k) @(posedge pclk);
+          #((0.2 + 0.13 * k) * pclk_period * 1ns);
+          controller_reset_pulse(64);
+        end
+      join
+    end
+    d = make_descriptor(5'b11100, 0, 0, 0, 1, 16'h0F00, 1, 3);
+    push_descriptor(d);
+    wait_scan_done(6000);
+  endtask
+
+  // RANDOM RESETS
+  // Random traffic, then any set of the three resets at their minimum, together or staggered.
+  task automatic run_reset_random();
+    descriptor_t d;
+    logic [31:0] data;
+    int which;
+    bit engine_reset;
+    watchdog_cycles = 40000;
+    start_run();
+    // recoveries and aborts close rows that were read in part
+    whole_rows = 1'b0;
+    engine_reset = 1'b1;
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      if (engine_reset) set_grant_delay(8);
+      load_program(random_program());
+      traffic = $urandom_range(1);
+      ready_mode = $urandom_range(1) ? READY_RANDOM : READY_ALWAYS;
+      d = make_descriptor($urandom_range(31), 0, 0, 0, 1, $urandom_range(16'hFFFF), 1, $urandom_range(1, 3));
+      push_descriptor(d);
+      core_cycles($urandom_range(50, 900));
+
+      which = $urandom_range(1, 7);
+      engine_reset = which[0];
+      if (which[0] || which[2]) release_outstanding();
+      $display("bench: iteration %0d resets %03b (mc_rst_n, presetn, rst_n) at %0t", iteration, which[2:0], $realtime);
+      fork
+        if (which[0]) begin
+          core_cycles($urandom_range(0, 20));
+          engine_reset_pulse(32, 0.05 + 0.9 * $urandom_range(99) / 100.0);
+        end
+        if (which[1]) begin
+          core_cycles($urandom_range(0, 20));
+          apb_reset_pulse(0.05 + 0.9 * $urandom_range(99) / 100.0);
+        end
+        if (which[2]) begin
+          core_cycles($urandom_range(0, 20));
+          controller_reset_pulse(64);
+        end
+      join
+      first_access_after_reset("random resets");
+      wait_released();
+      ready_mode = READY_ALWAYS;
+      wait_scan_done(8000);
+      read_reg(T_GRANT, data);
+      if (data[9:0] !== (engine_reset ? 10'd413 : 10'd8)) fail($sformatf("bench: T_GRANT %0d after resets %b", data, which));
+    end
+    traffic = 1'b0;
+    if (engine_reset) set_grant_delay(8);
+    load_program(light_program());
+    d = make_descriptor(5'b10010, 0, 0, 0, 1, 16'h1000, 1, 3);
+    push_descriptor(d);
+    wait_scan_done(6000);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "full_select": run_full_select();
+      "ecc": run_ecc();
+      "fields": run_fields();
+      "backpressure": run_backpressure();
+      "passthrough": run_passthrough();
+      "handover": run_handover();
+      "apb": run_apb();
+      "reset_engine": run_reset_engine();
+      "reset_apb": run_reset_apb();
+      "reset_mc": run_reset_mc();
+      "reset_random": run_reset_random();
+      default: fail($sformatf("bench: no run named %s", test_name));
+    endcase
+    finish_run();
+  endtask

@@ -1,0 +1,78 @@
+package tb_bench_pkg;
+
+  // CONTROLLER REQUESTS
+  localparam int GRANT_SETTLED = 0;   // grant after tRP and tRFC of its own last command
+  localparam int GRANT_AT_ONCE = 1;   // grant in the cycle after its last command
+
+  bit     traffic          = 1'b0;  // random legal traffic while the controller owns the DFI
+  bit     garbage          = 1'b1;  // drive commands and write data while the engine owns it
+  bit     grant_enable     = 1'b1;
+  int     grant_policy     = GRANT_SETTLED;
+  bit     refresh_enable   = 1'b0;
+  int     refresh_interval = 5460;
+  bit     takeback         = 1'b0;  // drop mc_scan_gnt now, cleared by the controller
+  longint takeback_at      = -1;    // drop mc_scan_gnt at this bench cycle
+  bit     refresh_on_takeback = 1'b1;
+  int     reset_cycles     = 0;     // mc_rst_n pulse length, cleared by the controller
+  bit     reset_active     = 1'b0;
+  longint engine_reads_expected;    // engine RDs that the pushed descriptors still need
+
+  // CONTROLLER STATE
+  longint bench_cycle;              // ctrl_clk edges since time 0
+  bit     controller_owns  = 1'b1;
+  bit     gnt_driven       = 1'b0;
+  longint owner_cycles;             // cycles with the DFI granted to the engine
+  longint owner_cycles_to_return;   // the same, up to 6 cycles after the last engine word
+  bit     count_owner      = 1'b0;
+  longint grants;
+  longint takebacks;
+  longint releases;
+  longint controller_refreshes;
+  longint passthrough_commands;     // controller commands compared at the PHY
+  longint passthrough_returns;      // controller read words compared at mc_dfi_rddata
+  longint release_cycle;            // bench cycle of the last mc_scan_req fall
+  longint collisions;               // releases in the cycle in which mc_scan_gnt fell
+
+  // RESULT SINK
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTS = 2;
+  localparam int READY_TOGGLE = 3;
+  localparam int READY_LOW    = 4;
+
+  int     ready_mode    = READY_ALWAYS;
+  int     ready_percent = 50;
+  int     burst_on      = 200;
+  int     burst_off     = 600;
+  longint result_words [2];
+  longint lane_busy_cycles [2];
+  int     sink_partial [2];         // words of packets not yet complete
+
+  // RESET STATE SEEN BY THE BENCH
+  bit     check_outputs   = 1'b0;   // outputs are judged once every reset has acted
+
+  // Every counter starts at zero, also where the simulator fills variables at random.
+  function automatic void clear_bench_counters();
+    owner_cycles = 0;
+    owner_cycles_to_return = 0;
+    grants = 0;
+    takebacks = 0;
+    releases = 0;
+    collisions = 0;
+    controller_refreshes = 0;
+    passthrough_commands = 0;
+    passthrough_returns = 0;
+    release_cycle = 0;
+    engine_reads_expected = 0;
+    takeback = 1'b0;
+    takeback_at = -1;
+    reset_cycles = 0;
+    result_words[0] = 0;
+    result_words[1] = 0;
+    lane_busy_cycles[0] = 0;
+    lane_busy_cycles[1] = 0;
+    sink_partial[0] = 0;
+    sink_partial[1] = 0;
+  endfunction
+
+endpackage
