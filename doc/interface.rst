@@ -309,8 +309,12 @@ What each reset does alone:
   and the descriptor queue, and returns that arrive later are discarded.
   Every row that had been given to a partition but not completed is closed
   with one word carrying ``row_last``, and its packet carries the
-  ``aborted`` flag in the header. Its payload is undefined. ``EVENTS.ABORT``
-  is set. With no scan running, ``mc_rst_n`` alone changes no core state.
+  ``aborted`` flag in the header. Its payload is undefined. A row counts as
+  completed when the tag of its last word has been popped by returning
+  data. Closing words enter the read path behind every word already in it.
+  The partitions' buffer credits are kept, so a buffer that is still being
+  filtered is never given a new row. Returns that arrive within ``T_RL`` +
+  6 cycles after the abort are discarded. ``EVENTS.ABORT`` is set. With no scan running, ``mc_rst_n`` alone changes no core state.
 
 APB registers
 -------------
