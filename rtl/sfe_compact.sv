@@ -1,0 +1,680 @@
+// Compaction of passing records into result words, and the partition's result output.
+module sfe_compact
+  import sfe_part_pkg::*;
+#(
+  parameter int LANES = 12
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    test_mode,
+
+  // S7 from the terms
+  input  logic                    in_valid,
+  input  logic [1:0]              in_kind,
+  input  logic                    in_buf,
+  input  logic                    in_open,
+  input  logic [LANES-1:0]        in_active,
+  input  logic [LANES-1:0]        in_first,
+  input  logic [LANES-1:0]        in_last,
+  input  logic [LANES-1:0]        in_pass,
+  input  logic [LANES-1:0]        in_proj,
+  input  logic [LANES-1:0][6:0]   in_width,
+  input  logic [LANES-1:0][63:0]  in_field,
+
+  // result space given back to the scheduler
+  output logic [4:0]              credit_return,
+  output logic [1:0]              row_free,
+
+  // result overflow memory
+  output logic                    result_ce,
+  output logic                    result_we,
+  output logic [7:0]              result_addr,
+  output logic [127:0]            result_wdata,
+  input  logic [127:0]            result_rdata,
+
+  output logic                    out_valid,
+  output logic                    out_last,
+  output logic [127:0]            out_data,
+  input  logic                    out_ready
+);
+
+  localparam int LEVELS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int DEPTH  = RESULT_DEPTH;
+
+  // S7 RECORD DECISIONS
+  // Each lane learns the pass of its own record if that record ends in this
+  // pass. Lanes of a record that stays open are kept for now.
+  logic [LEVELS:0][LANES-1:0] find_done;
+  logic [LEVELS:0][LANES-1:0] find_pass;
+  logic [LANES-1:0]           keep;
+  logic [LANES-1:0][6:0]      length;
+  logic [LANES-1:0]           pass_bit;
+  logic [LANES-1:0]           field_kept;
+  logic [LANES-1:0]           new_open_lane;
+  logic                       is_pass7;
+  logic                       roll;
+  logic                       commit;
+  logic [4:0]                 records;
+  logic [4:0]                 passed;
+  logic [7:0]                 total;
+  logic [7:0]                 open_offset;
+
+  assign is_pass7 = in_valid && in_kind == TOKEN_PASS;
+
+  for (genvar p = 0; p < LANES; p++) begin : g_find_in
+    assign find_done[0][p] = in_active[p] && in_last[p];
+    assign find_pass[0][p] = in_pass[p];
+  end
+
+  for (genvar k = 0; k < LEVELS; k++) begin : g_find
+    for (genvar p = 0; p < LANES; p++) begin : g_lane
+      if (p + (1 << k) < LANES) begin : g_join
+        assign find_done[k+1][p] = find_done[k][p] | find_done[k][p + (1 << k)];
+        assign find_pass[k+1][p] = find_done[k][p] ? find_pass[k][p] : find_pass[k][p + (1 << k)];
+      end else begin : g_pass
+        assign find_done[k+1][p] = find_done[k][p];
+        assign find_pass[k+1][p] = find_pass[k][p];
+      end
+    end
+  end
+
+  // The total and the offset of a record left open are sums of the same
+  // lengths, so both are formed here from the pass bits and the widths.
+  always_comb begin
+    logic [LANES-1:0] before_open;
+    logic             seen;
+
+    records = '0;
+    passed  = '0;
+    seen    = 1'b0;
+    for (int p = 0; p < LANES; p++) begin
+      keep[p]          = !find_done[LEVELS][p] || find_pass[LEVELS][p];
+      field_kept[p]    = in_active[p] && keep[p] && in_proj[p];
+      pass_bit[p]      = find_done[LEVELS][p] && find_pass[LEVELS][p];
+      length[p]        = 7'(in_active[p] && in_first[p]) + (field_kept[p] ? in_width[p] : 7'd0);
+      new_open_lane[p] = in_active[p] && in_first[p] && !find_done[LEVELS][p];
+      seen             = seen || new_open_lane[p];
+      before_open[p]   = !seen;
+      records          = records + 5'(in_active[p] && in_last[p]);
+      passed           = passed + 5'(in_active[p] && in_last[p] && in_pass[p]);
+    end
+    total       = '0;
+    open_offset = '0;
+    for (int p = 0; p < LANES; p++) begin
+      total       = total + 8'(in_active[p] && in_first[p]) + (field_kept[p] ? {1'b0, in_width[p]} : 8'd0);
+      open_offset = open_offset + 8'(before_open[p] && in_active[p] && in_first[p])
+                  + ((before_open[p] && field_kept[p]) ? {1'b0, in_width[p]} : 8'd0);
+    end
+  end
+
+  assign roll   = is_pass7 && in_open && find_done[LEVELS][0] && !find_pass[LEVELS][0];
+  assign commit = is_pass7 && in_open && find_done[LEVELS][0] && find_pass[LEVELS][0];
+
+  logic                   s8_valid;
+  logic [1:0]             s8_kind;
+  logic                   s8_buf;
+  logic                   s8_roll;
+  logic                   s8_commit;
+  logic [4:0]             s8_records;
+  logic [4:0]             s8_passed;
+  logic [7:0]             s8_total;
+  logic [7:0]             s8_open_offset;
+  logic [LANES-1:0][6:0]  s8_length;
+  logic [LANES-1:0]       s8_first;
+  logic [LANES-1:0]       s8_pass_bit;
+  logic [LANES-1:0]       s8_kept;
+  logic [LANES-1:0]       s8_new_open;
+  logic [LANES-1:0][63:0] s8_field;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s8_valid <= 1'b0;
+    end else begin
+      s8_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      s8_kind     <= in_kind;
+      s8_buf      <= in_buf;
+      s8_roll     <= roll;
+      s8_commit   <= commit;
+      s8_records  <= records;
+      s8_passed   <= passed;
+      s8_total    <= total;
+      s8_open_offset <= open_offset;
+      s8_length   <= length;
+      s8_first    <= in_active & in_first;
+      s8_pass_bit <= pass_bit;
+      s8_kept     <= field_kept;
+      s8_new_open <= is_pass7 ? new_open_lane : '0;
+    end
+  end
+
+  for (genvar p = 0; p < LANES; p++) begin : g_s8_field
+    sfe_part_register #(.WIDTH(64)) u_field (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (is_pass7 && in_active[p] && in_proj[p]),
+      .d       (in_field[p]),
+      .q       (s8_field[p])
+    );
+  end
+
+  // S8 POSITIONS
+  // The packer's fill level is tracked here, a stage ahead of the packer, so
+  // that every segment gets its final bit position in the result word. The
+  // low three bits of that position are applied here, the byte rotation in S9.
+  logic                   is_pass8;
+  logic [6:0]             fill8;
+  logic [6:0]             hold8;
+  logic [7:0]             base8;
+  logic [8:0]             end8;
+  logic [LANES-1:0][8:0]  position;
+  logic [8:0]             open_at8;
+  logic [LANES-1:0][71:0] fine;
+
+  assign is_pass8 = s8_valid && s8_kind == TOKEN_PASS;
+  assign base8    = s8_roll ? {1'b0, hold8} + 8'd1 : {1'b0, fill8};
+  assign end8     = {1'b0, base8} + {1'b0, s8_total};
+
+  assign open_at8 = {1'b0, base8} + {1'b0, s8_open_offset};
+
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      logic [8:0]  sum;
+      logic [63:0] kept_field;
+      logic [64:0] segment;
+
+      sum = {1'b0, base8};
+      for (int q = 0; q < p; q++) begin
+        sum = sum + {2'd0, s8_length[q]};
+      end
+      position[p] = sum;
+      kept_field = s8_kept[p] ? s8_field[p] : 64'd0;
+      segment    = s8_first[p] ? {kept_field, s8_pass_bit[p]} : {1'b0, kept_field};
+      fine[p]    = {7'd0, segment} << sum[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill8 <= '0;
+    end else if (s8_valid) begin
+      fill8 <= is_pass8 ? end8[6:0] : 7'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (is_pass8 && |s8_new_open) begin
+      hold8 <= open_at8[6:0];
+    end
+  end
+
+  logic                   s9_valid;
+  logic [1:0]             s9_kind;
+  logic                   s9_buf;
+  logic                   s9_roll;
+  logic                   s9_commit;
+  logic                   s9_new_open;
+  logic [8:0]             s9_open_at;
+  logic [4:0]             s9_records;
+  logic [4:0]             s9_passed;
+  logic [7:0]             s9_total;
+  logic [7:0]             s9_base;
+  logic [8:0]             s9_end;
+  logic [LANES-1:0][3:0]  s9_byte;
+  logic [LANES-1:0][71:0] s9_fine;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s9_valid <= 1'b0;
+    end else begin
+      s9_valid <= s8_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s8_valid) begin
+      s9_kind     <= s8_kind;
+      s9_buf      <= s8_buf;
+      s9_roll     <= s8_roll;
+      s9_commit   <= s8_commit;
+      s9_new_open <= |s8_new_open;
+      s9_open_at  <= open_at8;
+      s9_records  <= s8_records;
+      s9_passed   <= s8_passed;
+      s9_total    <= s8_total;
+      s9_base     <= base8;
+      s9_end      <= end8;
+    end
+    if (is_pass8) begin
+      for (int p = 0; p < LANES; p++) begin
+        s9_byte[p] <= position[p][6:3];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < LANES; p++) begin : g_s9_fine
+    sfe_part_register #(.WIDTH(72)) u_fine (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (is_pass8),
+      .d       (fine[p]),
+      .q       (s9_fine[p])
+    );
+  end
+
+  // S9 CROSSBAR
+  // A pass adds at most 128 bits, so the segments never overlap once each is
+  // rotated to its byte in the result word.
+  logic [127:0] chunk;
+
+  always_comb begin
+    chunk = '0;
+    for (int p = 0; p < LANES; p++) begin
+      logic [255:0] doubled;
+
+      doubled = {128'd0, 56'd0, s9_fine[p]} << {s9_byte[p], 3'd0};
+      chunk   = chunk | doubled[127:0] | doubled[255:128];
+    end
+  end
+
+  logic         s10_valid;
+  logic [1:0]   s10_kind;
+  logic         s10_buf;
+  logic         s10_roll;
+  logic         s10_commit;
+  logic         s10_new_open;
+  logic [8:0]   s10_open_at;
+  logic [4:0]   s10_records;
+  logic [4:0]   s10_passed;
+  logic [7:0]   s10_total;
+  logic [7:0]   s10_base;
+  logic [8:0]   s10_end;
+  logic [127:0] s10_chunk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s10_valid <= 1'b0;
+    end else begin
+      s10_valid <= s9_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s9_valid) begin
+      s10_kind     <= s9_kind;
+      s10_buf      <= s9_buf;
+      s10_roll     <= s9_roll;
+      s10_commit   <= s9_commit;
+      s10_new_open <= s9_new_open;
+      s10_open_at  <= s9_open_at;
+      s10_records  <= s9_records;
+      s10_passed   <= s9_passed;
+      s10_total    <= s9_total;
+      s10_base     <= s9_base;
+      s10_end      <= s9_end;
+    end
+  end
+
+  sfe_part_register #(.WIDTH(128)) u_chunk (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (s9_valid && s9_kind == TOKEN_PASS),
+    .d       (chunk),
+    .q       (s10_chunk)
+  );
+
+  // S10 PACKER
+  // The pass bit of a record that is still open is written as 0 and its
+  // fields follow speculatively. If the record fails, the packer returns to
+  // the bit after that placeholder; if it passes, the placeholder is set.
+  // Words from the placeholder's word onward stay uncommitted until then.
+  logic [127:0] acc;
+  logic         acc_used;   // the accumulator holds payload bits
+  logic [23:0]  stream_len;
+  logic [15:0]  record_count;
+  logic [15:0]  pass_count;
+  logic         open;
+  logic [6:0]   hold_pos;
+  logic         hold_pushed;
+  logic [3:0]   hold_entry;
+  logic [23:0]  hold_len;
+  logic [127:0] hold_word;
+
+  logic [3:0]   queue_head;
+  logic [3:0]   queue_commit;
+  logic [3:0]   queue_tail;
+  logic [DEPTH-1:0][127:0] queue_data;
+  logic [DEPTH-1:0]        queue_last;
+  logic [DEPTH-1:0]        patch_flag;
+  logic [DEPTH-1:0][6:0]   patch_pos;
+  logic                    queue_readable;
+  logic [127:0]            queue_word;
+  logic                    queue_word_last;
+  logic                    queue_pop;
+
+  logic         is_pass;
+  logic         is_head;
+  logic         is_flush;
+  logic         is_tail;
+  logic [127:0] acc_base;
+  logic [23:0]  stream_base;
+  logic [3:0]   tail_base;
+  logic [4:0]   dropped;
+  logic [127:0] low_mask;
+  logic [127:0] word_low;
+  logic [127:0] word_high;
+  logic         pass_push;
+  logic [127:0] open_word;
+
+  assign is_pass  = s10_valid && s10_kind == TOKEN_PASS;
+  assign is_head  = s10_valid && s10_kind == TOKEN_HEAD;
+  assign is_flush = s10_valid && s10_kind == TOKEN_FLUSH;
+  assign is_tail  = s10_valid && s10_kind == TOKEN_TAIL;
+
+  function automatic logic [3:0] queue_next(input logic [3:0] index);
+    return (index == 4'(DEPTH - 1)) ? 4'd0 : index + 4'd1;
+  endfunction
+
+  always_comb begin
+    acc_base    = acc;
+    stream_base = stream_len;
+    tail_base   = queue_tail;
+    dropped     = '0;
+    if (is_pass && s10_roll) begin
+      acc_base    = hold_word;
+      stream_base = hold_len + 24'd1;
+      if (hold_pushed) begin
+        tail_base = hold_entry;
+        dropped   = (queue_tail >= hold_entry) ? 5'(queue_tail - hold_entry) : 5'(queue_tail) + 5'(DEPTH) - 5'(hold_entry);
+      end
+    end else if (is_pass && s10_commit && !hold_pushed) begin
+      acc_base = acc | (128'd1 << hold_pos);
+    end
+
+    low_mask  = s10_base[7] ? 128'd0 : ({128{1'b1}} << s10_base[6:0]);
+    word_low  = acc_base | (s10_chunk & low_mask);
+    word_high = s10_chunk & ~low_mask;
+    pass_push = s10_end[8] || s10_end[7];
+
+    open_word = (s10_open_at >= 9'd128) ? word_high : word_low;
+    open_word = open_word & ~({128{1'b1}} << s10_open_at[6:0]);
+  end
+
+  // PUSH INTO THE RESULT QUEUE
+  logic         push;
+  logic [127:0] push_data;
+  logic         push_last;
+
+  always_comb begin
+    push      = 1'b0;
+    push_data = word_low;
+    push_last = 1'b0;
+    if (is_pass) begin
+      push = pass_push;
+    end else if (is_head) begin
+      push      = 1'b1;
+      push_data = {127'd0, s10_buf};
+    end else if (is_flush) begin
+      push      = acc_used;
+      push_data = acc;
+    end else if (is_tail) begin
+      push      = 1'b1;
+      push_data = {72'd0, stream_len, pass_count, record_count};
+      push_last = 1'b1;
+    end
+  end
+
+  logic         open_next;
+  logic         hold_pushed_next;
+  logic [3:0]   hold_entry_next;
+  logic [3:0]   tail_next;
+
+  always_comb begin
+    open_next        = 1'b0;
+    hold_pushed_next = hold_pushed;
+    hold_entry_next  = hold_entry;
+    if (is_pass && s10_new_open) begin
+      open_next        = 1'b1;
+      hold_pushed_next = s10_open_at < 9'd128 && pass_push;
+      hold_entry_next  = tail_base;
+    end else if (is_pass && open && !s10_roll && !s10_commit) begin
+      open_next = 1'b1;
+      if (!hold_pushed && pass_push) begin
+        hold_pushed_next = 1'b1;
+        hold_entry_next  = tail_base;
+      end
+    end
+    tail_next = push ? queue_next(tail_base) : tail_base;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open         <= 1'b0;
+      queue_head   <= '0;
+      queue_commit <= '0;
+      queue_tail   <= '0;
+    end else begin
+      if (s10_valid) begin
+        open         <= open_next;
+        queue_tail   <= tail_next;
+        queue_commit <= (open_next && hold_pushed_next) ? hold_entry_next : tail_next;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_next(queue_head);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (is_pass) begin
+      acc          <= pass_push ? word_high : word_low;
+      acc_used     <= s10_end[6:0] != 7'd0;
+      stream_len   <= stream_base + {16'd0, s10_total};
+      record_count <= record_count + {11'd0, s10_records};
+      pass_count   <= pass_count + {11'd0, s10_passed};
+      hold_pushed  <= hold_pushed_next;
+      hold_entry   <= hold_entry_next;
+      if (s10_new_open) begin
+        hold_pos  <= s10_open_at[6:0];
+        hold_len  <= stream_base + 24'(s10_open_at - {1'b0, s10_base});
+        hold_word <= open_word;
+      end
+    end else if (is_head || is_flush) begin
+      acc      <= '0;
+      acc_used <= 1'b0;
+      if (is_head) begin
+        stream_len   <= '0;
+        record_count <= '0;
+        pass_count   <= '0;
+      end
+    end
+  end
+
+  // RESULT QUEUE
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_queue
+    logic write;
+
+    assign write = push && tail_base == 4'(e);
+
+    sfe_part_register #(.WIDTH(128)) u_entry (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (write),
+      .d       (push_data),
+      .q       (queue_data[e])
+    );
+
+    always_ff @(posedge clk) begin
+      if (write) begin
+        queue_last[e] <= push_last;
+        patch_flag[e] <= 1'b0;
+      end else if (is_pass && s10_commit && hold_pushed && hold_entry == 4'(e)) begin
+        patch_flag[e] <= 1'b1;
+        patch_pos[e]  <= hold_pos;
+      end
+    end
+  end
+
+  assign queue_readable = queue_head != queue_commit;
+
+  always_comb begin
+    logic       flag;
+    logic [6:0] patch_bit;
+
+    queue_word      = '0;
+    queue_word_last = 1'b0;
+    flag            = 1'b0;
+    patch_bit        = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (queue_head == 4'(e)) begin
+        queue_word      = queue_data[e];
+        queue_word_last = queue_last[e];
+        flag            = patch_flag[e];
+        patch_bit        = patch_pos[e];
+      end
+    end
+    if (flag) begin
+      queue_word[patch_bit] = 1'b1;
+    end
+  end
+
+  // CREDITS AND ROW RELEASE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= '0;
+      row_free      <= '0;
+    end else begin
+      credit_return <= 5'(queue_pop) + 5'(s10_valid && !push) + dropped;
+      row_free      <= is_tail ? (s10_buf ? 2'b10 : 2'b01) : 2'b00;
+    end
+  end
+
+  // OVERFLOW MEMORY
+  // Words go straight to the output queue while the memory is empty. Once it
+  // holds data it is read first, and writes wait, so order is kept.
+  logic [7:0] store_write;
+  logic [7:0] store_read;
+  logic [8:0] store_count;
+  logic       read_pending;
+  logic       read_pending_last;
+  logic       read_issue;
+  logic       write_issue;
+  logic       direct;
+  logic [1:0] output_count;
+
+  logic [TRAILER_SLOTS-1:0][7:0] trailer_addr;
+  logic [1:0]                    trailer_head;
+  logic [2:0]                    trailer_count;
+  logic                          trailer_full;
+  logic                          read_is_last;
+
+  assign trailer_full = trailer_count == 3'(TRAILER_SLOTS);
+  assign read_issue   = store_count != 9'd0 && ({1'b0, output_count} + 3'(read_pending) < 3'(OUTPUT_DEPTH));
+  assign direct       = queue_readable && store_count == 9'd0 && !read_pending && output_count < 2'(OUTPUT_DEPTH);
+  assign write_issue  = queue_readable && !direct && !read_issue && !store_count[8]
+                     && !(queue_word_last && trailer_full);
+  assign queue_pop    = direct || write_issue;
+  assign read_is_last = trailer_count != 3'd0 && trailer_addr[trailer_head] == store_read;
+
+  assign result_ce    = (read_issue || write_issue) && !test_mode;
+  assign result_we    = write_issue;
+  assign result_addr  = read_issue ? store_read : store_write;
+  assign result_wdata = queue_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_write   <= '0;
+      store_read    <= '0;
+      store_count   <= '0;
+      read_pending  <= 1'b0;
+      trailer_head  <= '0;
+      trailer_count <= '0;
+    end else begin
+      read_pending  <= read_issue;
+      store_count   <= store_count + 9'(write_issue) - 9'(read_issue);
+      trailer_count <= trailer_count + 3'(write_issue && queue_word_last) - 3'(read_issue && read_is_last);
+      if (write_issue) begin
+        store_write <= store_write + 8'd1;
+      end
+      if (read_issue) begin
+        store_read <= store_read + 8'd1;
+        if (read_is_last) begin
+          trailer_head <= trailer_head + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read_pending_last <= read_is_last;
+    end
+    if (write_issue && queue_word_last) begin
+      trailer_addr[2'(trailer_head + 2'(trailer_count))] <= store_write;
+    end
+  end
+
+  // OUTPUT QUEUE
+  // out_ready only shifts this queue; every other decision uses its count.
+  logic [OUTPUT_DEPTH-1:0][127:0] output_data;
+  logic [OUTPUT_DEPTH-1:0]        output_last;
+  logic [OUTPUT_DEPTH-1:0]        output_valid;
+  logic                           output_pop;
+  logic                           output_push;
+  logic [127:0]                   output_in;
+  logic                           output_in_last;
+  logic [1:0]                     output_slot;
+
+  assign output_count   = 2'(output_valid[0]) + 2'(output_valid[1]) + 2'(output_valid[2]);
+  assign output_pop     = output_valid[0] && out_ready;
+  assign output_push    = read_pending || direct;
+  assign output_in      = read_pending ? result_rdata : queue_word;
+  assign output_in_last = read_pending ? read_pending_last : queue_word_last;
+  assign output_slot    = output_count - 2'(output_pop);
+
+  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_output
+    logic take_new;
+    logic take_next;
+
+    assign take_new  = output_push && output_slot == 2'(i);
+    if (i < OUTPUT_DEPTH - 1) begin : g_shift
+      assign take_next = output_pop && output_valid[i+1];
+    end else begin : g_end
+      assign take_next = 1'b0;
+    end
+
+    sfe_part_register #(.WIDTH(129)) u_entry (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (take_new || take_next),
+      .d       (take_new ? {output_in_last, output_in} : {output_last[(i + 1) % OUTPUT_DEPTH], output_data[(i + 1) % OUTPUT_DEPTH]}),
+      .q       ({output_last[i], output_data[i]})
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        output_valid[i] <= 1'b0;
+      end else if (take_new) begin
+        output_valid[i] <= 1'b1;
+      end else if (output_pop) begin
+        output_valid[i] <= (i < OUTPUT_DEPTH - 1) ? output_valid[(i + 1) % OUTPUT_DEPTH] : 1'b0;
+      end
+    end
+  end
+
+  assign out_valid = output_valid[0];
+  assign out_last  = output_last[0];
+  assign out_data  = output_data[0];
+
+endmodule

@@ -1,0 +1,79 @@
+include = "signoff/sfe_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sfe_top/synth/sfe_top.v"
+def = "build/sfe_top/6_final.def"
+gds = "build/sfe_top/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "ddr5_phy"
+lef = "views/ddr5_phy.lef"
+model = ["tb/ddr5_phy_model.sv"]
+lib = { slow = "views/ddr5_phy_ss.lib", typical = "views/ddr5_phy_tt.lib", fast = "views/ddr5_phy_ff.lib" }
+
+[[macro]]
+name = "sfe_part"
+lef = "build/sfe_part/views/sfe_part.lef"
+gds = "build/sfe_part/6_final.gds"
+lib = { slow = "build/sfe_part/views/sfe_part_ss.lib", typical = "build/sfe_part/views/sfe_part_tt.lib", fast = "build/sfe_part/views/sfe_part_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sfe_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfe_top.sdc"]
+
+# CLOCKS
+[[timing.clock]]
+name = "ck_ref"
+period_ns = 0.357
+uncertainty_ns = [0.008, 0.021]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted at any time, released through u_core_reset_sync and u_apb_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge", "u_apb.armed", "u_core_reset_sync.rst_n"]
+reason = "request and acknowledge levels, core ready and core reset, each into an sfe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_addr", "u_apb.held_wdata", "u_apb.held_write", "u_apb.core_rdata", "u_apb.core_error"]
+reason = "held until the far side's synchronizer has passed the request or the acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in function mode, so no chain samples scan_in"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow, and the RTL ties scan_out low"
