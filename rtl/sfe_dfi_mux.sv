@@ -136,7 +136,7 @@ module sfe_dfi_mux (
     end
   end
 
-  assign may_request = mc_rst_n & ~mc_scan_req & ~grant & (recovery_state == RECOVERY_IDLE);
+  assign may_request = mc_reset_q & ~mc_scan_req & ~grant & (recovery_state == RECOVERY_IDLE);
   assign recovery    = (recovery_state != RECOVERY_IDLE);
 
   // ---------------------------------------------------------------------

@@ -60,7 +60,8 @@ module sfe_seq (
   logic        descriptor_valid;
   descriptor_t descriptor;
   logic        take;
-  logic        load;
+  logic        taken;       // the descriptor register loads
+  logic        load;        // the schedulers load
   logic        retire;
 
   logic [1:0]  rows_left;
@@ -176,11 +177,19 @@ module sfe_seq (
   // A descriptor retires once its last row has had its first RD. The next
   // one starts at once if it lists the same banks, because the bank state
   // carries over; otherwise it waits until every bank is closed and settled.
-  logic continues;
+  logic continues;   // registered, and held off for a cycle after a push
   logic seen_one;    // a descriptor has been taken since reset
 
-  assign continues  = seen_one & (entries[head].banks == descriptor.banks)
-                    & (entries[head].last_bank == descriptor.last_bank);
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      continues <= 1'b0;
+    end else begin
+      continues <= seen_one & ~push
+                 & (entries[head].banks == descriptor.banks)
+                 & (entries[head].last_bank == descriptor.last_bank);
+    end
+  end
+
   assign queue_full = (queue_count == 3'(QUEUE_DEPTH));
   assign take       = ~descriptor_valid & (queue_count != 3'd0) & ((&quiet) | continues) & ~abort;
   assign retire     = descriptor_valid & ~taken & ~load & ~(|rows_left);
@@ -203,7 +212,6 @@ module sfe_seq (
 
   // The descriptor register takes the head a cycle after the take, and the
   // schedulers load it a cycle after that.
-  logic       taken;
   logic [1:0] taken_head;
 
   always_ff @(posedge clk) begin

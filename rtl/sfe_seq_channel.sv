@@ -73,6 +73,20 @@ module sfe_seq_channel #(
   logic                        last_read_slot;
   logic                        activate_turn;
 
+  // chosen command, applied a cycle later
+  logic                        applied_read;
+  logic                        applied_read_slot;
+  logic [1:0]                  applied_read_bank;
+  logic                        applied_first;
+  logic                        applied_finish;
+  logic                        applied_precharge;
+  logic [1:0]                  applied_precharge_bank;
+  logic                        applied_activate;
+  logic                        applied_activate_slot;
+  logic [1:0]                  applied_activate_bank;
+  logic                        applied_activate_buffer;
+  logic [15:0]                 applied_activate_row;
+
   // partition buffers
   logic [1:0][1:0][1:0]        buffer_state;
   logic [1:0][1:0]             freed_seen;
@@ -81,8 +95,8 @@ module sfe_seq_channel #(
 
   // read tags
   tag_t                        tags [TAG_DEPTH];
-  logic [3:0]                  tag_write;
-  logic [3:0]                  tag_read;
+  logic [4:0]                  tag_write;
+  logic [4:0]                  tag_read;
   logic [4:0]                  tag_count;
   logic [1:0]                  word_index;
 
@@ -123,8 +137,8 @@ module sfe_seq_channel #(
   // COMMAND CHOICE
   // ---------------------------------------------------------------------
 
-  // At most one command every other cycle: a RD first, then a PRE, then an
-  // ACT. The choice is registered and applied to the state a cycle later,
+  // At most one command every other cycle: a RD first, then an ACT, then a
+  // PRE. The choice is registered and applied to the state a cycle later,
   // so that the wide state updates stay off the choice's path; the cycle
   // without a command keeps the next choice from seeing stale state.
   logic [1:0]       read_ready;
@@ -165,7 +179,7 @@ module sfe_seq_channel #(
   assign read_finish = applied_read & applied_finish;
 
   assign precharge_ready = bank_open & ~bank_owned & ras_done & rtp_done;
-  assign precharge_go    = ~issued & ~read_go & (|precharge_ready);
+  assign precharge_go    = ~issued & ~read_go & ~activate_go & (|precharge_ready);
 
   always_comb begin
     precharge_bank = '0;
@@ -214,7 +228,7 @@ module sfe_seq_channel #(
   end
 
   assign activate_buffer = (buffer_state[activate_slot][0] != BUFFER_FREE);
-  assign activate_go     = ~issued & activate_enable & ~drain & ~read_go & ~precharge_go
+  assign activate_go     = ~issued & activate_enable & ~drain & ~read_go
                          & rrd_done & faw_done & (|slot_wants) & bank_found;
 
   // COMMAND ENCODING
@@ -236,15 +250,15 @@ module sfe_seq_channel #(
       cs_n_next  = 1'b0;
       ca_p0_next = {code, 1'b1, CA_RD};
       ca_p1_next = {1'b0, 1'b1, 1'b1, 1'b0, current_burst[read_slot], 2'b00};
-    end else if (precharge_go) begin
-      code       = bank_code[precharge_bank];
-      cs_n_next  = 1'b0;
-      ca_p0_next = {code, 1'b0, CA_PREPB};
     end else if (activate_go) begin
       code       = bank_code[activate_bank];
       cs_n_next  = 1'b0;
       ca_p0_next = {code, activate_row[3:0], 2'b00};
       ca_p1_next = activate_row[15:4];
+    end else if (precharge_go) begin
+      code       = bank_code[precharge_bank];
+      cs_n_next  = 1'b0;
+      ca_p0_next = {code, 1'b0, CA_PREPB};
     end
   end
 
@@ -268,19 +282,6 @@ module sfe_seq_channel #(
   assign cmd_ca_p1 = {2'b00, ca_p1_q};
 
   // CHOSEN COMMAND
-  logic        applied_read;
-  logic        applied_read_slot;
-  logic [1:0]  applied_read_bank;
-  logic        applied_first;
-  logic        applied_finish;
-  logic        applied_precharge;
-  logic [1:0]  applied_precharge_bank;
-  logic        applied_activate;
-  logic        applied_activate_slot;
-  logic [1:0]  applied_activate_bank;
-  logic        applied_activate_buffer;
-  logic [15:0] applied_activate_row;
-
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       applied_read      <= 1'b0;
@@ -589,7 +590,15 @@ module sfe_seq_channel #(
   logic tag_pop;
   logic word_last;
 
-  assign tag_head  = tags[tag_read];
+  always_comb begin
+    tag_head = '0;
+    for (int index = 0; index < TAG_DEPTH; index++) begin
+      if (tag_read == 5'(index)) begin
+        tag_head = tags[index];
+      end
+    end
+  end
+
   assign accept    = raw_valid & (tag_count != 5'd0) & ~abort;
   assign tag_pop   = accept & (word_index == 2'd3);
   assign word_last = tag_pop & tag_head.last;
@@ -611,10 +620,10 @@ module sfe_seq_channel #(
       word_index <= '0;
     end else begin
       if (applied_read) begin
-        tag_write <= tag_write + 4'd1;
+        tag_write <= (tag_write == 5'(TAG_DEPTH - 1)) ? 5'd0 : tag_write + 5'd1;
       end
       if (tag_pop) begin
-        tag_read <= tag_read + 4'd1;
+        tag_read <= (tag_read == 5'(TAG_DEPTH - 1)) ? 5'd0 : tag_read + 5'd1;
       end
       if (accept) begin
         word_index <= word_index + 2'd1;
@@ -624,8 +633,10 @@ module sfe_seq_channel #(
   end
 
   // ABORT CLOSES
-  // After an abort each row that a partition has started to receive gets
-  // one more word with row_last, so that its buffer is filtered and freed.
+  // After an abort each row whose buffer was taken at its ACT and whose last
+  // word has not come back gets one more word with row_last, behind every
+  // word already on its way, so that the buffer is filtered and freed by
+  // its own row_free.
   logic       close_go;
   logic       close_slot;
   logic       close_buffer;
@@ -692,7 +703,10 @@ module sfe_seq_channel #(
             end
             BUFFER_RESERVED: begin
               if (abort) begin
-                buffer_state[slot][buffer] <= BUFFER_FREE;
+                close_pending[slot][buffer] <= 1'b1;
+              end else if (close_go && close_slot == 1'(slot) && close_buffer == 1'(buffer)) begin
+                close_pending[slot][buffer] <= 1'b0;
+                buffer_state[slot][buffer]  <= BUFFER_FILLED;
               end else if (read_first && applied_read_slot == 1'(slot)
                            && current_buffer[slot] == 1'(buffer)) begin
                 buffer_state[slot][buffer] <= BUFFER_GIVEN;
@@ -754,7 +768,8 @@ module sfe_seq_channel #(
           write <= activate_go & (activate_slot == 1'(slot)) & (activate_buffer == 1'(buffer));
         end
       end
-      assign mark  = abort & (buffer_state[slot][buffer] == BUFFER_GIVEN);
+      assign mark  = abort & ((buffer_state[slot][buffer] == BUFFER_GIVEN)
+                            | (buffer_state[slot][buffer] == BUFFER_RESERVED));
 
       sfe_clock_gate u_gate (
         .clk     (clk),

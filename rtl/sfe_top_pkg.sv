@@ -4,7 +4,7 @@ package sfe_top_pkg;
   localparam int LANES = 12;  // column lanes of sfe_part as instantiated
 
   // READ RETURN
-  localparam int TAG_DEPTH    = 16;  // bursts in flight on one subchannel
+  localparam int TAG_DEPTH    = 18;  // bursts in flight at T_RL 63, one every 4 cycles
   localparam int RETURN_DELAY = 6;   // PHY pins to staging write
 
   // DESCRIPTOR AS QUEUED

@@ -10,6 +10,11 @@ gds = "build/sfe_part/6_final.gds"
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The bench runs the partition where it stands in the top, beside the PHY.
+[[macro]]
+name = "ddr5_phy"
+model = ["tb/ddr5_phy_model.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfe_part.sdc"]
