@@ -1,0 +1,80 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := flow
+.DELETE_ON_ERROR:
+.PHONY: flow FORCE
+
+BUILD := build
+PART_BUILD := $(BUILD)/sfe_part
+TOP_BUILD := $(BUILD)/sfe_top
+
+RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
+RTL_FILES := $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv)))
+
+# Left empty, the partition keeps the RTL's own LANES.
+LANES ?=
+
+SYNTH_THREADS := 4
+PNR_THREADS := 8
+
+PART_SDC := $(firstword $(wildcard constraints/sfe_part.sdc) $(PART_BUILD)/clock_only.sdc)
+TOP_SDC := $(firstword $(wildcard constraints/sfe_top.sdc) $(TOP_BUILD)/clock_only.sdc)
+
+PHY_LEF := views/ddr5_phy.lef
+PHY_LIB := views/ddr5_phy_ss.lib
+SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+PART_VIEWS := $(PART_BUILD)/views
+
+FLOW_CONFIG := flow/config/asap7.tcl flow/scripts/load.tcl
+
+# Rewrites the stamp $@ only when the files $(1) or the words $(2) change, so
+# a stage reruns when its inputs change in content, not in date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's/ .*//'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# Clock-only constraints stand in until the timing constraints exist.
+$(PART_BUILD)/clock_only.sdc:
+	@mkdir -p $(@D)
+	@echo 'create_clock -name clk_core -period 714 [get_ports clk]' > $@
+	@echo 'set_clock_uncertainty -setup 21 [all_clocks]' >> $@
+	@echo 'set_clock_uncertainty -hold 8 [all_clocks]' >> $@
+
+$(TOP_BUILD)/clock_only.sdc:
+	@mkdir -p $(@D)
+	@echo 'create_clock -name ck_ref -period 357 [get_ports ck_ref]' > $@
+	@echo 'create_generated_clock -name clk_core -source [get_ports ck_ref] -divide_by 2 [get_pins u_phy/clk_core]' >> $@
+	@echo 'create_clock -name pclk -period 5000 [get_ports pclk]' >> $@
+	@echo 'set_clock_uncertainty -setup 21 [all_clocks]' >> $@
+	@echo 'set_clock_uncertainty -hold 8 [all_clocks]' >> $@
+
+flow: part-place top-place
+
+# CHECKS AND PICTURES
+LAYOUT_VIEWS := PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) PART_VIEWS=$(PART_VIEWS)
+
+.PHONY: check-floorplan pictures early-part early-top
+check-floorplan:
+	@status=0; \
+	for level in sfe_part sfe_top; do \
+	  DESIGN=$$level CHECK_DEF=$(BUILD)/$$level/4_place.def $(LAYOUT_VIEWS) openroad -exit flow/check_floorplan.tcl \
+	    > $(BUILD)/$$level/check_floorplan.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|check_floorplan)' $(BUILD)/$$level/check_floorplan.log || { echo "$$level: no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
+runs/%_place.png: $(BUILD)/%/4_place.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=$* PICTURE_DEF=$(BUILD)/$*/4_place.def PICTURE_PNG=$@ PICTURE_WIDTH=600 $(LAYOUT_VIEWS) \
+	  openroad -exit flow/scripts/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+pictures: runs/sfe_part_place.png runs/sfe_top_place.png
+
+early-part: $(PART_BUILD)/4_place.odb
+	signoff run signoff/sfe_part.toml --early $(PART_BUILD)/4_place.def
+
+early-top: $(TOP_BUILD)/4_place.odb
+	signoff run signoff/sfe_top.toml --early $(TOP_BUILD)/4_place.def
+
+include $(wildcard tools/*.mk)
+include $(wildcard mk/*.mk)

@@ -1,0 +1,39 @@
+set design sfe_part
+set clock_port clk
+set macro_lefs [list $sram_lef]
+set macro_libs [list $sram_lib]
+
+# FLOORPLAN
+# Utilization counts standard cells and taps over the core less the SRAMs
+# and their halos.
+set target_utilization 0.56
+set aspect_ratio 0.90          ;# core height over width
+set core_margin 1.08
+set sram_halo 2.0
+set pin_band_width 27.0        ;# logic between the staging pair and the spine edge
+set pin_layers {M4 M6}
+set pin_groups {
+  row_*
+  cfg_*
+  {clk rst_n scan_en test_mode}
+  scan_*
+  row_free*
+  out_*
+}
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# PDN
+set pdn_pin_layer M6
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# SCAN
+set scan_fanout 24
+set scan_exclude {*reset_sync*}
+set sync_first_stage {*.stage1*}
+
+# PLACE
+set place_density 0.66

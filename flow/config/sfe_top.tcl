@@ -1,0 +1,49 @@
+set design sfe_top
+set part_master sfe_part
+set phy_master ddr5_phy
+set macro_lefs [list $sram_lef $::env(PHY_LEF) $::env(PART_VIEWS)/sfe_part.lef]
+set macro_libs [list $sram_lib $::env(PHY_LIB) $::env(PART_VIEWS)/sfe_part_ss.lib]
+
+# FLOORPLAN
+# The die is an L: the memory controller takes the bottom-right notch.
+set notch_width_share 0.40
+set notch_height_share 0.35
+set core_margin 1.08
+set edge_margin 8.0            ;# die edge to the partitions, west, east and north
+set spine_width 10.0
+set pair_gap 6.0
+set result_band 15.0           ;# notch top to the lower pair, for the res_ registers
+set phy_halo 5.0
+set phy_notch_gap 5.0          ;# PHY east side to the notch
+set pll_corner 20.0            ;# north-east corner of the PHY
+set sram_halo 2.0
+set rbuf_channel 10.0          ;# pin channel of u_rbuf0 behind u_rbuf1
+set row_halo 1.08              ;# rows kept off every macro
+
+# PORTS
+# Edge, layers and name patterns; ports go in this order from the south
+# (west edges) or from the west (north edges).
+set port_plan {
+  west        {M4}    {rst_n presetn pclk test_mode apb_* scan_*}
+  notch_west  {M4 M6} {ck_ref ctrl_clk mc_*}
+  notch_north {M5}    {res_*}
+}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PDN
+set pdn_pin_layer M9
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m8_strap {-width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0}
+set m9_strap {-width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0}
+
+# SCAN
+set scan_fanout 24
+set scan_exclude {*reset_sync*}
+set sync_first_stage {*.stage1*}
+
+# PLACE
+set place_density 0.55

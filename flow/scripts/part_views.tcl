@@ -1,0 +1,54 @@
+source flow/scripts/load.tcl
+
+read_checkpoint 4_place
+
+# The port drivers stay out of the views, or every arc would count them.
+set ::port_drivers 0
+setup_timing
+estimate_parasitics -placement
+
+set views_dir $::env(PART_VIEWS)
+file mkdir $views_dir
+write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+
+# PIN ACCESS
+# The abstract blocks every layer over the whole outline, its own pins
+# too. On the pin layers the blockage is pulled back from the spine edge
+# along the pin band, so the top can reach each pin from the spine.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die xMax] / double($dbu)}]
+set height [expr {[$die yMax] / double($dbu)}]
+set band_bottom $height
+set band_top 0.0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    set band_bottom [expr {min($band_bottom, [$box yMin] / double($dbu))}]
+    set band_top [expr {max($band_top, [$box yMax] / double($dbu))}]
+  }
+}
+set pull_back 0.3
+set obstruction [format "     RECT  0 0 %.3f %.3f ;\n     RECT  %.3f 0 %.3f %.3f ;\n     RECT  %.3f %.3f %.3f %.3f ;" \
+  [expr {$width - $pull_back}] $height \
+  [expr {$width - $pull_back}] $width [expr {$band_bottom - 0.5}] \
+  [expr {$width - $pull_back}] [expr {$band_top + 0.5}] $width $height]
+
+set lef_file [open $views_dir/$design.lef]
+set lef [read $lef_file]
+close $lef_file
+foreach layer $pin_layers {
+  set whole [format "    LAYER %s ;\n     RECT  0 0 %s %s ;" $layer [format %g $width] [format %g $height]]
+  if {[string first $whole $lef] < 0} {
+    error "no whole-outline blockage on $layer in the abstract"
+  }
+  set lef [string map [list $whole "    LAYER $layer ;\n$obstruction"] $lef]
+}
+set lef_file [open $views_dir/$design.lef w]
+puts -nonewline $lef_file $lef
+close $lef_file
+write_timing_model -library_name ${design}_ss $views_dir/${design}_ss.lib

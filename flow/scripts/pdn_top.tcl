@@ -1,0 +1,65 @@
+source flow/scripts/load.tcl
+
+read_checkpoint 2_floorplan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# PLL CORNER
+# The M8 and M9 mesh leaves the PHY's north-east corner free, so the grid
+# is kept off it by a blockage on both layers.
+set tech [[ord::get_db] getTech]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $phy_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set corner [expr {round($pll_corner * $dbu)}]
+  foreach layer {M8 M9} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {[$box xMax] - $corner}] [expr {[$box yMax] - $corner}] [$box xMax] [$box yMax]
+  }
+}
+
+# CORE GRID
+# Rails and M5/M6 straps in the top's own rows, and an M8/M9 mesh over
+# the whole die whose M9 straps are the supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 {*}$m5_strap
+add_pdn_stripe -grid core -layer M6 {*}$m6_strap
+add_pdn_stripe -grid core -layer M8 {*}$m8_strap
+add_pdn_stripe -grid core -layer M9 {*}$m9_strap
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Via stacks from the M9 straps down to the partitions' M6 supply pins.
+define_pdn_grid -name partitions -macro -cells $part_master -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+
+# PHY
+# The M8 straps take the PHY's vertical M7 supply pins.
+define_pdn_grid -name phy -macro -cells $phy_master -voltage_domains CORE
+add_pdn_connect -grid phy -layers {M7 M8} -cut_pitch 0.114
+
+# SRAMS
+define_pdn_grid -name sram -macro -cells $sram_master -halo [list $row_halo $row_halo $row_halo $row_halo] \
+  -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_checkpoint 3_pdn
