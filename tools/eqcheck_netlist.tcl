@@ -1,0 +1,13 @@
+source flow/scripts/load.tcl
+
+read_checkpoint 4_place
+
+# The chains end on the scan outputs, which the RTL ties low.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(EQCHECK_NETLIST)

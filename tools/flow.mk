@@ -1,0 +1,129 @@
+SYNTH := gatesyn
+PNR := laypnr
+EQCHECK := eqcheck
+
+.PHONY: part-synth part-floorplan part-pdn part-place part-views part-lanes
+.PHONY: top-synth top-floorplan top-pdn top-place eqcheck-part eqcheck-top
+
+SYNTH_SCRIPTS := tools/synth.tcl flow/config/asap7.tcl
+LANES_TRIALS := 6 8 10 12 14
+
+# SYNTHESIS
+# $(1) top, $(2) folder, $(3) constraints, $(4) parameters, $(5) black boxes,
+# $(6) macro Liberty
+define synthesize
+	@mkdir -p $(2)
+	@rm -rf $(2)/stages
+	@start=$$(date +%s); \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_PARAMS="$(4)" \
+	SYNTH_BLACKBOXES="$(5)" SYNTH_MACRO_LIBS="$(6)" SYNTH_SDC=$(3) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth.log; exit 1; }; \
+	echo "synthesis $$(( $$(date +%s) - start )) s" >> $(2)/../stage_times.txt
+	@grep FLOW-040 $(2)/synth.log
+endef
+
+$(PART_BUILD)/synth/inputs.sha256: $(PART_SDC) FORCE
+	$(call content_stamp,$(RTL_FILES) $(SYNTH_SCRIPTS) $(PART_SDC) $(SRAM_LIB),LANES=$(LANES))
+
+$(PART_BUILD)/synth/sfe_part.v: $(PART_BUILD)/synth/inputs.sha256
+	$(call synthesize,sfe_part,$(@D),$(PART_SDC),$(if $(LANES),LANES=$(LANES)),,$(SRAM_LIB))
+
+part-synth: $(PART_BUILD)/synth/sfe_part.v
+
+$(PART_BUILD)/lanes/%/sfe_part.v: $(PART_SDC) $(RTL_FILES) $(SYNTH_SCRIPTS)
+	$(call synthesize,sfe_part,$(@D),$(PART_SDC),LANES=$*,,$(SRAM_LIB))
+
+part-lanes: $(foreach lanes,$(LANES_TRIALS),$(PART_BUILD)/lanes/$(lanes)/sfe_part.v)
+	@for lanes in $(LANES_TRIALS); do \
+	  printf 'LANES %2d  ' $$lanes; grep -o '[0-9]* cells, [0-9]* of them registers, area [0-9.]*' $(PART_BUILD)/lanes/$$lanes/synth.log; \
+	done | tee $(PART_BUILD)/lanes/summary.txt
+
+$(TOP_BUILD)/synth/inputs.sha256: $(TOP_SDC) FORCE
+	$(call content_stamp,$(RTL_FILES) $(SYNTH_SCRIPTS) $(TOP_SDC) $(SRAM_LIB) $(PHY_LIB),)
+
+$(TOP_BUILD)/synth/sfe_top.v: $(TOP_BUILD)/synth/inputs.sha256
+	$(call synthesize,sfe_top,$(@D),$(TOP_SDC),,sfe_part,$(SRAM_LIB) $(PHY_LIB))
+
+top-synth: $(TOP_BUILD)/synth/sfe_top.v
+
+# PLACE AND ROUTE
+# $(1) level, $(2) folder, $(3) script, $(4) netlist, $(5) constraints
+define place_and_route
+	@start=$$(date +%s); \
+	DESIGN=$(1) BUILD_DIR=$(2) NETLIST=$(4) SDC=$(5) THREADS=$(PNR_THREADS) \
+	PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) PART_VIEWS=$(PART_VIEWS) PLACE_REPORT_HOOK=tools/place_reports.tcl \
+	$(PNR) -exit flow/scripts/$(3).tcl > $(2)/$(3).log 2>&1 \
+	  || { tail -20 $(2)/$(3).log; exit 1; }; \
+	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(2)/stage_times.txt
+endef
+
+PART_NETLIST := $(PART_BUILD)/synth/sfe_part.v
+TOP_NETLIST := $(TOP_BUILD)/synth/sfe_top.v
+
+$(PART_BUILD)/2_floorplan.sha256: $(PART_NETLIST) FORCE
+	$(call content_stamp,$(PART_NETLIST) $(PART_SDC) $(FLOW_CONFIG) flow/config/sfe_part.tcl flow/scripts/floorplan_part.tcl flow/scripts/scan_swap.tcl,)
+
+$(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/2_floorplan.sha256
+	$(call place_and_route,sfe_part,$(@D),floorplan_part,$(PART_NETLIST),$(PART_SDC))
+
+$(PART_BUILD)/3_pdn.sha256: $(PART_BUILD)/2_floorplan.odb FORCE
+	$(call content_stamp,$(PART_BUILD)/2_floorplan.def $(FLOW_CONFIG) flow/config/sfe_part.tcl flow/scripts/pdn_part.tcl,)
+
+$(PART_BUILD)/3_pdn.odb: $(PART_BUILD)/3_pdn.sha256
+	$(call place_and_route,sfe_part,$(@D),pdn_part,$(PART_NETLIST),$(PART_SDC))
+
+$(PART_BUILD)/4_place.sha256: $(PART_BUILD)/3_pdn.odb FORCE
+	$(call content_stamp,$(PART_BUILD)/3_pdn.def $(PART_SDC) $(FLOW_CONFIG) flow/config/sfe_part.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl tools/place_reports.tcl,)
+
+$(PART_BUILD)/4_place.odb: $(PART_BUILD)/4_place.sha256
+	$(call place_and_route,sfe_part,$(@D),place,$(PART_NETLIST),$(PART_SDC))
+
+$(PART_VIEWS)/sfe_part.lef: $(PART_BUILD)/4_place.odb flow/scripts/part_views.tcl
+	@mkdir -p $(@D)
+	$(call place_and_route,sfe_part,$(PART_BUILD),part_views,$(PART_NETLIST),$(PART_SDC))
+
+part-floorplan: $(PART_BUILD)/2_floorplan.odb
+part-pdn: $(PART_BUILD)/3_pdn.odb
+part-place: $(PART_BUILD)/4_place.odb
+part-views: $(PART_VIEWS)/sfe_part.lef
+
+$(TOP_BUILD)/2_floorplan.sha256: $(TOP_NETLIST) $(PART_VIEWS)/sfe_part.lef FORCE
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(PHY_LEF) $(PART_VIEWS)/sfe_part.lef $(FLOW_CONFIG) flow/config/sfe_top.tcl flow/scripts/floorplan_top.tcl flow/scripts/scan_swap.tcl,)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.sha256
+	$(call place_and_route,sfe_top,$(@D),floorplan_top,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_BUILD)/3_pdn.sha256: $(TOP_BUILD)/2_floorplan.odb FORCE
+	$(call content_stamp,$(TOP_BUILD)/2_floorplan.def $(FLOW_CONFIG) flow/config/sfe_top.tcl flow/scripts/pdn_top.tcl,)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.sha256
+	$(call place_and_route,sfe_top,$(@D),pdn_top,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_BUILD)/4_place.sha256: $(TOP_BUILD)/3_pdn.odb FORCE
+	$(call content_stamp,$(TOP_BUILD)/3_pdn.def $(TOP_SDC) $(PART_VIEWS)/sfe_part_ss.lib $(FLOW_CONFIG) flow/config/sfe_top.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl tools/place_reports.tcl,)
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.sha256
+	$(call place_and_route,sfe_top,$(@D),place,$(TOP_NETLIST),$(TOP_SDC))
+
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-place: $(TOP_BUILD)/4_place.odb
+
+# EQUIVALENCE
+# $(1) level, $(2) folder, $(3) black boxes, $(4) clocks, $(5) macro Liberty,
+# $(6) resets, $(7) inputs held at 0
+define equivalence
+	@start=$$(date +%s); \
+	DESIGN=$(1) BUILD_DIR=$(2) RTL_FILES="$(RTL_FILES)" EQCHECK_BOXES="$(3)" EQCHECK_CLOCKS="$(4)" EQCHECK_RESETS="$(6)" \
+	EQCHECK_CONSTANTS="$(7)" \
+	EQCHECK_LIBS="$(5)" EQCHECK_PARAMS="$(if $(filter sfe_part,$(1)),$(if $(LANES),LANES=$(LANES)))" THREADS=$(SYNTH_THREADS) \
+	PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) PART_VIEWS=$(PART_VIEWS) tools/eqcheck.sh; status=$$?; \
+	echo "eqcheck $$(( $$(date +%s) - start )) s" >> $(2)/stage_times.txt; exit $$status
+endef
+
+eqcheck-part: $(PART_BUILD)/4_place.odb
+	$(call equivalence,sfe_part,$(PART_BUILD),,clk,$(SRAM_LIB),rst_n,scan_en)
+
+eqcheck-top: $(TOP_BUILD)/4_place.odb
+	$(call equivalence,sfe_top,$(TOP_BUILD),sfe_part,ck_ref pclk scan_clk,$(SRAM_LIB) $(PHY_LIB),rst_n presetn mc_rst_n,scan_en test_mode)
