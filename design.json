@@ -22,6 +22,7 @@
   "rtl/sfe_seq_channel.sv",
   "rtl/sfe_seq_timer.sv",
   "rtl/sfe_spine.sv",
+  "rtl/sfe_spine_pair.sv",
   "rtl/sfe_sram.sv",
   "rtl/sfe_stage.sv",
   "rtl/sfe_sync.sv",

@@ -42,6 +42,7 @@
    "rtl/sfe_seq_channel.sv",
    "rtl/sfe_seq_timer.sv",
    "rtl/sfe_spine.sv",
+   "rtl/sfe_spine_pair.sv",
    "rtl/sfe_sync.sv",
    "rtl/sfe_top.sv",
    "tb/tb_phy_pkg.sv",

@@ -58,7 +58,7 @@ controller receives as ``ctrl_clk``.
      - 0 and 0 in function, 1 and 1 in shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 48 each
+     - 66 each
      - ``scan_clk``
      - one bit a chain
    * - ``ctrl_clk``
@@ -176,7 +176,7 @@ comes from a register.
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10 each
+     - 14 each
      - one bit a chain
    * - ``row_valid``
      - in
@@ -231,6 +231,11 @@ Clocks and modes
 ``ctrl_clk`` run on ``scan_clk``, and the APB logic also runs on
 ``scan_clk``. While ``test_mode`` is 1 every ``dfi_cs_n`` pin of the PHY is
 held high, so scan shift never sends a command to the DRAM.
+
+Top chain ``14 p + j`` (``p`` 0 to 3, ``j`` 0 to 13) runs through top
+registers and then through chain ``j`` of ``u_part<p>``. Chains 56 to 65
+hold top registers only. Every chain inverts, because the kit's scan flop
+has only an inverted output, and holds at most 1,000 registers.
 
 Resets
 ------

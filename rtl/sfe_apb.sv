@@ -44,7 +44,7 @@ module sfe_apb (
   import sfe_pkg::*;
   import sfe_top_pkg::*;
 
-  localparam logic [31:0] ID_VALUE = {24'h5FE000, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {24'h5FE000, 8'(sfe_pkg::LANES)};
 
   // ---------------------------------------------------------------------
   // APB SIDE
@@ -153,10 +153,13 @@ module sfe_apb (
           end
         end
         APB_DONE: begin
-          apb_pready  <= 1'b0;
-          apb_pslverr <= 1'b0;
-          apb_prdata  <= '0;
-          apb_state   <= APB_IDLE;
+          // The response holds until the access phase has taken it.
+          if (apb_penable || !apb_psel) begin
+            apb_pready  <= 1'b0;
+            apb_pslverr <= 1'b0;
+            apb_prdata  <= '0;
+            apb_state   <= APB_IDLE;
+          end
         end
         default: begin
           apb_state <= APB_IDLE;
@@ -438,14 +441,18 @@ module sfe_apb (
   end
 
   // COUNTERS
-  // A clearing write leaves the count of its own cycle in the counter.
-  logic [31:0] corrected_total;
-  logic [31:0] failed_total;
-  logic [31:0] rows_total;
-  logic [32:0] corrected_sum;
-  logic [32:0] failed_sum;
-  logic [32:0] rows_sum;
-  logic [1:0]  rows_increment;
+  // Each counter adds an increment a cycle after it arrives. The carry out
+  // of its low four bits is worked out a cycle ahead, and the upper bits
+  // count in two halves with a registered all-ones flag each, so that no
+  // carry chain longer than 14 bits lies on a counter's path. A clearing
+  // write loads the increment waiting to be added, so no count is lost.
+  logic [1:0]       rows_increment;
+  logic [2:0][3:0]  increment;
+  logic [2:0]       clear_count;
+  logic [2:0][31:0] total;
+  logic [31:0]      corrected_total;
+  logic [31:0]      failed_total;
+  logic [31:0]      rows_total;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -455,33 +462,62 @@ module sfe_apb (
     end
   end
 
-  assign corrected_sum  = {1'b0, corrected_total} + 33'(corrected);
-  assign failed_sum     = {1'b0, failed_total} + 33'(uncorrectable);
-  assign rows_sum       = {1'b0, rows_total} + 33'(rows_increment);
+  assign increment   = {4'(rows_increment), uncorrectable, corrected};
+  assign clear_count = {clear_rows, clear_failed, clear_corrected};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      corrected_total <= '0;
-      failed_total    <= '0;
-      rows_total      <= '0;
-    end else begin
-      if (clear_corrected) begin
-        corrected_total <= 32'(corrected);
+  for (genvar index = 0; index < 3; index++) begin : g_counter
+    logic [3:0]  pending;    // added at the next edge
+    logic        carry;      // the low bits carry at the next edge
+    logic [3:0]  low;
+    logic [13:0] middle;
+    logic [13:0] high;
+    logic        middle_full;
+    logic        high_full;
+    logic [3:0]  low_sum;
+    logic [3:0]  low_next;
+    logic [4:0]  carry_sum;
+    logic        saturate;
+
+    assign low_sum   = low + pending;
+    assign saturate  = carry & middle_full & high_full;
+    assign low_next  = clear_count[index] ? pending : (saturate ? 4'hF : low_sum);
+    assign carry_sum = {1'b0, low_next} + {1'b0, increment[index]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending     <= '0;
+        carry       <= 1'b0;
+        low         <= '0;
+        middle      <= '0;
+        high        <= '0;
+        middle_full <= 1'b0;
+        high_full   <= 1'b0;
       end else begin
-        corrected_total <= corrected_sum[32] ? 32'hFFFF_FFFF : corrected_sum[31:0];
-      end
-      if (clear_failed) begin
-        failed_total <= 32'(uncorrectable);
-      end else begin
-        failed_total <= failed_sum[32] ? 32'hFFFF_FFFF : failed_sum[31:0];
-      end
-      if (clear_rows) begin
-        rows_total <= 32'(rows_increment);
-      end else begin
-        rows_total <= rows_sum[32] ? 32'hFFFF_FFFF : rows_sum[31:0];
+        pending <= increment[index];
+        carry   <= carry_sum[4];
+        low     <= low_next;
+        if (clear_count[index]) begin
+          middle      <= '0;
+          high        <= '0;
+          middle_full <= 1'b0;
+          high_full   <= 1'b0;
+        end else if (carry && !saturate) begin
+          middle      <= middle + 14'd1;
+          middle_full <= (middle == 14'h3FFE);
+          if (middle_full) begin
+            high      <= high + 14'd1;
+            high_full <= (high == 14'h3FFE);
+          end
+        end
       end
     end
+
+    assign total[index] = {high, middle, low};
   end
+
+  assign corrected_total = total[0];
+  assign failed_total    = total[1];
+  assign rows_total      = total[2];
 
   // READ DATA AND RESPONSE
   logic [31:0] read_value;

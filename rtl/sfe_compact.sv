@@ -19,7 +19,7 @@ module sfe_compact
   input  logic [LANES-1:0]        in_last,
   input  logic [LANES-1:0]        in_pass,
   input  logic [LANES-1:0]        in_proj,
-  input  logic [LANES-1:0][6:0]   in_width,
+  input  logic [LANES-1:0][6:0]   in_length,
   input  logic [LANES-1:0][63:0]  in_field,
 
   // result space given back to the scheduler
@@ -41,6 +41,8 @@ module sfe_compact
 
   localparam int LEVELS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int DEPTH  = RESULT_DEPTH;
+  localparam int GROUP  = (LANES > 12) ? 4 : 3;   // lanes summed together in S7
+  localparam int GROUPS = (LANES + GROUP - 1) / GROUP;
 
   // S7 RECORD DECISIONS
   // Each lane learns the pass of its own record if that record ends in this
@@ -57,8 +59,8 @@ module sfe_compact
   logic                       commit;
   logic [4:0]                 records;
   logic [4:0]                 passed;
-  logic [7:0]                 total;
-  logic [7:0]                 open_offset;
+  logic [LANES-1:0][7:0]      local_offset;   // within the lane's group
+  logic [GROUPS-1:0][7:0]     group_total;
 
   assign is_pass7 = in_valid && in_kind == TOKEN_PASS;
 
@@ -79,32 +81,26 @@ module sfe_compact
     end
   end
 
-  // The total and the offset of a record left open are sums of the same
-  // lengths, so both are formed here from the pass bits and the widths.
+  // Offsets are summed in groups of lanes here and across groups in S8.
   always_comb begin
-    logic [LANES-1:0] before_open;
-    logic             seen;
-
-    records = '0;
-    passed  = '0;
-    seen    = 1'b0;
+    records     = '0;
+    passed      = '0;
+    group_total = '0;
     for (int p = 0; p < LANES; p++) begin
       keep[p]          = !find_done[LEVELS][p] || find_pass[LEVELS][p];
       field_kept[p]    = in_active[p] && keep[p] && in_proj[p];
       pass_bit[p]      = find_done[LEVELS][p] && find_pass[LEVELS][p];
-      length[p]        = 7'(in_active[p] && in_first[p]) + (field_kept[p] ? in_width[p] : 7'd0);
+      length[p]        = !in_active[p] ? 7'd0 : keep[p] ? in_length[p] : 7'(in_first[p]);
       new_open_lane[p] = in_active[p] && in_first[p] && !find_done[LEVELS][p];
-      seen             = seen || new_open_lane[p];
-      before_open[p]   = !seen;
       records          = records + 5'(in_active[p] && in_last[p]);
       passed           = passed + 5'(in_active[p] && in_last[p] && in_pass[p]);
     end
-    total       = '0;
-    open_offset = '0;
     for (int p = 0; p < LANES; p++) begin
-      total       = total + 8'(in_active[p] && in_first[p]) + (field_kept[p] ? {1'b0, in_width[p]} : 8'd0);
-      open_offset = open_offset + 8'(before_open[p] && in_active[p] && in_first[p])
-                  + ((before_open[p] && field_kept[p]) ? {1'b0, in_width[p]} : 8'd0);
+      local_offset[p] = '0;
+      for (int q = (p / GROUP) * GROUP; q < p; q++) begin
+        local_offset[p] = local_offset[p] + {1'b0, length[q]};
+      end
+      group_total[p / GROUP] = group_total[p / GROUP] + {1'b0, length[p]};
     end
   end
 
@@ -118,9 +114,8 @@ module sfe_compact
   logic                   s8_commit;
   logic [4:0]             s8_records;
   logic [4:0]             s8_passed;
-  logic [7:0]             s8_total;
-  logic [7:0]             s8_open_offset;
-  logic [LANES-1:0][6:0]  s8_length;
+  logic [LANES-1:0][7:0]  s8_local;
+  logic [GROUPS-1:0][7:0] s8_group;
   logic [LANES-1:0]       s8_first;
   logic [LANES-1:0]       s8_pass_bit;
   logic [LANES-1:0]       s8_kept;
@@ -143,9 +138,8 @@ module sfe_compact
       s8_commit   <= commit;
       s8_records  <= records;
       s8_passed   <= passed;
-      s8_total    <= total;
-      s8_open_offset <= open_offset;
-      s8_length   <= length;
+      s8_local    <= local_offset;
+      s8_group    <= group_total;
       s8_first    <= in_active & in_first;
       s8_pass_bit <= pass_bit;
       s8_kept     <= field_kept;
@@ -164,53 +158,39 @@ module sfe_compact
     );
   end
 
-  // S8 POSITIONS
-  // The packer's fill level is tracked here, a stage ahead of the packer, so
-  // that every segment gets its final bit position in the result word. The
-  // low three bits of that position are applied here, the byte rotation in S9.
+  // S8 OFFSETS
+  // Each segment is placed at its offset in the pass's chunk. The low three
+  // bits of the offset are applied here and the byte rotation in S9.
   logic                   is_pass8;
-  logic [6:0]             fill8;
-  logic [6:0]             hold8;
-  logic [7:0]             base8;
-  logic [8:0]             end8;
-  logic [LANES-1:0][8:0]  position;
-  logic [8:0]             open_at8;
+  logic [LANES-1:0][3:0]  byte_offset;
   logic [LANES-1:0][71:0] fine;
+  logic [7:0]             pass_total;
+  logic [7:0]             open_offset;
 
   assign is_pass8 = s8_valid && s8_kind == TOKEN_PASS;
-  assign base8    = s8_roll ? {1'b0, hold8} + 8'd1 : {1'b0, fill8};
-  assign end8     = {1'b0, base8} + {1'b0, s8_total};
-
-  assign open_at8 = {1'b0, base8} + {1'b0, s8_open_offset};
 
   always_comb begin
+    pass_total  = '0;
+    open_offset = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      pass_total = pass_total + s8_group[g];
+    end
     for (int p = 0; p < LANES; p++) begin
-      logic [8:0]  sum;
+      logic [7:0]  offset;
       logic [63:0] kept_field;
       logic [64:0] segment;
 
-      sum = {1'b0, base8};
-      for (int q = 0; q < p; q++) begin
-        sum = sum + {2'd0, s8_length[q]};
+      offset = s8_local[p];
+      for (int g = 0; g < p / GROUP; g++) begin
+        offset = offset + s8_group[g];
       end
-      position[p] = sum;
-      kept_field = s8_kept[p] ? s8_field[p] : 64'd0;
-      segment    = s8_first[p] ? {kept_field, s8_pass_bit[p]} : {1'b0, kept_field};
-      fine[p]    = {7'd0, segment} << sum[2:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill8 <= '0;
-    end else if (s8_valid) begin
-      fill8 <= is_pass8 ? end8[6:0] : 7'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (is_pass8 && |s8_new_open) begin
-      hold8 <= open_at8[6:0];
+      if (s8_new_open[p]) begin
+        open_offset = open_offset | offset;
+      end
+      byte_offset[p] = offset[6:3];
+      kept_field     = s8_kept[p] ? s8_field[p] : 64'd0;
+      segment        = s8_first[p] ? {kept_field, s8_pass_bit[p]} : {1'b0, kept_field};
+      fine[p]        = {7'd0, segment} << offset[2:0];
     end
   end
 
@@ -220,12 +200,10 @@ module sfe_compact
   logic                   s9_roll;
   logic                   s9_commit;
   logic                   s9_new_open;
-  logic [8:0]             s9_open_at;
+  logic [7:0]             s9_open_offset;
   logic [4:0]             s9_records;
   logic [4:0]             s9_passed;
   logic [7:0]             s9_total;
-  logic [7:0]             s9_base;
-  logic [8:0]             s9_end;
   logic [LANES-1:0][3:0]  s9_byte;
   logic [LANES-1:0][71:0] s9_fine;
 
@@ -239,22 +217,18 @@ module sfe_compact
 
   always_ff @(posedge clk) begin
     if (s8_valid) begin
-      s9_kind     <= s8_kind;
-      s9_buf      <= s8_buf;
-      s9_roll     <= s8_roll;
-      s9_commit   <= s8_commit;
-      s9_new_open <= |s8_new_open;
-      s9_open_at  <= open_at8;
-      s9_records  <= s8_records;
-      s9_passed   <= s8_passed;
-      s9_total    <= s8_total;
-      s9_base     <= base8;
-      s9_end      <= end8;
+      s9_kind        <= s8_kind;
+      s9_buf         <= s8_buf;
+      s9_roll        <= s8_roll;
+      s9_commit      <= s8_commit;
+      s9_new_open    <= |s8_new_open;
+      s9_open_offset <= open_offset;
+      s9_records     <= s8_records;
+      s9_passed      <= s8_passed;
+      s9_total       <= pass_total;
     end
     if (is_pass8) begin
-      for (int p = 0; p < LANES; p++) begin
-        s9_byte[p] <= position[p][6:3];
-      end
+      s9_byte <= byte_offset;
     end
   end
 
@@ -270,17 +244,42 @@ module sfe_compact
   end
 
   // S9 CROSSBAR
-  // A pass adds at most 128 bits, so the segments never overlap once each is
-  // rotated to its byte in the result word.
+  // A pass adds at most 128 bits, so the segments never overlap.
   logic [127:0] chunk;
 
   always_comb begin
     chunk = '0;
     for (int p = 0; p < LANES; p++) begin
-      logic [255:0] doubled;
+      chunk = chunk | 128'({56'd0, s9_fine[p]} << {s9_byte[p], 3'd0});
+    end
+  end
 
-      doubled = {128'd0, 56'd0, s9_fine[p]} << {s9_byte[p], 3'd0};
-      chunk   = chunk | doubled[127:0] | doubled[255:128];
+  // S9 FILL LEVEL
+  // A pass that closes a failed record starts again just after that
+  // record's pass bit.
+  logic       is_pass9;
+  logic [6:0] fill9;
+  logic [7:0] reopen9;    // bit after the open record's pass bit
+  logic [7:0] base9;
+  logic [8:0] end9;
+  logic [8:0] open_at9;
+
+  assign is_pass9 = s9_valid && s9_kind == TOKEN_PASS;
+  assign base9    = s9_roll ? reopen9 : {1'b0, fill9};
+  assign end9     = {1'b0, base9} + {1'b0, s9_total};
+  assign open_at9 = {1'b0, base9} + {1'b0, s9_open_offset};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill9 <= '0;
+    end else if (s9_valid) begin
+      fill9 <= is_pass9 ? end9[6:0] : 7'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (is_pass9 && s9_new_open) begin
+      reopen9 <= {1'b0, open_at9[6:0]} + 8'd1;
     end
   end
 
@@ -297,6 +296,7 @@ module sfe_compact
   logic [7:0]   s10_base;
   logic [8:0]   s10_end;
   logic [127:0] s10_chunk;
+  logic         is_pass10;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,17 +308,17 @@ module sfe_compact
 
   always_ff @(posedge clk) begin
     if (s9_valid) begin
-      s10_kind     <= s9_kind;
-      s10_buf      <= s9_buf;
-      s10_roll     <= s9_roll;
-      s10_commit   <= s9_commit;
-      s10_new_open <= s9_new_open;
-      s10_open_at  <= s9_open_at;
-      s10_records  <= s9_records;
-      s10_passed   <= s9_passed;
-      s10_total    <= s9_total;
-      s10_base     <= s9_base;
-      s10_end      <= s9_end;
+      s10_kind        <= s9_kind;
+      s10_buf         <= s9_buf;
+      s10_roll        <= s9_roll;
+      s10_commit      <= s9_commit;
+      s10_new_open    <= s9_new_open;
+      s10_open_at     <= open_at9;
+      s10_records     <= s9_records;
+      s10_passed      <= s9_passed;
+      s10_total       <= s9_total;
+      s10_base        <= base9;
+      s10_end         <= end9;
     end
   end
 
@@ -331,7 +331,61 @@ module sfe_compact
     .q       (s10_chunk)
   );
 
-  // S10 PACKER
+  // S10 ALIGNMENT
+  // The chunk is rotated to the packer's fill level, which S9 worked out.
+  logic [127:0] aligned;
+
+  assign is_pass10 = s10_valid && s10_kind == TOKEN_PASS;
+  assign aligned   = (s10_chunk << s10_base[6:0]) | (s10_chunk >> (8'd128 - {1'b0, s10_base[6:0]}));
+
+  logic         s11_valid;
+  logic [1:0]   s11_kind;
+  logic         s11_buf;
+  logic         s11_roll;
+  logic         s11_commit;
+  logic         s11_new_open;
+  logic [8:0]   s11_open_at;
+  logic [4:0]   s11_records;
+  logic [4:0]   s11_passed;
+  logic [7:0]   s11_total;
+  logic [7:0]   s11_base;
+  logic [8:0]   s11_end;
+  logic [127:0] s11_chunk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s11_valid <= 1'b0;
+    end else begin
+      s11_valid <= s10_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s10_valid) begin
+      s11_kind     <= s10_kind;
+      s11_buf      <= s10_buf;
+      s11_roll     <= s10_roll;
+      s11_commit   <= s10_commit;
+      s11_new_open <= s10_new_open;
+      s11_open_at  <= s10_open_at;
+      s11_records  <= s10_records;
+      s11_passed   <= s10_passed;
+      s11_total    <= s10_total;
+      s11_base     <= s10_base;
+      s11_end      <= s10_end;
+    end
+  end
+
+  sfe_part_register #(.WIDTH(128)) u_aligned (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (is_pass10),
+    .d       (aligned),
+    .q       (s11_chunk)
+  );
+
+  // S11 PACKER
   // The pass bit of a record that is still open is written as 0 and its
   // fields follow speculatively. If the record fails, the packer returns to
   // the bit after that placeholder; if it passes, the placeholder is set.
@@ -374,10 +428,10 @@ module sfe_compact
   logic         pass_push;
   logic [127:0] open_word;
 
-  assign is_pass  = s10_valid && s10_kind == TOKEN_PASS;
-  assign is_head  = s10_valid && s10_kind == TOKEN_HEAD;
-  assign is_flush = s10_valid && s10_kind == TOKEN_FLUSH;
-  assign is_tail  = s10_valid && s10_kind == TOKEN_TAIL;
+  assign is_pass  = s11_valid && s11_kind == TOKEN_PASS;
+  assign is_head  = s11_valid && s11_kind == TOKEN_HEAD;
+  assign is_flush = s11_valid && s11_kind == TOKEN_FLUSH;
+  assign is_tail  = s11_valid && s11_kind == TOKEN_TAIL;
 
   function automatic logic [3:0] queue_next(input logic [3:0] index);
     return (index == 4'(DEPTH - 1)) ? 4'd0 : index + 4'd1;
@@ -388,24 +442,24 @@ module sfe_compact
     stream_base = stream_len;
     tail_base   = queue_tail;
     dropped     = '0;
-    if (is_pass && s10_roll) begin
+    if (is_pass && s11_roll) begin
       acc_base    = hold_word;
       stream_base = hold_len + 24'd1;
       if (hold_pushed) begin
         tail_base = hold_entry;
         dropped   = (queue_tail >= hold_entry) ? 5'(queue_tail - hold_entry) : 5'(queue_tail) + 5'(DEPTH) - 5'(hold_entry);
       end
-    end else if (is_pass && s10_commit && !hold_pushed) begin
+    end else if (is_pass && s11_commit && !hold_pushed) begin
       acc_base = acc | (128'd1 << hold_pos);
     end
 
-    low_mask  = s10_base[7] ? 128'd0 : ({128{1'b1}} << s10_base[6:0]);
-    word_low  = acc_base | (s10_chunk & low_mask);
-    word_high = s10_chunk & ~low_mask;
-    pass_push = s10_end[8] || s10_end[7];
+    low_mask  = s11_base[7] ? 128'd0 : ({128{1'b1}} << s11_base[6:0]);
+    word_low  = acc_base | (s11_chunk & low_mask);
+    word_high = s11_chunk & ~low_mask;
+    pass_push = s11_end[8] || s11_end[7];
 
-    open_word = (s10_open_at >= 9'd128) ? word_high : word_low;
-    open_word = open_word & ~({128{1'b1}} << s10_open_at[6:0]);
+    open_word = (s11_open_at >= 9'd128) ? word_high : word_low;
+    open_word = open_word & ~({128{1'b1}} << s11_open_at[6:0]);
   end
 
   // PUSH INTO THE RESULT QUEUE
@@ -421,7 +475,7 @@ module sfe_compact
       push = pass_push;
     end else if (is_head) begin
       push      = 1'b1;
-      push_data = {127'd0, s10_buf};
+      push_data = {127'd0, s11_buf};
     end else if (is_flush) begin
       push      = acc_used;
       push_data = acc;
@@ -441,11 +495,11 @@ module sfe_compact
     open_next        = 1'b0;
     hold_pushed_next = hold_pushed;
     hold_entry_next  = hold_entry;
-    if (is_pass && s10_new_open) begin
+    if (is_pass && s11_new_open) begin
       open_next        = 1'b1;
-      hold_pushed_next = s10_open_at < 9'd128 && pass_push;
+      hold_pushed_next = s11_open_at < 9'd128 && pass_push;
       hold_entry_next  = tail_base;
-    end else if (is_pass && open && !s10_roll && !s10_commit) begin
+    end else if (is_pass && open && !s11_roll && !s11_commit) begin
       open_next = 1'b1;
       if (!hold_pushed && pass_push) begin
         hold_pushed_next = 1'b1;
@@ -462,7 +516,7 @@ module sfe_compact
       queue_commit <= '0;
       queue_tail   <= '0;
     end else begin
-      if (s10_valid) begin
+      if (s11_valid) begin
         open         <= open_next;
         queue_tail   <= tail_next;
         queue_commit <= (open_next && hold_pushed_next) ? hold_entry_next : tail_next;
@@ -476,15 +530,15 @@ module sfe_compact
   always_ff @(posedge clk) begin
     if (is_pass) begin
       acc          <= pass_push ? word_high : word_low;
-      acc_used     <= s10_end[6:0] != 7'd0;
-      stream_len   <= stream_base + {16'd0, s10_total};
-      record_count <= record_count + {11'd0, s10_records};
-      pass_count   <= pass_count + {11'd0, s10_passed};
+      acc_used     <= s11_end[6:0] != 7'd0;
+      stream_len   <= stream_base + {16'd0, s11_total};
+      record_count <= record_count + {11'd0, s11_records};
+      pass_count   <= pass_count + {11'd0, s11_passed};
       hold_pushed  <= hold_pushed_next;
       hold_entry   <= hold_entry_next;
-      if (s10_new_open) begin
-        hold_pos  <= s10_open_at[6:0];
-        hold_len  <= stream_base + 24'(s10_open_at - {1'b0, s10_base});
+      if (s11_new_open) begin
+        hold_pos  <= s11_open_at[6:0];
+        hold_len  <= stream_base + 24'(s11_open_at - {1'b0, s11_base});
         hold_word <= open_word;
       end
     end else if (is_head || is_flush) begin
@@ -518,7 +572,7 @@ module sfe_compact
       if (write) begin
         queue_last[e] <= push_last;
         patch_flag[e] <= 1'b0;
-      end else if (is_pass && s10_commit && hold_pushed && hold_entry == 4'(e)) begin
+      end else if (is_pass && s11_commit && hold_pushed && hold_entry == 4'(e)) begin
         patch_flag[e] <= 1'b1;
         patch_pos[e]  <= hold_pos;
       end
@@ -549,13 +603,15 @@ module sfe_compact
   end
 
   // CREDITS AND ROW RELEASE
+  // A pass that completes no word gives its credit back as soon as S10 knows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= '0;
       row_free      <= '0;
     end else begin
-      credit_return <= 5'(queue_pop) + 5'(s10_valid && !push) + dropped;
-      row_free      <= is_tail ? (s10_buf ? 2'b10 : 2'b01) : 2'b00;
+      credit_return <= 5'(queue_pop) + 5'(is_pass10 && !s10_end[8] && !s10_end[7])
+                     + 5'(s11_valid && s11_kind != TOKEN_PASS && !push) + dropped;
+      row_free      <= is_tail ? (s11_buf ? 2'b10 : 2'b01) : 2'b00;
     end
   end
 
@@ -653,22 +709,25 @@ module sfe_compact
       assign take_next = 1'b0;
     end
 
-    sfe_part_register #(.WIDTH(129)) u_entry (
+    sfe_part_register #(.WIDTH(128)) u_entry (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .enable  (take_new || take_next),
-      .d       (take_new ? {output_in_last, output_in} : {output_last[(i + 1) % OUTPUT_DEPTH], output_data[(i + 1) % OUTPUT_DEPTH]}),
-      .q       ({output_last[i], output_data[i]})
+      .d       (take_new ? output_in : output_data[(i + 1) % OUTPUT_DEPTH]),
+      .q       (output_data[i])
     );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         output_valid[i] <= 1'b0;
+        output_last[i]  <= 1'b0;
       end else if (take_new) begin
         output_valid[i] <= 1'b1;
+        output_last[i]  <= output_in_last;
       end else if (output_pop) begin
         output_valid[i] <= (i < OUTPUT_DEPTH - 1) ? output_valid[(i + 1) % OUTPUT_DEPTH] : 1'b0;
+        output_last[i]  <= (i < OUTPUT_DEPTH - 1) ? output_last[(i + 1) % OUTPUT_DEPTH] : 1'b0;
       end
     end
   end

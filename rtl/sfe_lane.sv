@@ -1,6 +1,7 @@
 // Column lane that unpacks one field from the window and compares it with its constants.
 module sfe_lane
-  import sfe_pkg::*, sfe_part_pkg::*;
+  import sfe_pkg::OP_EQ, sfe_pkg::OP_NE, sfe_pkg::OP_LT, sfe_pkg::OP_GE;
+  import sfe_pkg::OP_RANGE, sfe_pkg::OP_NOT_RANGE, sfe_part_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -34,21 +35,24 @@ module sfe_lane
 );
 
   // S3 COARSE SHIFT
-  logic [78:0] coarse;
+  logic [70:0] coarse;
 
   always_comb begin
     logic [255:0] padded;
 
     padded = {{(256 - WINDOW_BITS){1'b0}}, window};
-    coarse = 79'(padded >> {in_shift[7:4], 4'd0});
+    coarse = 71'(padded >> {in_shift[7:3], 3'd0});
   end
 
   logic        s4_active;
   logic        s4_first;
   logic        s4_last;
-  logic [3:0]  s4_fine;
-  logic [15:0] s4_col;         // one-hot
-  logic [78:0] s4_coarse;
+  // The shift and the column select are kept twice, each copy driving half
+  // of the field and constant bits, to halve their fan-out.
+  logic [1:0][2:0]  s4_fine;
+  logic [1:0][15:0] s4_col;    // one-hot
+  logic [5:0]       s4_wm1;
+  logic [70:0]      s4_coarse;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,12 +66,13 @@ module sfe_lane
     if (in_active) begin
       s4_first <= in_first;
       s4_last  <= in_last;
-      s4_fine  <= in_shift[3:0];
-      s4_col   <= 16'd1 << in_col;
+      s4_fine  <= {2{in_shift[2:0]}};
+      s4_col   <= {2{16'd1 << in_col}};
+      s4_wm1   <= col_wm1[in_col];
     end
   end
 
-  sfe_part_register #(.WIDTH(79)) u_s4_coarse (
+  sfe_part_register #(.WIDTH(71)) u_s4_coarse (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
@@ -76,17 +81,17 @@ module sfe_lane
     .q       (s4_coarse)
   );
 
-  // S4 FINE SHIFT, WIDTH MASK AND BYTE COMPARE
+  // S4 FINE SHIFT, WIDTH MASK AND DIGIT COMPARE
   logic [5:0]  wm1;
   logic [2:0]  op;
   logic        proj;
   logic [63:0] field;
   logic [63:0] const_a;
   logic [63:0] const_b;
-  logic [7:0]  a_less;
-  logic [7:0]  a_equal;
-  logic [7:0]  b_greater;
-  logic [7:0]  b_equal;
+  logic [15:0] a_less;       // per 4-bit digit
+  logic [15:0] a_equal;
+  logic [15:0] b_greater;
+  logic [15:0] b_equal;
   logic [7:0]  lit;
 
   // The column select is one-hot, so the constants pass a single AND-OR level.
@@ -94,32 +99,36 @@ module sfe_lane
     logic [63:0] shifted;
     logic [63:0] mask;
 
-    wm1     = '0;
+    wm1     = s4_wm1;
     op      = '0;
     proj    = 1'b0;
     const_a = '0;
     const_b = '0;
     lit     = '0;
     for (int c = 0; c < 16; c++) begin
-      if (s4_col[c]) begin
-        wm1     = wm1 | col_wm1[c];
-        op      = op | col_op[c];
-        proj    = proj | col_proj[c];
-        const_a = const_a | col_a[c];
-        const_b = const_b | col_b[c];
+      if (s4_col[0][c]) begin
+        op              = op | col_op[c];
+        proj            = proj | col_proj[c];
+        const_a[31:0]   = const_a[31:0] | col_a[c][31:0];
+        const_b[31:0]   = const_b[31:0] | col_b[c][31:0];
         for (int t = 0; t < 4; t++) begin
           lit[2*t +: 2] = lit[2*t +: 2] | term_lit[t][2*c +: 2];
         end
       end
+      if (s4_col[1][c]) begin
+        const_a[63:32]  = const_a[63:32] | col_a[c][63:32];
+        const_b[63:32]  = const_b[63:32] | col_b[c][63:32];
+      end
     end
-    shifted = 64'(s4_coarse >> s4_fine);
+    shifted[31:0]  = 32'(s4_coarse >> s4_fine[0]);
+    shifted[63:32] = 32'((s4_coarse >> s4_fine[1]) >> 32);
     mask    = {64{1'b1}} >> (6'd63 - wm1);
     field   = shifted & mask;
-    for (int k = 0; k < 8; k++) begin
-      a_less[k]    = field[8*k +: 8] < const_a[8*k +: 8];
-      a_equal[k]   = field[8*k +: 8] == const_a[8*k +: 8];
-      b_greater[k] = field[8*k +: 8] > const_b[8*k +: 8];
-      b_equal[k]   = field[8*k +: 8] == const_b[8*k +: 8];
+    for (int k = 0; k < 16; k++) begin
+      a_less[k]    = field[4*k +: 4] < const_a[4*k +: 4];
+      a_equal[k]   = field[4*k +: 4] == const_a[4*k +: 4];
+      b_greater[k] = field[4*k +: 4] > const_b[4*k +: 4];
+      b_equal[k]   = field[4*k +: 4] == const_b[4*k +: 4];
     end
   end
 
@@ -130,10 +139,10 @@ module sfe_lane
   logic [2:0]  s5_op;
   logic [5:0]  s5_wm1;
   logic [7:0]  s5_lit;
-  logic [7:0]  s5_a_less;
-  logic [7:0]  s5_a_equal;
-  logic [7:0]  s5_b_greater;
-  logic [7:0]  s5_b_equal;
+  logic [15:0] s5_a_less;
+  logic [15:0] s5_a_equal;
+  logic [15:0] s5_b_greater;
+  logic [15:0] s5_b_equal;
   logic [63:0] s5_field;
 
   always_ff @(posedge clk) begin
@@ -177,7 +186,7 @@ module sfe_lane
   always_comb begin
     less    = 1'b0;
     greater = 1'b0;
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 16; k++) begin
       less    = s5_a_less[k] | (s5_a_equal[k] & less);
       greater = s5_b_greater[k] | (s5_b_equal[k] & greater);
     end

@@ -43,7 +43,7 @@ module sfe_merge_lane (
   logic [7:0]   buffer_write;
   logic [7:0]   buffer_read;
   logic [8:0]   buffer_count;
-  logic         buffer_empty;
+  logic         buffer_empty;      // registered, so the read choice needs no count compare
   logic         buffer_full;
   logic         read_now;
   logic         write_now;
@@ -103,7 +103,6 @@ module sfe_merge_lane (
   // CHOICE OF PATH
   assign input_head      = input_data[input_read];
   assign input_head_last = input_last[input_read];
-  assign buffer_empty    = (buffer_count == 9'd0);
   assign buffer_full     = buffer_count[8];
   assign ends_full       = ends_count[4];
   assign prefetch_pop    = (prefetch_count != 2'd0) & ~skid_valid;
@@ -160,6 +159,7 @@ module sfe_merge_lane (
       buffer_write      <= '0;
       buffer_read       <= '0;
       buffer_count      <= '0;
+      buffer_empty      <= 1'b1;
       read_pending      <= 1'b0;
       read_pending_last <= 1'b0;
     end else begin
@@ -172,6 +172,11 @@ module sfe_merge_lane (
       buffer_count      <= buffer_count + 9'(write_now) - 9'(read_now);
       read_pending      <= read_now;
       read_pending_last <= read_last;
+      if (write_now) begin
+        buffer_empty <= 1'b0;
+      end else if (read_now) begin
+        buffer_empty <= (buffer_count == 9'd1);
+      end
     end
   end
 
@@ -220,10 +225,21 @@ module sfe_merge_lane (
   end
 
   // PREFETCH QUEUE
-  always_ff @(posedge clk) begin
-    if (prefetch_push) begin
-      prefetch_data[prefetch_write] <= push_data;
-      prefetch_last[prefetch_write] <= push_last;
+  // Each entry has a clock gate, so that the push does not fan out to the
+  // enables of 129 flops.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_prefetch
+    logic gated_clk;
+
+    sfe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (prefetch_push & (prefetch_write == 1'(entry))),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      prefetch_data[entry] <= push_data;
+      prefetch_last[entry] <= push_last;
     end
   end
 

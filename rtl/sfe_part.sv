@@ -8,8 +8,8 @@ module sfe_part
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [9:0]   scan_in,
-  output logic [9:0]   scan_out,
+  input  logic [13:0]  scan_in,
+  output logic [13:0]  scan_out,
 
   input  logic         row_valid,
   input  logic         row_buf,
@@ -236,7 +236,7 @@ module sfe_part
   logic [LANES-1:0]       decide_last;
   logic [LANES-1:0]       decide_pass;
   logic [LANES-1:0]       decide_proj;
-  logic [LANES-1:0][6:0]  decide_width;
+  logic [LANES-1:0][6:0]  decide_length;
   logic [LANES-1:0][63:0] decide_field;
 
   sfe_terms #(.LANES(LANES)) u_terms (
@@ -264,7 +264,7 @@ module sfe_part
     .out_last    (decide_last),
     .out_pass    (decide_pass),
     .out_proj    (decide_proj),
-    .out_width   (decide_width),
+    .out_length  (decide_length),
     .out_field   (decide_field)
   );
 
@@ -289,7 +289,7 @@ module sfe_part
     .in_last       (decide_last),
     .in_pass       (decide_pass),
     .in_proj       (decide_proj),
-    .in_width      (decide_width),
+    .in_length     (decide_length),
     .in_field      (decide_field),
     .credit_return (credit_return),
     .row_free      (row_free),

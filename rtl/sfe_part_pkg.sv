@@ -2,7 +2,7 @@
 package sfe_part_pkg;
 
   localparam int WINDOW_BITS  = 191;  // current word and the top 63 bits of the previous one
-  localparam int RESULT_DEPTH = 12;   // packed words between the packer and the output
+  localparam int RESULT_DEPTH = 14;   // packed words between the packer and the output
   localparam int OUTPUT_DEPTH = 3;    // output queue, out_data is its first entry
   localparam int TRAILER_SLOTS = 4;   // trailers held in the overflow memory at once
 

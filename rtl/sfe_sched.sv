@@ -65,7 +65,7 @@ module sfe_sched
   logic [7:0]   word_index;
   logic [127:0] word_cur;
   logic [62:0]  word_prev;
-  logic [10:0]  bit_base;
+  logic [10:0]  bit_limit;   // payload bits of the pass may reach this count
   logic [LANES-1:0] head;
   logic [4:0]   credit;
 
@@ -144,13 +144,15 @@ module sfe_sched
   assign running   = state == ROW_RUN && have_word;
   assign credit_ok = credit != 5'd0;
 
+  // Counts wrap at 2048, and the pending instances lie less than 1024 bits
+  // past the base, so the borrow of limit minus count tells whether one fits.
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
-      logic [10:0] gap;
+      logic [10:0] room;
 
-      gap        = cur_bits[m] - bit_base;
+      room       = bit_limit - cur_bits[m];
       in_word[m] = cur_valid[m] && cur_word[m] <= {2'd0, word_index};
-      bound[m]   = running && credit_ok && in_word[m] && gap <= 11'd128;
+      bound[m]   = running && credit_ok && in_word[m] && room < 11'd1024;
     end
   end
 
@@ -174,11 +176,11 @@ module sfe_sched
   assign more_valid = all_bound ? next_valid : |(cur_valid & ~bound);
   assign finish     = running && advance && (word_index == 8'd255 || !more_valid);
 
-  // HEAD AND BIT BASE
+  // HEAD AND BIT LIMIT
   logic [LANES-1:0] run_end;
   logic [LANES-1:0] head_next;
   logic [LANES-1:0] last_pick;
-  logic [10:0]      base_next;
+  logic [10:0]      limit_next;
 
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
@@ -189,10 +191,10 @@ module sfe_sched
     for (int m = 0; m < LANES; m++) begin
       last_pick[m] = all_bound ? head[(m + 1) % LANES] : (bound[m] && !bound[(m + 1) % LANES]);
     end
-    base_next = '0;
+    limit_next = '0;
     for (int m = 0; m < LANES; m++) begin
       if (last_pick[m]) begin
-        base_next = base_next | cur_bits[m];
+        limit_next = limit_next | (cur_bits[m] + 11'd128);
       end
     end
   end
@@ -246,9 +248,9 @@ module sfe_sched
     if (start) begin
       row_buf_q <= row_ready_buf;
       head      <= LANES'(1);
-      bit_base  <= '0;
+      bit_limit <= 11'd128;
     end else if (any_bound) begin
-      bit_base <= base_next;
+      bit_limit <= limit_next;
       if (!all_bound) begin
         head <= head_next;
       end

@@ -95,7 +95,11 @@ module sfe_seq (
   logic waits_enable;
 
   always_ff @(posedge clk) begin
-    waits_enable <= ~busy;
+    if (!rst_n) begin
+      waits_enable <= 1'b1;
+    end else begin
+      waits_enable <= ~busy;
+    end
   end
 
   sfe_clock_gate u_waits_gate (
@@ -136,14 +140,19 @@ module sfe_seq (
     end
   end
 
-  // The abort is a register of its own because it clears most of the
-  // sequencer's state.
+  // The abort clears most of the sequencer's state, so each subchannel
+  // registers its own copy from abort_next and this one serves the queue
+  // and the hand-over alone.
+  logic abort_next;
+
+  assign abort_next = mc_low_q & ~mc_low_prev & running;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort       <= 1'b0;
       abort_event <= 1'b0;
     end else begin
-      abort       <= mc_low_q & ~mc_low_prev & running;
+      abort       <= abort_next;
       abort_event <= abort;
     end
   end
@@ -184,7 +193,7 @@ module sfe_seq (
     if (!rst_n || abort) begin
       continues <= 1'b0;
     end else begin
-      continues <= seen_one & ~push
+      continues <= seen_one & ~push & (queue_count != 3'd0)
                  & (entries[head].banks == descriptor.banks)
                  & (entries[head].last_bank == descriptor.last_bank);
     end
@@ -215,7 +224,11 @@ module sfe_seq (
   logic [1:0] taken_head;
 
   always_ff @(posedge clk) begin
-    taken_head <= head;
+    if (!rst_n) begin
+      taken_head <= '0;
+    end else begin
+      taken_head <= head;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -349,7 +362,7 @@ module sfe_seq (
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),
-      .abort           (abort),
+      .abort_next      (abort_next),
       .waits           (waits),
       .descriptor      (descriptor),
       .load            (load),

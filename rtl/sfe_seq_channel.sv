@@ -5,7 +5,7 @@ module sfe_seq_channel #(
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_en,
-  input  logic                                abort,            // one cycle
+  input  logic                                abort_next,       // the abort in the next cycle
   input  sfe_top_pkg::waits_t                 waits,
 
   // descriptor and mode
@@ -40,7 +40,6 @@ module sfe_seq_channel #(
   import sfe_top_pkg::*;
 
   localparam int         BANKS     = 4;
-  localparam logic [1:0] PART_BASE = 2'(2 * SUBCHANNEL);
 
   localparam logic [1:0] BUFFER_FREE     = 2'd0;
   localparam logic [1:0] BUFFER_RESERVED = 2'd1;  // activated, no RD yet
@@ -61,7 +60,7 @@ module sfe_seq_channel #(
   logic [BANKS-1:0][BANKS-1:0] same_group;
   logic [1:0]                  rotate;
 
-  // two row slots, slot k feeding partition PART_BASE + k
+  // two row slots, slot k feeding partition 2 * SUBCHANNEL + k
   logic [1:0]                  current_valid;
   logic [1:0]                  current_started;
   logic [1:0]                  current_buffer;
@@ -99,6 +98,25 @@ module sfe_seq_channel #(
   logic [4:0]                  tag_read;
   logic [4:0]                  tag_count;
   logic [1:0]                  word_index;
+
+  // ---------------------------------------------------------------------
+  // ABORT
+  // ---------------------------------------------------------------------
+
+  // The bank timers and the rest of the subchannel's state take separate
+  // copies of the one-cycle abort, which splits its fan-out.
+  logic abort;
+  logic timer_abort;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort       <= 1'b0;
+      timer_abort <= 1'b0;
+    end else begin
+      abort       <= abort_next;
+      timer_abort <= abort_next;
+    end
+  end
 
   // ---------------------------------------------------------------------
   // TIMER FLAGS
@@ -327,7 +345,12 @@ module sfe_seq_channel #(
     if (!rst_n || abort) begin
       current_valid   <= '0;
       current_started <= '0;
+      current_bank    <= '0;
+      current_buffer  <= '0;
+      current_burst   <= '0;
       next_valid      <= '0;
+      next_bank       <= '0;
+      next_buffer     <= '0;
       last_read_slot  <= 1'b0;
       activate_turn   <= 1'b0;
     end else begin
@@ -456,7 +479,7 @@ module sfe_seq_channel #(
   logic [3:0] faw_slot_done;
   logic [1:0] faw_oldest;
 
-  assign timer_clear = ~rst_n | abort;
+  assign timer_clear = ~rst_n | timer_abort;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_timer
     logic activate_here;
@@ -665,13 +688,13 @@ module sfe_seq_channel #(
       row_done <= word_last;
       if (accept) begin
         tag.valid  <= 1'b1;
-        tag.part   <= PART_BASE + 2'(tag_head.slot);
+        tag.slot   <= tag_head.slot;
         tag.buffer <= tag_head.buffer;
         tag.addr   <= {tag_head.burst, word_index};
         tag.last   <= word_last;
       end else if (close_go) begin
         tag.valid  <= 1'b1;
-        tag.part   <= PART_BASE + 2'(close_slot);
+        tag.slot   <= close_slot;
         tag.buffer <= close_buffer;
         tag.addr   <= 8'hFF;
         tag.last   <= 1'b1;

@@ -1,6 +1,6 @@
 // Product terms and the pass decision of every record that ends in a pass.
 module sfe_terms
-  import sfe_pkg::*, sfe_part_pkg::*;
+  import sfe_pkg::LIT_TRUE, sfe_pkg::LIT_COMPLEMENT, sfe_part_pkg::*;
 #(
   parameter int LANES = 12
 ) (
@@ -34,7 +34,7 @@ module sfe_terms
   output logic [LANES-1:0]        out_last,
   output logic [LANES-1:0]        out_pass,     // record pass, at its last column
   output logic [LANES-1:0]        out_proj,
-  output logic [LANES-1:0][6:0]   out_width,
+  output logic [LANES-1:0][6:0]   out_length,   // bits the lane adds if its record passes
   output logic [LANES-1:0][63:0]  out_field
 );
 
@@ -165,7 +165,7 @@ module sfe_terms
       out_pass  <= record_pass;
       out_proj  <= lane_proj;
       for (int p = 0; p < LANES; p++) begin
-        out_width[p] <= {1'b0, lane_wm1[p]} + 7'd1;
+        out_length[p] <= 7'(lane_first[p]) + (lane_proj[p] ? {1'b0, lane_wm1[p]} + 7'd1 : 7'd0);
       end
     end
   end

@@ -8,8 +8,8 @@ module sfe_top (
   input  logic         mc_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [47:0]  scan_in,
-  output logic [47:0]  scan_out,
+  input  logic [65:0]  scan_in,
+  output logic [65:0]  scan_out,
   output logic         ctrl_clk,
 
   // APB
@@ -70,7 +70,6 @@ module sfe_top (
   logic clk_apb;
   logic core_rst_n;
   logic apb_rst_n;
-  logic part_rst_n;
 
   sfe_clock_mux u_core_clock_mux (
     .clk_func  (phy_clk_core),
@@ -101,11 +100,6 @@ module sfe_top (
     .test_mode   (test_mode),
     .rst_n       (apb_rst_n)
   );
-
-  // The partitions' reset takes one register here and one more at their pins.
-  always_ff @(posedge clk_core) begin
-    part_rst_n <= core_rst_n;
-  end
 
   // ---------------------------------------------------------------------
   // PHY
@@ -356,10 +350,12 @@ module sfe_top (
   logic [3:0]         result_last;
   logic [3:0][127:0]  result_data;
   logic [3:0]         result_enable;
+  logic [1:0]         part_rst_n;
 
   sfe_spine u_spine (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .part_rst_n     (part_rst_n),
     .data_a         (data_a),
     .data_b         (data_b),
     .tag_a          (tag_a),
@@ -414,14 +410,17 @@ module sfe_top (
   // PARTITIONS
   // ---------------------------------------------------------------------
 
-  // Lower pair u_part0 and u_part1, upper pair u_part2 and u_part3.
-  sfe_part u_part0 (
+  // Lower pair u_part0 and u_part1, upper pair u_part2 and u_part3. Each
+  // pair's reset is a register of u_spine at the pair's pins.
+  sfe_part #(
+    .LANES (sfe_pkg::LANES)
+  ) u_part0 (
     .clk       (clk_core),
-    .rst_n     (part_rst_n),
+    .rst_n     (part_rst_n[0]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[9:0]),
-    .scan_out  (scan_out[9:0]),
+    .scan_in   (scan_in[13:0]),
+    .scan_out  (scan_out[13:0]),
     .row_valid (row_valid[0]),
     .row_buf   (row_buf[0]),
     .row_addr  (row_addr[0]),
@@ -437,13 +436,15 @@ module sfe_top (
     .out_ready (part_out_ready[0])
   );
 
-  sfe_part u_part1 (
+  sfe_part #(
+    .LANES (sfe_pkg::LANES)
+  ) u_part1 (
     .clk       (clk_core),
-    .rst_n     (part_rst_n),
+    .rst_n     (part_rst_n[0]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[19:10]),
-    .scan_out  (scan_out[19:10]),
+    .scan_in   (scan_in[27:14]),
+    .scan_out  (scan_out[27:14]),
     .row_valid (row_valid[1]),
     .row_buf   (row_buf[1]),
     .row_addr  (row_addr[1]),
@@ -459,13 +460,15 @@ module sfe_top (
     .out_ready (part_out_ready[1])
   );
 
-  sfe_part u_part2 (
+  sfe_part #(
+    .LANES (sfe_pkg::LANES)
+  ) u_part2 (
     .clk       (clk_core),
-    .rst_n     (part_rst_n),
+    .rst_n     (part_rst_n[1]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[29:20]),
-    .scan_out  (scan_out[29:20]),
+    .scan_in   (scan_in[41:28]),
+    .scan_out  (scan_out[41:28]),
     .row_valid (row_valid[2]),
     .row_buf   (row_buf[2]),
     .row_addr  (row_addr[2]),
@@ -481,13 +484,15 @@ module sfe_top (
     .out_ready (part_out_ready[2])
   );
 
-  sfe_part u_part3 (
+  sfe_part #(
+    .LANES (sfe_pkg::LANES)
+  ) u_part3 (
     .clk       (clk_core),
-    .rst_n     (part_rst_n),
+    .rst_n     (part_rst_n[1]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[39:30]),
-    .scan_out  (scan_out[39:30]),
+    .scan_in   (scan_in[55:42]),
+    .scan_out  (scan_out[55:42]),
     .row_valid (row_valid[3]),
     .row_buf   (row_buf[3]),
     .row_addr  (row_addr[3]),
@@ -504,6 +509,6 @@ module sfe_top (
   );
 
   // The top's own chains are stitched after synthesis.
-  assign scan_out[47:40] = '0;
+  assign scan_out[65:56] = '0;
 
 endmodule

@@ -1,8 +1,6 @@
 // Types and constants used only by the units of the top level.
 package sfe_top_pkg;
 
-  localparam int LANES = 12;  // column lanes of sfe_part as instantiated
-
   // READ RETURN
   localparam int TAG_DEPTH    = 18;  // bursts in flight at T_RL 63, one every 4 cycles
   localparam int RETURN_DELAY = 6;   // PHY pins to staging write
@@ -28,7 +26,7 @@ package sfe_top_pkg;
   // WORD TAG ON THE RETURN PATH
   typedef struct packed {
     logic       valid;
-    logic [1:0] part;
+    logic       slot;        // partition within the subchannel's pair
     logic       buffer;
     logic [7:0] addr;
     logic       last;

@@ -10,6 +10,14 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
+  // The array powers up holding ones and zeros, as silicon does, so a row
+  // that an abort leaves half written reads as stale data and not as X.
+  initial begin
+    for (int word = 0; word < 256; word++) begin
+      memory[word] = {$urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
   // A write cycle registers the old word, as a read does. A cycle with ce_in
   // low leaves the output unknown, so logic that uses it anyway shows X.
   always @(posedge clk) begin
