@@ -2,7 +2,7 @@
 module sfe_part
   import sfe_part_pkg::*;
 #(
-  parameter int LANES = 12
+  parameter int LANES = sfe_pkg::LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -6,7 +6,7 @@ package sfe_pkg;
   localparam int WORD_BITS      = 128;
   localparam int COLUMNS        = 16;
   localparam int TERMS          = 4;
-  localparam int LANES          = 9;     // column lanes in a partition, set from the first synthesis
+  localparam int LANES          = 8;     // column lanes in a partition, set from synthesis
   localparam int PARTITIONS     = 4;
   localparam int PART_CHAINS    = 14;    // scan chains in a partition
   localparam int TOP_CHAINS     = 66;    // scan chains at the top ports, 56 through the partitions

@@ -77,6 +77,8 @@ module sfe_sched
   logic [LANES-1:0][16:0] gen_start;
   logic [LANES-1:0][10:0] gen_bits;
   logic [LANES-1:0][10:0] gen_stride;   // bits added by the next stride
+  logic [LANES-1:0][12:0] gen_end;      // end of the column, looked up a step ahead
+  logic [LANES-1:0][5:0]  gen_wm1;
   logic [LANES-1:0][9:0]  cur_word;
   logic [LANES-1:0][7:0]  cur_shift;
   logic [LANES-1:0][3:0]  cur_col;
@@ -101,6 +103,8 @@ module sfe_sched
   logic [LANES-1:0][16:0] step_start;
   logic [LANES-1:0][10:0] step_bits;
   logic [LANES-1:0][10:0] step_stride;
+  logic [LANES-1:0][12:0] step_end;
+  logic [LANES-1:0][5:0]  step_wm1;
 
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
@@ -110,9 +114,9 @@ module sfe_sched
       logic [16:0] start_plain;
       logic [16:0] start_wrap;
 
-      last_bit     = gen_start[m] + {4'd0, col_end[gen_col[m]]} - 17'd1;
+      last_bit     = gen_start[m] + {4'd0, gen_end[m]} - 17'd1;
       new_word[m]  = last_bit[16:7];
-      new_shift[m] = {1'b0, last_bit[6:0]} + 8'd63 - {2'd0, col_wm1[gen_col[m]]};
+      new_shift[m] = {1'b0, last_bit[6:0]} + 8'd63 - {2'd0, gen_wm1[m]};
       new_valid[m] = gen_start[m] <= record_limit;
       new_first[m] = gen_col[m] == 4'd0;
       new_last[m]  = {1'b0, gen_col[m]} == col_count - 5'd1;
@@ -125,6 +129,8 @@ module sfe_sched
       step_start[m] = wrap ? start_wrap : start_plain;
       step_bits[m]  = gen_bits[m] + gen_stride[m];
       step_stride[m] = stride_bits[step_col[m]];
+      step_end[m]    = col_end[step_col[m]];
+      step_wm1[m]    = col_wm1[step_col[m]];
     end
   end
 
@@ -274,11 +280,15 @@ module sfe_sched
         gen_start[m] <= seed_start[m];
         gen_bits[m]  <= seed_bits[m];
         gen_stride[m] <= stride_bits[seed_col[m]];
+        gen_end[m]    <= col_end[seed_col[m]];
+        gen_wm1[m]    <= col_wm1[seed_col[m]];
       end else if (state == ROW_PRIME || state == ROW_PRIME2 || bound[m]) begin
         gen_col[m]   <= step_col[m];
         gen_start[m] <= step_start[m];
         gen_bits[m]  <= step_bits[m];
         gen_stride[m] <= step_stride[m];
+        gen_end[m]    <= step_end[m];
+        gen_wm1[m]    <= step_wm1[m];
         nxt_word[m]  <= new_word[m];
         nxt_shift[m] <= new_shift[m];
         nxt_col[m]   <= gen_col[m];

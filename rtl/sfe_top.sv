@@ -412,9 +412,7 @@ module sfe_top (
 
   // Lower pair u_part0 and u_part1, upper pair u_part2 and u_part3. Each
   // pair's reset is a register of u_spine at the pair's pins.
-  sfe_part #(
-    .LANES (sfe_pkg::LANES)
-  ) u_part0 (
+  sfe_part u_part0 (
     .clk       (clk_core),
     .rst_n     (part_rst_n[0]),
     .scan_en   (scan_en),
@@ -436,9 +434,7 @@ module sfe_top (
     .out_ready (part_out_ready[0])
   );
 
-  sfe_part #(
-    .LANES (sfe_pkg::LANES)
-  ) u_part1 (
+  sfe_part u_part1 (
     .clk       (clk_core),
     .rst_n     (part_rst_n[0]),
     .scan_en   (scan_en),
@@ -460,9 +456,7 @@ module sfe_top (
     .out_ready (part_out_ready[1])
   );
 
-  sfe_part #(
-    .LANES (sfe_pkg::LANES)
-  ) u_part2 (
+  sfe_part u_part2 (
     .clk       (clk_core),
     .rst_n     (part_rst_n[1]),
     .scan_en   (scan_en),
@@ -484,9 +478,7 @@ module sfe_top (
     .out_ready (part_out_ready[2])
   );
 
-  sfe_part #(
-    .LANES (sfe_pkg::LANES)
-  ) u_part3 (
+  sfe_part u_part3 (
     .clk       (clk_core),
     .rst_n     (part_rst_n[1]),
     .scan_en   (scan_en),

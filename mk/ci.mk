@@ -1,0 +1,37 @@
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, and the closing line
+# counts them. A step passes only on exit 0 and, for sign-off runs, on a
+# verdict line that is SIGNOFF PASS, OPEN or PARTIAL.
+CI_BUILD := build/ci
+CI_CORES := 8
+
+.PHONY: ci ci-signoff-top ci-signoff-part
+
+ci-signoff-top:
+	signoff run signoff/sfe_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/so/ci_top
+
+ci-signoff-part:
+	signoff run signoff/sfe_part.toml --only lock,design,bench -j $(CI_CORES) --out build/so/ci_part
+
+CI_STEPS := check-views check-views-fails model-selftest ci-signoff-top ci-signoff-part ci-flow
+
+ci:
+	@mkdir -p $(CI_BUILD)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then \
+	    verdict=pass; \
+	  else \
+	    verdict=fail; \
+	  fi; \
+	  if grep -q '^SIGNOFF ' $(CI_BUILD)/$$step.log && ! grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' $(CI_BUILD)/$$step.log; then \
+	    verdict=fail; \
+	  fi; \
+	  tail -n 25 $(CI_BUILD)/$$step.log; \
+	  echo "== $$step: $$verdict in $$(( $$(date +%s) - start )) s"; \
+	  if [ $$verdict = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
