@@ -155,9 +155,10 @@ controller receives as ``ctrl_clk``.
 Partition ports
 ---------------
 
-``sfe_part`` is the hardened filter partition. Every input except ``clk``
-and the scan and mode pins is registered at the pins, and every output
-comes from a register.
+``sfe_part`` is the hardened filter partition. Every input except ``clk``,
+``out_ready`` and the scan and mode pins is registered at the pins, and
+every output comes from a register. ``out_ready`` enables the output
+queue in the cycle it arrives, so its budget leaves room for that fan-out.
 
 .. list-table::
    :header-rows: 1
