@@ -23,6 +23,7 @@ PHY_LEF := views/ddr5_phy.lef
 PHY_LIB := views/ddr5_phy_ss.lib
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 PART_VIEWS := $(PART_BUILD)/views
+PART_CHAINS := $(PART_BUILD)/reports/scan_chains.txt
 
 FLOW_CONFIG := flow/config/asap7.tcl flow/scripts/load.tcl
 
@@ -52,7 +53,7 @@ $(TOP_BUILD)/clock_only.sdc:
 flow: part-place top-place
 
 # CHECKS AND PICTURES
-LAYOUT_VIEWS := PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) PART_VIEWS=$(PART_VIEWS)
+LAYOUT_VIEWS := PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) PART_VIEWS=$(PART_VIEWS) PART_CHAINS=$(PART_CHAINS)
 
 .PHONY: check-floorplan pictures early-part early-top
 check-floorplan:
@@ -64,9 +65,11 @@ check-floorplan:
 	done; \
 	exit $$status
 
-runs/%_place.png: $(BUILD)/%/4_place.odb flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen DESIGN=$* PICTURE_DEF=$(BUILD)/$*/4_place.def PICTURE_PNG=$@ PICTURE_WIDTH=600 $(LAYOUT_VIEWS) \
-	  openroad -exit flow/scripts/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+PICTURE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(PHY_LEF) $(PART_VIEWS)/sfe_part.lef
+
+runs/%_place.png: $(BUILD)/%/4_place.odb flow/scripts/picture.py
+	python3 flow/scripts/picture.py $(BUILD)/$*/4_place.def $@ 480 $(PICTURE_LEFS)
 
 pictures: runs/sfe_part_place.png runs/sfe_top_place.png
 

@@ -57,23 +57,30 @@ if {![info exists ::port_drivers] || $::port_drivers} {
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# Every row_, cfg_ and out_ port and rst_n meets a register of the top's
-# spine at the pair's pins. These are floorplan estimates, to be replaced by
-# figures measured on the placed top.
-set input_latest 160     ;# farthest instance
-set input_earliest -5    ;# nearest instance
-set output_required 80   ;# farthest instance
-set output_hold -45      ;# nearest instance
+# Every row_, cfg_ and out_ port, out_ready and rst_n meets a register of
+# the top's spine. Figures measured on the placed top of run 17 (ideal
+# clocks, wires estimated from placement): the latest over the four
+# instances at SS for -max, the earliest at FF for -min.
+set input_latest    {row_* 225 cfg_* 469 rst_n 247 out_ready 247}
+set input_earliest  {row_* 43 cfg_* 78 rst_n 69 out_ready 67}
+set output_required {out_* 552 row_free* 419}
+set output_hold     {out_* 9 row_free* 66}
 set partition_edge [at_mean_arrival $partition_clock]
 
 if {$timing_mode eq "func"} {
     # ROW, PROGRAM AND RESULT PORTS
-    set data_inputs [get_ports {rst_n row_* cfg_* out_*} -filter "direction == input"]
-    set data_outputs [get_ports {row_* out_*} -filter "direction == output"]
-    set_input_delay {*}$partition_edge -max $input_latest $data_inputs
-    set_input_delay {*}$partition_edge -min $input_earliest $data_inputs
-    set_output_delay {*}$partition_edge -max $output_required $data_outputs
-    set_output_delay {*}$partition_edge -min $output_hold $data_outputs
+    foreach {ports latest} $input_latest {
+        set_input_delay {*}$partition_edge -max $latest [get_ports $ports -filter "direction == input"]
+    }
+    foreach {ports earliest} $input_earliest {
+        set_input_delay {*}$partition_edge -min $earliest [get_ports $ports -filter "direction == input"]
+    }
+    foreach {ports required} $output_required {
+        set_output_delay {*}$partition_edge -max $required [get_ports $ports -filter "direction == output"]
+    }
+    foreach {ports hold} $output_hold {
+        set_output_delay {*}$partition_edge -min $hold [get_ports $ports -filter "direction == output"]
+    }
 
     # SCAN PORTS
     # scan_en is 0 in function mode, so no chain samples scan_in and scan_out
@@ -90,7 +97,15 @@ if {$timing_mode eq "func"} {
     set shift_inputs [get_ports {rst_n row_* cfg_* out_* scan_in*} -filter "direction == input"]
     set shift_outputs [get_ports {row_* out_* scan_out*} -filter "direction == output"]
     set_input_delay {*}$partition_edge -max 5000 $shift_inputs
-    set_input_delay {*}$partition_edge -min $input_earliest $shift_inputs
     set_output_delay {*}$partition_edge -max 5000 $shift_outputs
-    set_output_delay {*}$partition_edge -min $output_hold $shift_outputs
+    foreach {ports earliest} $input_earliest {
+        set_input_delay {*}$partition_edge -min $earliest [get_ports $ports -filter "direction == input"]
+    }
+    foreach {ports hold} $output_hold {
+        set_output_delay {*}$partition_edge -min $hold [get_ports $ports -filter "direction == output"]
+    }
+
+    # The scan ports take the earliest figures of the data ports.
+    set_input_delay {*}$partition_edge -min [tcl::mathfunc::min {*}[dict values $input_earliest]] [get_ports scan_in*]
+    set_output_delay {*}$partition_edge -min [tcl::mathfunc::min {*}[dict values $output_hold]] [get_ports scan_out*]
 }

@@ -271,36 +271,27 @@ the farthest instance for -max and the nearest for -min, from these terms.
 .. list-table::
    :header-rows: 1
 
-   * - term
-     - input -max
-     - input -min
-     - output -max
-     - output -min
-   * - top register
-     - 112 (clock-to-output, late)
-     - 26 (clock-to-output, early)
-     - 37 (setup)
-     - -12.5 (hold)
-   * - wire
-     - 10
-     - 0.5
-     - 10
-     - 0.5
-   * - clocks of the two levels
-     - 30
-     - -30
-     - 30
-     - -30
-   * - sum
-     - 152
-     - -3.5
-     - 77
-     - -42
-   * - budget
-     - **160**
-     - **-5**
-     - **80**
-     - **-45**
+   * - ports (measured on the top's run 17)
+     - -max (SS)
+     - -min (FF)
+   * - ``row_`` inputs
+     - **225**
+     - **43**
+   * - ``cfg_`` inputs
+     - **469**
+     - **78**
+   * - ``rst_n``
+     - **247**
+     - **69**
+   * - ``out_ready``
+     - **247**
+     - **67**
+   * - ``out_`` outputs
+     - **552**
+     - **9**
+   * - ``row_free`` outputs
+     - **419**
+     - **66**
 
 The scan ports keep the same bound as at the top in ``func`` (5000 ps).
 In ``shift`` every partition port gets 5000 ps on its far side, the

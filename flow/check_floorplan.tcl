@@ -174,9 +174,9 @@ if {$design eq "sfe_part"} {
     }
     lassign [pin_box $bterm] x0 y0 x1 y1
     set name [$bterm getName]
-    if {![near $x1 $die_x1] || $y1 > ($die_y0 + $die_y1) / 2} {
+    if {![near $x1 $die_x1] || ($pin_span eq "half" && $y1 > ($die_y0 + $die_y1) / 2)} {
       incr misplaced
-      puts "      pin $name is off the east edge's southern half"
+      puts "      pin $name is off the east edge's $pin_span"
     }
     if {[string match row_* $name]} {
       lappend row_pins [expr {($y0 + $y1) / 2}]
@@ -185,7 +185,7 @@ if {$design eq "sfe_part"} {
       lappend out_pins [expr {($y0 + $y1) / 2}]
     }
   }
-  check [expr {$misplaced == 0}] "pins on the east edge in its southern half ($misplaced misplaced)"
+  check [expr {$misplaced == 0}] "pins on the east edge, [expr {$pin_span eq "half" ? "southern half" : "whole"}] ($misplaced misplaced)"
 
   foreach pattern {*u_stage0* *u_stage1* *u_result*} {
     set sram [find_one $pattern]
@@ -401,6 +401,23 @@ proc reaches_port {net bterm} {
   return 0
 }
 
+# A chain through a partition counts the partition's own chain, from its
+# stitching report.
+set part_lengths [dict create]
+if {$part_master_name ne ""} {
+  set report_ok [expr {[info exists ::env(PART_CHAINS)] && [file exists $::env(PART_CHAINS)]}]
+  check $report_ok "partition chain report [expr {[info exists ::env(PART_CHAINS)] ? $::env(PART_CHAINS) : {(PART_CHAINS unset)}}] read"
+  if {$report_ok} {
+    set chain_file [open $::env(PART_CHAINS)]
+    foreach line [split [read $chain_file] "\n"] {
+      if {[regexp {^chain ([0-9]+) clock \S+ flops ([0-9]+)} $line -> index length]} {
+        dict set part_lengths $index $length
+      }
+    }
+    close $chain_file
+  }
+}
+
 set on_chain [dict create]
 set chains 0
 foreach bterm [$block getBTerms] {
@@ -422,7 +439,14 @@ foreach bterm [$block getBTerms] {
     }
     set inst [$next getInst]
     if {[[$inst getMaster] isBlock]} {
-      set out_pin [string map {scan_in scan_out} [[$next getMTerm] getName]]
+      set in_pin [[$next getMTerm] getName]
+      set out_pin [string map {scan_in scan_out} $in_pin]
+      regexp {\[([0-9]+)\]$} $in_pin -> part_chain
+      if {[dict exists $part_lengths $part_chain]} {
+        incr length [dict get $part_lengths $part_chain]
+      } else {
+        check 0 "length of partition chain $part_chain known"
+      }
       set net [[$inst findITerm $out_pin] getNet]
       set last ""
     } else {
@@ -447,10 +471,15 @@ foreach bterm [$block getBTerms] {
 
 set off_chain 0
 set sync_stages_on 0
+set plain_flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain $name]} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDFH* $master_name] && ![dict exists $on_chain $name]} {
     incr off_chain
+  }
+  if {[regexp {^(DFF|ASYNC)} $master_name]} {
+    lappend plain_flops $name
   }
   foreach pattern $scan_exclude {
     if {[string match $pattern $name] && [dict exists $on_chain $name]} {
@@ -459,7 +488,27 @@ foreach inst [$block getInsts] {
   }
 }
 check [expr {$off_chain == 0}] "every scan flop on a chain ($off_chain off)"
-check [expr {$sync_stages_on == 0}] "reset synchronizer stages off the chains ($sync_stages_on on)"
+check [expr {$sync_stages_on == 0}] "synchronizer stages off the chains ($sync_stages_on on)"
+
+# Every plain flop is one of the listed synchronizer stages, and every
+# entry of the list names exactly one flop.
+set unlisted {}
+foreach name $plain_flops {
+  set listed 0
+  foreach pattern $non_scan_flops {
+    if {[string match $pattern $name]} {
+      set listed 1
+    }
+  }
+  if {!$listed} {
+    lappend unlisted $name
+  }
+}
+check [expr {[llength $unlisted] == 0}] "plain flops all in the allowed set ([llength $plain_flops] plain, [llength $unlisted] unlisted: [lrange $unlisted 0 4])"
+foreach pattern $non_scan_flops {
+  set matches [llength [lsearch -all -glob $plain_flops $pattern]]
+  check [expr {$matches == 1}] "allowed plain flop $pattern matches one plain flop ($matches)"
+}
 
 # scan_en reaches its loads only through the buffer tree.
 set scan_enable [[$block findBTerm scan_en] getNet]

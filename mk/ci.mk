@@ -2,7 +2,7 @@
 # Each step runs even when an earlier one failed, and the closing line
 # counts them. A step passes only on exit 0 and, for sign-off runs, on a
 # verdict line that is SIGNOFF PASS, OPEN or PARTIAL.
-CI_BUILD := build/ci
+CI_BUILD := build/ci_steps
 CI_CORES := 8
 
 .PHONY: ci ci-signoff-top ci-signoff-part

@@ -29,20 +29,16 @@ On the unchanged DEF the same line reads ``pass ... pins facing the logic
 Current result
 --------------
 
-Both levels fail, on the chain length alone; every floorplan item passes.
+On run 19 (``make ci-flow``) both levels pass every item. The partition
+holds 13,458 scan flops in 14 chains of 952 to 962, and the top chains
+through the partitions add 38 to 48 of the top's flops to them, so the
+longest chain holds 1,000. The free chains 56 to 64 hold 648 to 653
+``clk_core`` flops and chain 65 the 85 ``pclk`` flops.
 
 .. code-block:: text
 
-   FAIL  scan_in[0] reaches scan_out[0] through 1253 flops (at most 1000)
-   ...
-   check_floorplan sfe_part: 10 failed
-   FAIL  scan_in[40] reaches scan_out[40] through 1118 flops (at most 1000)
-   ...
-   check_floorplan sfe_top: 7 failed
+   check_floorplan sfe_part: 0 failed
+   check_floorplan sfe_top: 0 failed
 
-The partition has 12,525 scan flops on ten chains, and the top 7,825
-clk_core flops on the seven free chains that its 48 ports leave after the
-partitions' 40 (the eighth holds the pclk flops). Thirteen chains in each
-partition and eight clk_core chains at the top, 61 top ports in all, would
-hold every chain under 1,000. The port counts are RTL parameters and stay
-as they are until that is decided.
+An earlier RTL of the partition had 14,046 scan flops, 46 more than 14
+chains of 1,000 take, and both levels failed on chain length alone.

@@ -26,15 +26,46 @@ Top
 ---
 
 The top, with the partitions as boxes, ended without an answer in both
-tries, the second with test_mode held at 0 too, which used up its search
-budget at 988 s:
+earlier tries, the second with test_mode held at 0 too, which used up its
+search budget at 988 s: 7,961 points differed, from the PHY's command
+pins on, and 4,556 registers of the reference stayed unknown.
 
-.. code-block:: text
+Almost every register of the top is clocked from the PHY's ``clk_core``
+pin, the output of a box. The checker takes only top inputs as clocks, and
+refuses a job that names the pin.
 
-   points that differ ... (7961): u_phy.dfi_address_a_p0[13], ...
-   4556 registers of the golden stayed unknown
-   Verdict: INCONCLUSIVE (exit 2)
+``make eqcheck-top`` now cuts the PHY out of the reference, the placed
+netlist and every synthesis stage (``tools/eqcheck_cut.py``). Its outputs
+become top inputs (``cut_phy_clk_core`` and the read data), and the job
+names ``cut_phy_clk_core`` as a clock beside ``ck_ref``, ``pclk`` and
+``scan_clk``. Its inputs become top outputs, so the commands and write
+data that reach the PHY are compared like the top's ports. The scan
+chains needed one more step: a top chain now runs through top flops into
+a partition's ``scan_in``, where the RTL wires the port straight in, so
+those box pins differ by design. The cut leaves them open on both sides,
+as the scan outputs are removed. With ``scan_en`` and ``test_mode`` held
+at 0 and the three resets held low, the placed top of run 19 is proved
+equal to its RTL in 10 s of search (31 s in all), with the registers
+free, the boxes (four partitions, two result buffers) compared at their
+pins, and the checker's certificate accepted. The checker's lines are in
+the tools folder's log excerpts.
 
-Almost every register of the top is clocked from the PHY's clk_core pin,
-the output of a box, which is not among the checker's clocks (ck_ref,
-pclk, scan_clk). This stays open, and ``make eqcheck-top`` fails.
+Seen to fail
+------------
+
+- Before the partitions' ``scan_in`` pins were left open, the same job
+  found the designs different at ``u_part0.scan_in[11]`` in the first
+  frame, and failed.
+- On the netlist of an earlier run, with ``u_core_reset_sync.rst_n``
+  replaced by an input of the wrong polarity, the checker found the
+  difference at ``u_part0.rst_n`` in the second frame, and failed.
+
+What the proof leaves out
+-------------------------
+
+- The PHY itself, the partitions and the SRAMs are compared at their pins
+  only, and the partitions' ``scan_in`` pins not at all. The partition's
+  own check covers its inside.
+- Scan shift is not proved (``scan_en`` is held at 0), nor test mode.
+- The checker applies the asynchronous resets with no clock tick, and
+  glitches on clocks and resets are not looked for.

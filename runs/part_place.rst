@@ -33,8 +33,8 @@ The staging pair stands on the south edge, back to back, with u_stage0
 facing the 27 um band of port registers along the spine edge and u_stage1
 facing the unpack logic. u_result holds the north-east corner and faces
 the compaction logic. All 341 signal pins lie on the spine edge between
-3 and 62 um, below u_result: row_ lowest, then cfg_, the clock and mode
-pins, scan_, row_free and out_ highest. They alternate between M4 and M6,
+3 and 62 um, below u_result: ``row_`` lowest, then ``cfg_``, the clock and mode
+pins, ``scan_``, row_free and ``out_`` highest. They alternate between M4 and M6,
 and the M6 pins keep off the rows of the M6 supply straps.
 
 First placement (run 3)
@@ -99,11 +99,24 @@ scheduler stays the partition's longest logic.
   (147, 65 um, at the mouth of u_result's pin channel) asks for 117%, and
   2% of the die asks for more than 100%.
 
+Fourteen chains and measured budgets
+------------------------------------
+
+The RTL now has 14 scan ports, and the chains hold 952 to 962 flops
+(``scan_chains.rst``). The timing views are written one corner a session
+(SS with the LEF, then TT and FF), from the constraints without the port
+drivers. With the port budgets measured on the placed top
+(``port_budgets.rst``) the partition met setup at placement by 11.5 ps in
+run 18 and by 15.4 ps in run 19, on the latest RTL (60,715 cells, 13,458
+registers). The global router expects it to route (119% at the fullest
+spot, 48 tracks over 115%). We also tried the pins over the whole spine
+edge, with the pins beside ``u_result`` on M6 alone, which the partition
+reaches over the SRAM. That placement met setup as well, but the top
+routed worse with it (``spine_congestion.rst``), so the pins stay on the
+southern half.
+
 What failed or went unchecked
 -----------------------------
 
-- The chains hold up to 1,253 flops, over the plan's limit of about 1,000.
-  The partition has ten scan ports; thirteen would bring the chains under
-  1,000. ``make check-floorplan`` fails on this.
 - Nothing has been routed, and hold has not been judged after a clock
   tree.

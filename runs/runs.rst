@@ -6,8 +6,10 @@ Every run of the flow that we kept, in order. Timing is at the slow corner
 with 5% on-chip variation and the constraints' uncertainties (21 ps setup,
 8 ps hold). The SRAMs and the PHY have a single view, so every figure that
 crosses them is an estimate. Overflow is the global router's forecast on
-the placement: the fullest spot against what detailed routing fills with
-ease, and the tracks over 115% added up. No run has been routed yet, so no
+the placement (the fullest spot against what detailed routing fills with
+ease, and the tracks over 115% added up), or, where the row says so, the
+overflow that global routing of the placed top ends with, summed over
+M2 to M7. No run has been routed yet, so no
 DRC count exists. Area is all cells and macros, taps included.
 
 .. list-table::
@@ -143,12 +145,102 @@ DRC count exists. Area is all cells and macros, taps included.
      - not routed
      - 117,555
      - latest RTL, 10 um spine, as run 9
+   * - 13
+     - sfe_top
+     - placement
+     - -902.3
+     - -414,763
+     - -7.1
+     - 70,745 tracks at global route, 549%
+     - not routed
+     -
+     - trial: partition pins over the whole spine edge, spine registers fenced at each pair (``spine_congestion.rst``)
+   * - 14
+     - sfe_top
+     - placement
+     - +35.0
+     - 0
+     - -0.5
+     - 24,899 tracks at global route, 468%
+     - not routed
+     - 121,159
+     - trial: partition pins over the whole spine edge, no fences
+   * - 15
+     - sfe_top
+     - placement
+     - +28.2
+     - 0
+     - -5.1
+     - 19,206 tracks at global route, 342%
+     - not routed
+     - 121,120
+     - trial: as run 14 with the pins on the southern half
+   * - 16
+     - sfe_part
+     - placement
+     - +13.7
+     - 0
+     - -3.8
+     - 126%, 96 tracks
+     - not routed
+     -
+     - 14 scan chains (``scan_chains.rst``), LANES 9, latest RTL
+   * - 17
+     - sfe_top
+     - placement
+     - +35.5
+     - 0
+     - -7.1
+     - 10,714 tracks at global route, 310%; -93.9 ps at global route
+     - not routed
+     - 121,257
+     - 66 scan chains, spine's own pair registers, PHY cut for equivalence (``eqcheck.rst``)
+   * - 18
+     - sfe_part
+     - placement
+     - +11.5
+     - 0
+     - +39.3
+     -
+     - not routed
+     - 15,734
+     - port budgets measured on run 17 (``port_budgets.rst``)
+   * - 19
+     - sfe_part
+     - placement
+     - +15.4
+     - 0
+     - +39.2
+     - 119%, 48 tracks
+     - not routed
+     - 14,781
+     - ``make ci-flow`` from a clean build (``ci_flow.rst``), latest RTL, 13,458 scan flops
+   * - 19
+     - sfe_top
+     - placement
+     - +25.3
+     - 0
+     - -7.0
+     - 12,938 tracks at global route, 404%; -60.7 ps at global route
+     - not routed
+     - 115,402
+     - same CI run, with the partition views of this run; equivalence proved at both levels
+   * - 20
+     - sfe_part
+     - clock tree
+     - -18.9
+     - -25.6
+     - +11.2
+     - none at global route (113%); -24.9 ps there
+     - not routed
+     -
+     - trial on run 19 (``part_cts.rst``): skew 22.9 ps, SRAMs on the register tree
 
 Stage times
 -----------
 
-On 8 threads for layout and 4 for synthesis, with other jobs on the
-machine:
+Run 19, on 8 threads for layout and 4 for synthesis, with other jobs on
+the machine:
 
 .. list-table::
    :header-rows: 1
@@ -157,23 +249,29 @@ machine:
      - sfe_part
      - sfe_top
    * - synthesis
-     - 19 to 25 s
-     - 12 to 16 s
+     - 18 s
+     - 10 s
    * - floorplan and scan swap
      - 2 s
-     - 1 to 3 s
+     - 2 s
    * - power grid
-     - 1 to 2 s
-     - 4 to 5 s
-   * - placement, scan stitching, repair
-     - 53 to 122 s
-     - 55 to 82 s
-   * - partition views
-     - 5 to 12 s
+     - 1 s
+     - 3 s
+   * - placement, scan stitching, repair, reports
+     - 34 s
+     - 58 s
+   * - partition views, one corner a session
+     - 6 s, 5 s, 5 s
      -
+   * - global route of the placed top (not in the make flow)
+     -
+     - 20 to 60 s
+   * - early sign-off
+     - 6.5 min
+     - 3.3 min
    * - equivalence of the placed netlist
      - 36 s
-     -
+     - 31 s
 
-A whole pass from the RTL through both placements takes about five
-minutes.
+``make ci-flow`` takes about 13 minutes from a clean build, most of it in
+the two early sign-off runs.

@@ -83,8 +83,8 @@ bad while the spine is 10 um wide:
 The overflow lies in and beside the spine along the lower pair (x = 160
 to 210 um, y = 190 to 320 um), on M6, M4 and M2. The placement density map
 shows the spine packed full over its whole height. The RTL's spine holds
-1,466 flops: 512 bits of R3 row data, 512 bits of returned out_ data, 256
-bits of foot data and the cfg_ copies, some 530 um2 of flops alone, where
+1,466 flops: 512 bits of R3 row data, 512 bits of returned ``out_`` data, 256
+bits of foot data and the ``cfg_`` copies, some 530 um2 of flops alone, where
 the plan counted about 175 um2 for the whole spine. Each pair also has 682 partition pins facing the spine
 over 60 um. Over the partitions only M7 is free, and it runs vertically,
 so no wire can jog sideways out of the spine except in the 6 um channel
@@ -98,8 +98,9 @@ What is open
 
 - The spine's width is a matter for the plan: the requirements hold plain
   channels to 10 um, and the spine is not plain, but the plan fixes it at
-  10 um. Two other ways stay untried: moving the out_ return registers
-  from the spine to the foot, and giving the long spine buses M7 tracks
-  over the partitions with their jogs in the channel between the pairs.
+  10 um. Runs 13 to 17 tried pins over the whole spine edge and fences for
+  the spine's registers, judged at global route, and give the spine's
+  demand against its tracks (``spine_congestion.rst``). Routing the long
+  buses on M7 over the partitions needs guides that the flow lacks.
 - No top run has been routed, so overflow here is a forecast.
 - Hold at placement is on ideal clocks.

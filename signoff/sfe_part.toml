@@ -24,19 +24,46 @@ name = "shift"
 sdc = ["constraints/sfe_part.sdc"]
 
 # PORT BUDGETS
-# Inputs and outputs of the partition against its pins, from the top's
-# wires: -max from the farthest instance, -min from the nearest.
+# Measured on the placed top (run 17 of the run records): -max from the
+# farthest instance at the slow corner, -min from the nearest at the fast
+# corner. Outputs come before the inputs that share their prefix.
 [[timing.port]]
-name = "*"
+name = "row_free*"
 modes = ["func"]
-input_ns = [-0.005, 0.160]
-output_ns = [-0.045, 0.080]
+output_ns = [0.066, 0.419]
 
+[[timing.port]]
+name = "row_*"
+modes = ["func"]
+input_ns = [0.043, 0.225]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.078, 0.469]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.069, 0.247]
+
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_ns = [0.067, 0.247]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.009, 0.552]
+
+# In shift every port gets half the shift period, and hold keeps the
+# functional figures.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.005, 5.0]
-output_ns = [-0.045, 5.0]
+input_ns = [0.078, 5.0]
+output_ns = [0.066, 5.0]
 
 [[timing.port]]
 name = "*"

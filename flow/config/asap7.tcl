@@ -21,7 +21,10 @@ proc corner_libs {corner} {
   }
   return $libs
 }
+# One corner a session, SS unless the step names another
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 set ss_libs [corner_libs SS]
+set tt_libs [corner_libs TT]
 set ff_libs [corner_libs FF]
 
 # SRAM

@@ -12,6 +12,7 @@ set core_margin 1.08
 set sram_halo 2.0
 set pin_band_width 27.0        ;# logic between the staging pair and the spine edge
 set pin_layers {M4 M6}
+set pin_span [expr {[info exists ::env(PIN_SPAN)] ? $::env(PIN_SPAN) : "half"}]   ;# southern half of the spine edge, or whole
 set pin_groups {
   row_*
   cfg_*
@@ -30,10 +31,17 @@ set pdn_pin_layer M6
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
+# TIMING
+set clock_outputs {}
+
 # SCAN
 set scan_fanout 24
-set scan_exclude {*reset_sync*}
+set scan_exclude {*reset_sync* *_sync.stage1*}
 set sync_first_stage {*.stage1*}
+set non_scan_flops {}
+
+# CLOCK TREE
+set cts_max_skew 30            ;# ps
 
 # PLACE
 set place_density 0.66

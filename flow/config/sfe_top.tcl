@@ -2,7 +2,7 @@ set design sfe_top
 set part_master sfe_part
 set phy_master ddr5_phy
 set macro_lefs [list $sram_lef $::env(PHY_LEF) $::env(PART_VIEWS)/sfe_part.lef]
-set macro_libs [list $sram_lib $::env(PHY_LIB) $::env(PART_VIEWS)/sfe_part_ss.lib]
+set macro_libs [list $sram_lib [string map [list _ss.lib _$corner.lib] $::env(PHY_LIB)] $::env(PART_VIEWS)/sfe_part_$corner.lib]
 
 # FLOORPLAN
 # The die is an L: the memory controller takes the bottom-right notch.
@@ -19,6 +19,17 @@ set pll_corner 20.0            ;# north-east corner of the PHY
 set sram_halo 2.0
 set rbuf_channel 10.0          ;# pin channel of u_rbuf0 behind u_rbuf1
 set row_halo 1.08              ;# rows kept off every macro
+
+# SPINE FENCES
+set spine_fences [expr {[info exists ::env(SPINE_FENCES)] ? $::env(SPINE_FENCES) : 0}]
+# Spine buses and the bits of each that serve one pair, for the register
+# names of the flat netlist
+set spine_buses {
+  row_data 256 row_addr 16 row_valid 2 row_buf 2 row_last 2
+  out_data 256 out_last 2 out_valid 2 out_pending 2 part_out_ready 2
+  row_free 4 g_result 2 pair_cfg_wdata 32 pair_cfg_addr 10 pair_cfg_valid 1
+}
+set foot_reach 20.0            ;# band either side of the spine for the foot registers
 
 # PORTS
 # Edge, layers and name patterns; ports go in this order from the south
@@ -40,10 +51,35 @@ set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m8_strap {-width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0}
 set m9_strap {-width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0}
 
+# TIMING
+# ctrl_clk carries clk_core to the memory controller, and no data is timed
+# against it, so check_setup's unconstrained endpoints may list it.
+set clock_outputs {ctrl_clk}
+
 # SCAN
+# The first stage of each sfe_sync and both stages of each reset
+# synchronizer's asynchronous pair stay plain flops: sign-off fails a
+# synchronizer stage that feeds anything but the next stage. The reset
+# pipelines behind them stay off the chains as well, so that a shift never
+# moves a domain's reset. The floorplan check holds every plain flop to
+# this list.
 set scan_fanout 24
-set scan_exclude {*reset_sync*}
+set scan_exclude {*reset_sync* *_sync.stage1*}
 set sync_first_stage {*.stage1*}
+set non_scan_flops {
+  u_apb.u_ack_sync.stage1*
+  u_apb.u_alive_sync.stage1*
+  u_apb.u_ready_sync.stage1*
+  u_apb.u_request_sync.stage1*
+  u_apb_reset_sync.stage1*
+  u_apb_reset_sync.stage2*
+  u_apb_reset_sync.pipe1*
+  u_apb_reset_sync.rst_n*
+  u_core_reset_sync.stage1*
+  u_core_reset_sync.stage2*
+  u_core_reset_sync.pipe1*
+  u_core_reset_sync.rst_n*
+}
 
 # PLACE
 set place_density 0.55

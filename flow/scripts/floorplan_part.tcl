@@ -68,7 +68,7 @@ set core_top [expr {$core_margin + $core_height}]
 # The staging pair stands on the south edge, back to back, next to the band
 # of port registers along the spine edge: u_stage0 faces that band, u_stage1
 # faces the unpack logic. u_result takes the north-east corner and faces the
-# compaction crossbar, right above the out_ pins.
+# compaction crossbar, right beside the out_ pins.
 proc find_sram {pattern} {
   foreach inst $::srams {
     if {[string match $pattern [$inst getName]]} {
@@ -97,9 +97,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # PINS
-# One pin plan for every instance: all pins on the spine edge in its
-# southern half, grouped by interface from the south, row_ lowest next to
-# the staging pair and out_ highest under u_result.
+# One pin plan for every instance: all pins on the spine edge, grouped by
+# interface from the south, row_ lowest next to the staging pair and out_
+# highest beside u_result.
 proc index_of {name} {
   if {[regexp {\[([0-9]+)\]$} $name -> index]} {
     return $index
@@ -144,9 +144,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Pins alternate between the layers and spread over the southern half
-# below u_result, with a gap between groups. M6 pins keep off the rows of
-# the M6 straps, whose ends they would otherwise face.
+# Pins spread over the whole edge, with a gap between groups, so that each
+# pair has 150 um of spine for the registers and wires of its 682 pins
+# instead of 60. They alternate between the layers below u_result and keep
+# to M6 beside it, since the SRAM blocks M1 to M4 and the partition reaches
+# those pins over it. M6 pins keep off the rows of the M6 straps, whose ends
+# they would otherwise face.
 proc on_track {layer position} {
   lassign [dict get $::track_grid $layer] offset pitch
   return [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
@@ -172,22 +175,34 @@ proc clear_of_straps {layer position} {
 set pin_count [llength $placed_pins]
 set group_gap 1.0
 set pin_from [expr {$core_bottom + 2.0}]
-set pin_to [expr {min($die_height / 2, $core_top - $sram_height - $sram_halo) - 2.0}]
+if {$pin_span eq "whole"} {
+  set pin_to [expr {$core_top - 2.0}]
+} else {
+  set pin_to [expr {min($die_height / 2, $core_top - $sram_height - $sram_halo) - 2.0}]
+}
 set pin_step [expr {($pin_to - $pin_from - $group_gap * ([llength $pin_order] - 1)) / $pin_count}]
+set result_bottom [expr {$core_top - $sram_height - $sram_halo}]
 set pin_y $pin_from
 set index 0
+set last_on [dict create M4 -1.0 M6 -1.0]
 foreach group $pin_order {
   foreach name $group {
     set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
-    set y [clear_of_straps $layer [on_track $layer $pin_y]]
+    if {$pin_y > $result_bottom} {
+      set layer $pdn_pin_layer
+    }
+    set pitch [lindex [dict get $track_grid $layer] 1]
+    set y [on_track $layer [expr {max($pin_y, [dict get $last_on $layer] + $pitch)}]]
+    set y [clear_of_straps $layer $y]
+    dict set last_on $layer $y
     place_pin -pin_name $name -layer $layer -location [list $die_width $y] -force_to_die_boundary
     set pin_y [expr {$pin_y + $pin_step}]
     incr index
   }
   set pin_y [expr {$pin_y + $group_gap}]
 }
-if {$pin_y > $die_height / 2} {
-  error "pins reach [format %.1f $pin_y] um, above the southern half ([format %.1f [expr {$die_height / 2}]] um)"
+if {$pin_y > $core_top || [dict get $last_on M6] > $core_top} {
+  error "pins reach [format %.1f $pin_y] um, above the core ([format %.1f $core_top] um)"
 }
 
 # SCAN FLOPS

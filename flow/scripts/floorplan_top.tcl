@@ -208,6 +208,118 @@ foreach bterm [$block getBTerms] {
 # SCAN FLOPS
 source flow/scripts/scan_swap.tcl
 
+# SPINE FENCES
+# Each pair's row, program and result registers can be fenced into the
+# spine rows beside that pair's pins, and the foot registers into the band
+# under the spine. Off by default: with the fences, repair buffers and the
+# rest of the spine's logic went to the band, and setup missed by 0.9 ns.
+set fence_summary {}
+if {$spine_fences} {
+  proc spine_place {name} {
+    if {![string match u_spine.* $name]} {
+      return ""
+    }
+    if {[regexp {^u_spine\.u_pair([0-9]+)\.} $name -> pair]} {
+      return $pair
+    }
+    if {[string match u_spine.foot_* $name]} {
+      return foot
+    }
+    foreach {bus bits_per_pair} $::spine_buses {
+      if {[regexp "^u_spine\\.${bus}\\\\?\\\[(\[0-9\]+)" $name -> bit]} {
+        return [expr {$bit / $bits_per_pair}]
+      }
+    }
+    return ""
+  }
+
+  set fence_boxes [dict create \
+    0 [list [expr {$spine_x + $row_halo}] $lower_y [expr {$spine_x + $spine_width - $row_halo}] [expr {$lower_y + $part_height}]] \
+    1 [list [expr {$spine_x + $row_halo}] $upper_y [expr {$spine_x + $spine_width - $row_halo}] [expr {$upper_y + $part_height}]] \
+    foot [list [expr {$spine_x - $foot_reach}] $notch_y [expr {$spine_x + $spine_width + $foot_reach}] [expr {$lower_y - $row_halo}]]]
+  set fence_members [dict create]
+  foreach inst [$block getInsts] {
+    set where [spine_place [$inst getName]]
+    if {$where ne "" && [string match SDFH* [[$inst getMaster] getName]]} {
+      dict lappend fence_members $where $inst
+    }
+  }
+  # Global placement keeps every other cell out of a fence, so each fence
+  # also takes the gates whose every load is in it: the pair selects, the
+  # enable muxes and the inverters behind the QN outputs, two levels deep.
+  set pair_parts [dict create 0 {u_part0 u_part1} 1 {u_part2 u_part3} foot {}]
+  set owner [dict create]
+  dict for {where insts} $fence_members {
+    foreach inst $insts {
+      dict set owner [$inst getName] $where
+    }
+  }
+  for {set level 0} {$level < 2} {incr level} {
+    set adopted {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [dict exists $owner [$inst getName]] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set where ""
+      set fits 1
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          incr loads
+          set load_name [[$load getInst] getName]
+          set load_where ""
+          if {[dict exists $owner $load_name]} {
+            set load_where [dict get $owner $load_name]
+          } else {
+            dict for {pair parts} $pair_parts {
+              if {$load_name in $parts} {
+                set load_where $pair
+              }
+            }
+          }
+          if {$load_where eq "" || ($where ne "" && $load_where ne $where)} {
+            set fits 0
+            break
+          }
+          set where $load_where
+        }
+        if {[llength [[$iterm getNet] getBTerms]] > 0} {
+          set fits 0
+        }
+      }
+      if {$fits && $loads > 0 && $where ne ""} {
+        lappend adopted $inst $where
+      }
+    }
+    foreach {inst where} $adopted {
+      dict set owner [$inst getName] $where
+      dict lappend fence_members $where $inst
+    }
+  }
+
+  dict for {where box} $fence_boxes {
+    if {![dict exists $fence_members $where]} {
+      error "no spine register for the fence $where"
+    }
+    set region [odb::dbRegion_create $block spine_$where]
+    $region setRegionType INCLUSIVE
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region spine_$where]
+    foreach inst [dict get $fence_members $where] {
+      $group addInst $inst
+    }
+    lappend fence_summary "fence spine_$where [llength [dict get $fence_members $where]] cells in [format {%.2f %.2f %.2f %.2f} {*}$box]"
+  }
+}
+
 # REPORT
 set summary [open $report_dir/floorplan.txt w]
 puts $summary "die_um [format %.3f $die_width] [format %.3f $die_height]"
@@ -216,7 +328,7 @@ puts $summary "partition_um [format %.3f $part_width] [format %.3f $part_height]
 puts $summary "spine_x_um [format %.3f $spine_x] [format %.3f [expr {$spine_x + $spine_width}]]"
 puts $summary "pairs_y_um [format %.3f $lower_y] [format %.3f $upper_y]"
 puts $summary "phy_x_um [format %.3f $phy_x]"
-foreach line $port_summary {
+foreach line [concat $port_summary $fence_summary] {
   puts $summary $line
 }
 close $summary

@@ -15,7 +15,7 @@ proc read_views {} {
 }
 
 proc read_libraries {} {
-  foreach lib [concat $::ss_libs $::macro_libs] {
+  foreach lib [concat [set ::${::corner}_libs] $::macro_libs] {
     read_liberty $lib
   }
 }

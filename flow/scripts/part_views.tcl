@@ -9,6 +9,13 @@ estimate_parasitics -placement
 
 set views_dir $::env(PART_VIEWS)
 file mkdir $views_dir
+
+# Timing views other than SS need only their own corner's session.
+if {$corner ne "ss"} {
+  write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+  exit
+}
+
 write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 
 # PIN ACCESS
