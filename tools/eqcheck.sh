@@ -30,6 +30,29 @@ done
 gatesyn ref "${ref_args[@]}" $RTL_FILES > "$work/reference.log" 2>&1
 cp -r "$BUILD_DIR/synth/stages" "$work/in/stages"
 
+# CUTS
+# A macro whose output clocks registers (the PHY's clk_core) is cut out of
+# every netlist: its outputs become inputs named cut_<instance>_<pin>, which
+# the job can name as clocks, and its inputs become outputs, which are
+# compared like any other. An unhook (unhook:MASTER:PIN) leaves a box pin
+# open on both sides, such as the partitions' scan_in, which the top's
+# chains reach through top flops.
+for cut in ${EQCHECK_CUTS:-}; do
+  IFS=: read -r kind first second third <<< "$cut"
+  for netlist in "$work/in/reference.v" "$work/in/netlist.v" "$work/in/stages"/*.v; do
+    if [ "$kind" = macro ]; then
+      cut_args=(macro "$netlist" "$netlist.cut" "$DESIGN" "$first" "$third" "$second" "cut_${first#u_}_")
+    else
+      cut_args=(unhook "$netlist" "$netlist.cut" "$DESIGN" "$first" "$second")
+    fi
+    if ! python3 tools/eqcheck_cut.py "${cut_args[@]}" >> "$work/cut.log" 2>&1; then
+      echo "cut $cut failed on $netlist"
+      exit 4
+    fi
+    mv "$netlist.cut" "$netlist"
+  done
+done
+
 # JOB
 # Where the reference holds x (reads past an end, open cases), an x may be
 # met by any value.

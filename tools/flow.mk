@@ -42,20 +42,26 @@ part-lanes: $(foreach lanes,$(LANES_TRIALS),$(PART_BUILD)/lanes/$(lanes)/sfe_par
 $(TOP_BUILD)/synth/inputs.sha256: $(TOP_SDC) FORCE
 	$(call content_stamp,$(RTL_FILES) $(SYNTH_SCRIPTS) $(TOP_SDC) $(SRAM_LIB) $(PHY_LIB),)
 
+# laypnr refuses the signed parameter value that gatesyn writes on the
+# partition's black-box instances, so the override is dropped from the
+# netlist. The partition is built with the same LANES.
 $(TOP_BUILD)/synth/sfe_top.v: $(TOP_BUILD)/synth/inputs.sha256
 	$(call synthesize,sfe_top,$(@D),$(TOP_SDC),,sfe_part,$(SRAM_LIB) $(PHY_LIB))
+	@sed -i -E 's/^( *sfe_part) #\(\.LANES\([^)]*\)\) /\1 /' $@
 
 top-synth: $(TOP_BUILD)/synth/sfe_top.v
 
 # PLACE AND ROUTE
-# $(1) level, $(2) folder, $(3) script, $(4) netlist, $(5) constraints
+# $(1) level, $(2) folder, $(3) script, $(4) netlist, $(5) constraints,
+# $(6) corner (ss when empty)
 define place_and_route
 	@start=$$(date +%s); \
-	DESIGN=$(1) BUILD_DIR=$(2) NETLIST=$(4) SDC=$(5) THREADS=$(PNR_THREADS) \
-	PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) PART_VIEWS=$(PART_VIEWS) PLACE_REPORT_HOOK=tools/place_reports.tcl \
-	$(PNR) -exit flow/scripts/$(3).tcl > $(2)/$(3).log 2>&1 \
-	  || { tail -20 $(2)/$(3).log; exit 1; }; \
-	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(2)/stage_times.txt
+	DESIGN=$(1) BUILD_DIR=$(2) NETLIST=$(4) SDC=$(5) THREADS=$(PNR_THREADS) CORNER=$(or $(6),ss) \
+	PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) PART_VIEWS=$(PART_VIEWS) PART_CHAINS=$(PART_CHAINS) \
+	PLACE_REPORT_HOOK=tools/place_reports.tcl \
+	$(PNR) -exit flow/scripts/$(3).tcl > $(2)/$(3)$(if $(6),_$(6)).log 2>&1 \
+	  || { tail -20 $(2)/$(3)$(if $(6),_$(6)).log; exit 1; }; \
+	echo "$(3)$(if $(6), $(6)) $$(( $$(date +%s) - start )) s" >> $(2)/stage_times.txt
 endef
 
 PART_NETLIST := $(PART_BUILD)/synth/sfe_part.v
@@ -79,14 +85,19 @@ $(PART_BUILD)/4_place.sha256: $(PART_BUILD)/3_pdn.odb FORCE
 $(PART_BUILD)/4_place.odb: $(PART_BUILD)/4_place.sha256
 	$(call place_and_route,sfe_part,$(@D),place,$(PART_NETLIST),$(PART_SDC))
 
+# The LEF and the SS view come from one session, and each other corner's
+# view from a session with that corner alone.
 $(PART_VIEWS)/sfe_part.lef: $(PART_BUILD)/4_place.odb flow/scripts/part_views.tcl
 	@mkdir -p $(@D)
 	$(call place_and_route,sfe_part,$(PART_BUILD),part_views,$(PART_NETLIST),$(PART_SDC))
 
+$(PART_VIEWS)/sfe_part_%.lib: $(PART_VIEWS)/sfe_part.lef
+	$(call place_and_route,sfe_part,$(PART_BUILD),part_views,$(PART_NETLIST),$(PART_SDC),$*)
+
 part-floorplan: $(PART_BUILD)/2_floorplan.odb
 part-pdn: $(PART_BUILD)/3_pdn.odb
 part-place: $(PART_BUILD)/4_place.odb
-part-views: $(PART_VIEWS)/sfe_part.lef
+part-views: $(PART_VIEWS)/sfe_part.lef $(PART_VIEWS)/sfe_part_tt.lib $(PART_VIEWS)/sfe_part_ff.lib
 
 $(TOP_BUILD)/2_floorplan.sha256: $(TOP_NETLIST) $(PART_VIEWS)/sfe_part.lef FORCE
 	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(PHY_LEF) $(PART_VIEWS)/sfe_part.lef $(FLOW_CONFIG) flow/config/sfe_top.tcl flow/scripts/floorplan_top.tcl flow/scripts/scan_swap.tcl,)
@@ -100,8 +111,8 @@ $(TOP_BUILD)/3_pdn.sha256: $(TOP_BUILD)/2_floorplan.odb FORCE
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.sha256
 	$(call place_and_route,sfe_top,$(@D),pdn_top,$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_BUILD)/4_place.sha256: $(TOP_BUILD)/3_pdn.odb FORCE
-	$(call content_stamp,$(TOP_BUILD)/3_pdn.def $(TOP_SDC) $(PART_VIEWS)/sfe_part_ss.lib $(FLOW_CONFIG) flow/config/sfe_top.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl tools/place_reports.tcl,)
+$(TOP_BUILD)/4_place.sha256: $(TOP_BUILD)/3_pdn.odb $(PART_VIEWS)/sfe_part_tt.lib $(PART_VIEWS)/sfe_part_ff.lib FORCE
+	$(call content_stamp,$(TOP_BUILD)/3_pdn.def $(TOP_SDC) $(PART_VIEWS)/sfe_part_ss.lib $(PART_CHAINS) $(FLOW_CONFIG) flow/config/sfe_top.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl tools/place_reports.tcl,)
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.sha256
 	$(call place_and_route,sfe_top,$(@D),place,$(TOP_NETLIST),$(TOP_SDC))
@@ -112,11 +123,12 @@ top-place: $(TOP_BUILD)/4_place.odb
 
 # EQUIVALENCE
 # $(1) level, $(2) folder, $(3) black boxes, $(4) clocks, $(5) macro Liberty,
-# $(6) resets, $(7) inputs held at 0
+# $(6) resets, $(7) inputs held at 0, $(8) cuts (macro:INSTANCE:MASTER:LEF or
+# unhook:MASTER:PIN)
 define equivalence
 	@start=$$(date +%s); \
 	DESIGN=$(1) BUILD_DIR=$(2) RTL_FILES="$(RTL_FILES)" EQCHECK_BOXES="$(3)" EQCHECK_CLOCKS="$(4)" EQCHECK_RESETS="$(6)" \
-	EQCHECK_CONSTANTS="$(7)" \
+	EQCHECK_CONSTANTS="$(7)" EQCHECK_CUTS="$(8)" \
 	EQCHECK_LIBS="$(5)" EQCHECK_PARAMS="$(if $(filter sfe_part,$(1)),$(if $(LANES),LANES=$(LANES)))" THREADS=$(SYNTH_THREADS) \
 	PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) PART_VIEWS=$(PART_VIEWS) tools/eqcheck.sh; status=$$?; \
 	echo "eqcheck $$(( $$(date +%s) - start )) s" >> $(2)/stage_times.txt; exit $$status
@@ -125,5 +137,16 @@ endef
 eqcheck-part: $(PART_BUILD)/4_place.odb
 	$(call equivalence,sfe_part,$(PART_BUILD),,clk,$(SRAM_LIB),rst_n,scan_en)
 
+# The PHY is cut out, since its clk_core pin clocks the top, and the
+# partitions' scan_in pins are left open, since the top's chains reach them
+# through top flops.
+TOP_CUTS := macro:u_phy:ddr5_phy:$(PHY_LEF) unhook:sfe_part:scan_in
+
 eqcheck-top: $(TOP_BUILD)/4_place.odb
-	$(call equivalence,sfe_top,$(TOP_BUILD),sfe_part,ck_ref pclk scan_clk,$(SRAM_LIB) $(PHY_LIB),rst_n presetn mc_rst_n,scan_en test_mode)
+	$(call equivalence,sfe_top,$(TOP_BUILD),sfe_part,ck_ref pclk scan_clk cut_phy_clk_core,$(SRAM_LIB) $(PHY_LIB),rst_n presetn mc_rst_n,scan_en test_mode,$(TOP_CUTS))
+
+# CI
+# The whole flow from a clean build at full size, with its checks
+.PHONY: ci-flow
+ci-flow:
+	@tools/ci_flow.sh

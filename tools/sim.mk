@@ -1,13 +1,14 @@
 # TESTBENCH RUNS IN POPPY
 # The same runs as 'make sim', in four states. Poppy compiles and runs in one step.
-POPPY_BUILD := build/sim/poppy
+SIM_BUILD ?= build/sim
+POPPY_BUILD := $(SIM_BUILD)/poppy
 POPPY_SEED ?= 1
 POPPY_JOBS := 4
-POPPY_SIM := poppy sim -f build/sim/files.f -I. --timescale 1ns/1ps --top sfe_tb --threads 1
+POPPY_SIM := poppy sim -f $(SIM_BUILD)/files.f -I. --timescale 1ns/1ps --top sfe_tb --threads 1
 
 .PHONY: sim-poppy xcheck
 
-sim-poppy: build/sim/files.f $(wildcard tests/cases/*.hex)
+sim-poppy: $(SIM_BUILD)/files.f $(wildcard tests/cases/*.hex)
 	@mkdir -p $(POPPY_BUILD)
 	@rm -f $(POPPY_BUILD)/*.result
 	@printf '%s\n' $(SIM_RUNS) | xargs -P $(POPPY_JOBS) -I RUN sh -c '\
@@ -24,7 +25,7 @@ sim-poppy: build/sim/files.f $(wildcard tests/cases/*.hex)
 # No control output is unknown once the resets have acted: the bench judges
 # every one of them in four states from an unknown start. The same run without
 # the controller's reset must fail, which shows that the check can.
-xcheck: build/sim/files.f
+xcheck: $(SIM_BUILD)/files.f
 	@mkdir -p $(POPPY_BUILD)
 	$(POPPY_SIM) --seed $(POPPY_SEED) +seed=$(POPPY_SEED) +test=passthrough +period_ns=$(SIM_PERIOD_NS) > $(POPPY_BUILD)/xcheck.log 2>&1 \
 	  && grep -v '^poppy:' $(POPPY_BUILD)/xcheck.log | tail -1 | grep -qx 'BENCH PASS' \
