@@ -254,19 +254,17 @@ Scan port bound
 Partition port budgets
 ----------------------
 
-Every ``row_``, ``cfg_`` and ``out_`` port of ``sfe_part``, and its
-``rst_n``, meets a register of the top at the pair's pins (*Design plan*,
-Floorplan). The budgets below are estimates from that floorplan. We take
-the farthest instance for -max and the nearest for -min, from these terms.
-
-- The top's register is at most 25 um of wire and one buffer from the
-  partition's pin, and at least 5 um.
-- Its clock-to-output is 107 ps at SS (DFFHQNx1, RVT, 5 fF) and 27 ps at FF
-  (SLVT, 2 fF), before the 5% derate.
-- Its setup is 37 ps at SS (RVT), and its hold at most 12.5 ps (SLVT, SS).
-- The clocks of the two levels may lie 30 ps apart, about what a
-  partition's abstract and its routed tree differ by on this kit, and what
-  sign-off lets a port register stray from the mean.
+Every ``row_``, ``cfg_`` and ``out_`` port of ``sfe_part``, its
+``out_ready`` and its ``rst_n`` meet a register of the pair's spine
+registers at the top (*Design plan*, Spine). We measured the budgets on
+the placed top of run 17, one corner a session, with the partition's
+timing views of the same corner, through every partition pin
+(*Partition port budgets from the placed top*). An input's figure is its
+data arrival at the pin. An output's figure is the output delay that the
+top's path behind the pin asks for. For -max that is the period less the
+required time at the pin, and for -min the required time with its sign
+turned. The latest over the four instances at SS gives -max and the
+earliest at FF gives -min, rounded outwards to the picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -297,203 +295,80 @@ The scan ports keep the same bound as at the top in ``func`` (5000 ps).
 In ``shift`` every partition port gets 5000 ps on its far side, the
 tester's 4 ns at the top's port and up to 1 ns of wire across the die. Hold
 does not depend on the period, so ``shift`` keeps the -min figures of
-``func``.
+``func``, and the scan ports take the smallest of them.
 
-These figures are to be replaced by measured ones once the top is placed
-as the floorplan plans it. We measure them one corner a session, with the
-partition's timing views, through each partition pin. An input's figure is
-its data arrival at the pin less the mean clock arrival at the
-partition's registers, which is the top's latency to the partition's
-``clk`` pin plus the view's own. The latest over the four instances at SS
-gives -max and the earliest at FF gives -min. An output's figure is the
-period less the required time at the pin (-max, SS), or the hold time
-required at the pin with its sign turned (-min, FF). The measured figures
-go into the file's ``input_latest``, ``input_earliest``,
+The figures go into the file's ``input_latest``, ``input_earliest``,
 ``output_required`` and ``output_hold``, and into the partition's
-``[[timing.port]]`` entries.
+``[[timing.port]]`` entries. They leave out the 30 ps that the first
+estimates held for the clocks of the two levels, because both levels had
+ideal clocks in run 17.
 
-First placement of the top
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+The first estimates, taken from the floorplan with the spine's registers
+at each pair's pins, were 160 ps for inputs and 80 ps for outputs at
+-max, and -5 and -45 ps at -min. On the first top placement the -max
+figures came out two to five times larger, because the placer put the
+spine's registers at the foot of the spine, and one register drove the
+reset of all four partitions. Each pair now has its own spine registers
+and partition reset register, but in the full 10 um spine the placer
+still keeps them off the pins (*Design review*, cases 20 and 21). The
+measured -max figures are therefore 1.4 to 7 times the estimates, and the
+-min figures are all later than the estimates, which eases hold inside the
+partition. With them the partition met setup at placement by 11.5 ps in
+run 18 and 15.4 ps in run 19.
 
-The first placed top (before the clock tree, wires estimated from
-placement, clocks ideal) gives these figures, without the 30 ps for the
-clocks of the two levels.
+The budgets describe this placement, not a limit that the top is held
+to, since the top is timed against the partition's Liberty, whose arcs
+count only the partition's side. Flat timing across both levels is the
+check that holds both sides, and it has not been run. The figures will
+be measured again once the spine is fixed.
 
-.. list-table::
-   :header-rows: 1
+``out_ready`` is the one input that the partition uses before a
+register. It shifts the output queue in its own cycle, so its budget must
+leave room for that fan-out inside the partition.
 
-   * - ports
-     - lower pair, -max (SS)
-     - upper pair, -max (SS)
-     - all, -min (FF)
-   * - ``row_`` inputs
-     - 211 ps
-     - 436 ps
-     - 60 ps
-   * - ``cfg_`` inputs
-     - 381 ps
-     - 475 ps
-     - 66 ps
-   * - ``rst_n``
-     - 253 ps
-     - 329 ps
-     - 106 ps
-   * - ``out_ready``
-     - 213 ps
-     - 195 ps
-     - 90 ps
-   * - ``row_free`` outputs
-     - 261 ps
-     - 411 ps
-     - 58 ps
-   * - ``out_`` outputs
-     - 407 ps
-     - 419 ps
-     - 9 ps
-
-The -min figures leave ample room against the estimates. The -max figures
-are two to five times the estimates, because the placer put the spine's
-registers at the foot of the spine rather than at each pair's pins. The
-worst ``row_`` path, to ``u_part2``, starts at ``u_spine.row_data[351]`` at
-(181, 175.5) um, below the lower pair, and crosses the lower pair through
-four buffers and an inverter. The top's ``part_rst_n`` is also a single
-register for all four partitions. We keep the estimates until the spine's
-registers (R3, the pair's ``cfg_`` copies, ``out_ready``, ``row_free``,
-``out_`` capture and the partitions' reset) are placed at each pair's pins,
-and measure again on that placement.
-
-The partition's own view shows where its side of the budget goes. Its
-setup at ``row_data`` is 44 ps, as planned for an input registered at the
-pins, but 234 ps at ``cfg_wdata``, 198 ps at ``rst_n`` and 397 ps at
-``out_ready``, which ``sfe_compact`` uses before any register.
+After the partition's trial clock tree (run 20) the worst path ran from
+``cfg_valid``, at its 469 ps budget, into the enable of a clock gate whose
+clock arrives 140 ps before the registers' mean. A later ``cfg_`` budget
+or a register in front of that enable would clear it. Neither has been
+tried (*Partition clock tree (trial)*).
 
 What was run
 ------------
 
-- ``sfe_part``, synthesized netlist (LANES = 12, 81,753 cells) and first
-  placement with its scan chains: sign-off's early run passes lock, sdc,
-  constrained, exceptions and the taps in both modes, and each scan port
-  bound matches paths. In OpenROAD, ``check_setup -verbose`` is clean in
-  ``func``. In ``shift`` it lists 3,027 unconstrained endpoints, all
-  registers behind clock gates: an ICG whose SE pin is held at 1 passes no
-  rising edge in OpenSTA. Sign-off times these registers, and its
-  constrained check passes.
-- ``sfe_top``, synthesized netlist: sign-off's early run passes lock, sdc,
-  constrained and exceptions in both modes, with the partition as an
-  unbuilt macro and again with its SS view (which then fails only the
-  typical-view derate, since that view stood in for all three corners).
-  OpenROAD's ``check_setup`` lists ``rst_n``, ``presetn`` and ``scan_in``
-  (bounded, with no input delay), ``scan_out``, the partitions'
-  ``scan_in`` pins and ``ctrl_clk`` in ``func``, and in ``shift`` 373
-  registers behind clock gates of ``u_seq`` and ``ctrl_clk``. Sign-off
-  exempts or times all of these.
+- On the first synthesized netlists, the partition's at ``LANES`` = 12
+  and the top's with the partition first as an unbuilt macro and then
+  with its SS view, sign-off's early run passed lock, sdc, constrained and
+  exceptions in both modes. The sign-off configurations did not exist
+  yet, and these runs used their entries in a scratch configuration.
+  OpenROAD's ``check_setup`` listed only bounded ports with no input
+  delay, ``ctrl_clk``, and in ``shift`` registers behind clock gates,
+  because an ICG whose SE pin is held at 1 passes no rising edge in
+  OpenSTA. Sign-off exempts or times all of these.
 - A constraint file with a cut ``mc_`` budget and a lowered hold
   uncertainty fails sign-off's sdc check, so the early runs do read the
   committed figures.
-- The sign-off configurations did not exist yet, so these runs used the
-  entries of the appendix in a scratch configuration.
-- Not run yet: a whole sign-off run at either level, and the partition
-  budgets measured on a placement that follows the floorplan.
+- Run 19 (``make ci-flow``) read both files on the placed levels with no
+  constraint that matches nothing, and no endpoint is unconstrained in
+  both modes. The partition's early sign-off failed its sdc check alone,
+  because its configuration still held the estimated port budgets. It has
+  taken the measured ones since, and the check has not been run again.
+  The top's early run stopped on two lists of open items before any
+  check. The run before, on the same layout, passed lock, placement,
+  exceptions, constrained and sdc.
+- The partition's trial clock tree (run 20) read the file again with
+  ``clock_tree_built`` set.
+- Not run yet: a whole sign-off run at either level, the top after a clock
+  tree, and flat timing across both levels.
 
-Appendix: sign-off configuration entries
-----------------------------------------
+Sign-off configuration
+----------------------
 
-These entries follow from the constraints and go into the sign-off
-configurations of the two levels.
-
-``sfe_top``::
-
-    [[mode]]
-    name = "func"
-    sdc = ["constraints/sfe_top.sdc"]
-
-    [[mode]]
-    name = "shift"
-    sdc = ["constraints/sfe_top.sdc"]
-
-    [[timing.clock]]
-    name = "ck_ref"
-    period_ns = 0.357
-    uncertainty_ns = [0.008, 0.021]
-
-    [[timing.port]]
-    name = "*"
-    modes = ["shift"]
-    input_ns = [0.0, 4.0]
-    output_ns = [0.0, 4.0]
-
-    [[timing.port]]
-    name = "*"
-    driver = "BUFx2_ASAP7_75t_R"
-    load_ff = 5
-
-    [[crossing]]
-    scheme = "reset"
-    from = ["rst_n", "presetn"]
-    modes = ["func"]
-    reason = "asserted at any time, released through u_core_reset_sync and u_apb_reset_sync"
-
-    [[crossing]]
-    scheme = "synchroniser"
-    from = ["u_apb.request", "u_apb.acknowledge", "u_apb.armed", "u_core_reset_sync.rst_n"]
-    reason = "request and acknowledge toggles, core ready and core reset, each into an sfe_sync"
-
-    [[crossing]]
-    scheme = "qualified"
-    from = ["u_apb.held_addr", "u_apb.held_wdata", "u_apb.held_write", "u_apb.core_rdata", "u_apb.core_error"]
-    reason = "held until the far side's synchronizer has passed the request or the acknowledge"
-
-    [[crossing]]
-    scheme = "static"
-    from = ["scan_in"]
-    modes = ["func"]
-    reason = "scan_en is 0 in function mode, so no chain samples it"
-
-    [[inserted]]
-    hold = { scan_en = 0 }
-    ports = ["scan_in*", "scan_out*"]
-    stage = "layout"
-    reason = "scan flops and chains are put in by the layout flow, and the RTL ties scan_out low"
-
-``sfe_part``::
-
-    [[mode]]
-    name = "func"
-    sdc = ["constraints/sfe_part.sdc"]
-
-    [[mode]]
-    name = "shift"
-    sdc = ["constraints/sfe_part.sdc"]
-
-    [[timing.port]]
-    name = "*"
-    modes = ["func"]
-    input_ns = [-0.005, 0.160]
-    output_ns = [-0.045, 0.080]
-
-    [[timing.port]]
-    name = "*"
-    modes = ["shift"]
-    input_ns = [-0.005, 5.0]
-    output_ns = [-0.045, 5.0]
-
-    [[timing.port]]
-    name = "*"
-    driver = "BUFx2_ASAP7_75t_R"
-    load_ff = 5
-
-    [[crossing]]
-    scheme = "static"
-    from = ["scan_in"]
-    modes = ["func"]
-    reason = "scan_en is 0 in function mode, so no chain samples it"
-
-    [[inserted]]
-    hold = { scan_en = 0 }
-    ports = ["scan_in*", "scan_out*"]
-    stage = "layout"
-    reason = "scan flops and chains are put in by the layout flow, and the RTL ties scan_out low"
-
-The register names of the crossings are those of the synthesized netlist,
-and sign-off's draft of unlisted crossings confirms them on the first
-whole run.
+The sign-off configurations of the two levels carry what follows from
+these constraints: both modes with their one file each, the ``ck_ref``
+clock at the top with the specification's uncertainties, the shift-mode
+port budgets, the port driver and load, the crossings of the Exceptions
+table with their reasons, and the scan ports that the layout flow puts
+in. The partition's configuration also carries the measured port budgets
+of the table above. The register names of the crossings are those of the
+synthesized netlist, and sign-off's draft of unlisted crossings confirms
+them on the first whole run.

@@ -9,10 +9,20 @@ cases through the plan, recomputed its budgets and kept only the faults
 they could show with a failing case. The plan was then fixed. Cases 16 to
 19 come from a second reading of the fixed plan.
 
+Later findings are kept in the same table. Cases 20 and 21 come from the
+first placements of the top, and cases 22 to 29 from the protocol models,
+whose counterexamples A to H settled the hand-over and abort rules before
+the RTL was written (*Protocol models*, Counterexamples). The spine as
+built (case 21) and the fix of case 20, once chosen, change the
+architecture and need a review reading of their own, which has not been
+made yet.
+
 A finding is serious when its case breaks a requirement or a target in
 normal use, and minor otherwise. Every serious finding names a test or run
 that would fail without its fix. Run names are those of the top-level
-testbench (*Design plan*, Bench runs).
+testbench (*Design plan*, Bench runs). A model variant is the protocol
+model rebuilt with one rejected choice restored, which ``make model``
+expects to fail.
 
 .. list-table::
    :header-rows: 1
@@ -136,9 +146,9 @@ testbench (*Design plan*, Bench runs).
        above the upper pair's pins nothing runs in it. It is a near-empty
        channel over the 10 um limit.
      - serious
-     - The spine is 10 um wide and holds only the R3 registers, the pair
-       selects and repeaters. Its long vertical buses run on M7 over the
-       partition columns.
+     - The spine is 10 um wide and holds only registers and repeaters. Its
+       long vertical buses were to run on M7 over the partition columns,
+       which the placed top does not bear out (see 20).
      - the flow's floorplan check
    * - 13
      - With ``cells`` at 128,000, synthesis may put 192,000 cells in a
@@ -203,3 +213,120 @@ testbench (*Design plan*, Bench runs).
      - Program and timing writes are refused with ``apb_pslverr`` while
        ``BUSY`` is 1, and ``BUSY`` is in ``STATUS``.
      - bench run ``apb``
+   * - 20
+     - The placed top with its 10 um spine (runs 7 to 19). About 1,175
+       nets cross the spine just above the band, and 814 to 964 at the
+       lower pair's pins, against 643 vertical tracks on M3, M5 and M7
+       inside it (run 17). The partitions block every horizontal layer
+       beside the spine, so the buses cannot move onto M7 over the
+       partitions, and the router leaves that M7 nearly empty. Global
+       routing ends with 10,714 tracks of overflow in run 17 and 12,938 in
+       run 19.
+     - serious
+     - Not chosen yet. The options are a spine of about 20 um, whose trial
+       placement (run 11) the router's forecast expects to route (122% at
+       the fullest spot) but which is beyond the 10 um of the plan's
+       channel rule; guided M7 routes over the partition columns for the
+       upper pair's 512 long bus bits, which needs routing guides the flow
+       does not have; the upper pair's result return moved off the spine;
+       and one result stream per pair, which by our count takes about 256
+       nets off the spine's foot and would need another measure beside
+       it.
+     - the top's global route run (*Spine congestion at the top*)
+   * - 21
+     - The first top placement put the spine's registers at its foot,
+       below the lower pair, and one register drove the reset of all four
+       partitions. The worst ``row_`` path to ``u_part2`` crossed the lower
+       pair through five gates, and the partition's -max budgets came out
+       two to five times the estimates.
+     - minor
+     - Each pair has its own spine registers and partition reset register,
+       and each subchannel feeds one pair, so R3 selects nothing. In the
+       full spine of case 20 the placer still keeps them off the pins, and
+       the budgets measured on run 17 are 1.4 to 7 times the estimates.
+       The partition meets setup with them at placement.
+     - the port budgets measured on the placed top and the partition's
+       placement with them (runs 17 to 19), flat timing across both levels
+   * - 22
+     - Counterexample A. The controller grants while the data of its last
+       RD is still returning. The engine owns the DFI from the next cycle,
+       ``mc_dfi_rddata_valid`` is held at 0, and the controller's last word
+       is lost.
+     - serious
+     - The controller grants only after the data of its last RD has
+       returned (*Interface*, DFI ownership).
+     - bench run ``handover``, model variant ``GRANT_WITHOUT_READS``
+   * - 23
+     - Counterexample B. REFab, a grant one cycle later and ``rst_n`` in
+       the ``T_GRANT`` wait. The recovery's PREab reaches the DRAM 3 cycles
+       after the REFab, inside tRFC.
+     - serious
+     - The recovery sends PREab only if the engine has issued an ACT since
+       it took the DFI. Otherwise it drops ``mc_scan_req`` at once and
+       sends nothing.
+     - bench run ``reset_engine``, model variant
+       ``RECOVERY_ONLY_AFTER_ACT``
+   * - 24
+     - Counterexample C. With a release wait of the read latency after the
+       engine's last RD, the last word of its last burst reaches the
+       controller after the release.
+     - serious
+     - The engine waits ``T_RL`` + 6 after its last RD, counted from the
+       cycle in which the RD leaves the sequencer, and the mask at R0 uses
+       the ownership register in the cycle of R0's output.
+     - bench run ``handover`` at ``T_RL`` 23 and 63, model variant
+       ``RETURN_MARGIN``
+   * - 25
+     - Counterexample D. An ``mc_rst_n`` shorter than the read latency
+       plus the burst lets the last word of an engine RD reach the
+       controller after its reset, and lets the controller's PREab fall
+       inside tRFC of a REFab sent just before the reset.
+     - serious
+     - ``mc_rst_n`` lasts at least 72 cycles, not 64. After it the
+       controller sends PREab first and keeps tRFC of its own last REFab.
+     - bench run ``reset_mc`` (``T_RL`` 63, a reset of exactly 72 cycles),
+       model variant ``MC_RESET_CYCLES``
+   * - 26
+     - Counterexample E. A row counted complete at its last RD. An abort
+       while that RD's data is in the PHY drops the tag and discards the
+       data, no closing word is sent, and the buffer never reaches its
+       filter, so ``BUSY`` stays 1.
+     - serious
+     - A row is complete when the tag of its last burst has been popped.
+       An abort closes every row given to a partition and not complete,
+       rows with no RD yet included.
+     - bench run ``reset_mc``, model variant ``COMPLETE_AT_POP``
+   * - 27
+     - Counterexample F. A closing word written straight into the partition
+       overtakes a data word still in the spine, which then lands in a
+       buffer that is already being filtered.
+     - serious
+     - Closing words enter the read path at the tag FIFO, behind every word
+       already popped, with ``row_last`` and the row's last word address.
+     - bench run ``reset_mc`` (an abort in each of the six cycles after
+       data reaches R0), model variant ``CLOSE_THROUGH_SPINE``
+   * - 28
+     - Counterexample G. The abort returns the credits of complete rows
+       while a word for one of their buffers is still in the spine. The
+       buffer is given a new row under the late word.
+     - serious
+     - ``mc_rst_n`` leaves the credit and buffer tables alone. Only a
+       ``row_free`` pulse returns a credit.
+     - bench run ``reset_mc`` (two aborts with ``res_ready`` low), model
+       variant ``CREDITS_KEPT_ON_ABORT``
+   * - 29
+     - Counterexample H. The sequencer leaves its abort state with the
+       closing word, and a return that arrives later finds no tag.
+     - serious
+     - Every return in the ``T_RL`` + 6 cycles after an abort is
+       discarded, the first RD after it waits for a new grant, and a
+       return without a tag outside that window is asserted in the RTL.
+     - bench run ``reset_mc`` (``T_RL`` 63, an abort in the cycle after a
+       RD), model variant ``RESTART_AFTER_WINDOW``
+
+Not every run named above exists yet. The twelve bench runs pass, both
+models and all their variants behave as stated, and the floorplan check
+and the top's global route have run on the placed design. The scan shift
+simulation (case 10), hold at the fast corner in the top's sign-off
+(case 9) and flat timing across both levels (cases 15 and 21) have not
+run, so those fixes are not yet shown to hold.

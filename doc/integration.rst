@@ -7,8 +7,11 @@ Its outline is an L whose notch, at the bottom-right corner, is left for
 the memory controller. The block talks to the controller across the two
 notch edges and to the host over APB on its west edge. The die sizes, the
 placement of every macro and the partitions' pin plan are given in the
-*Design plan*, Floorplan, as first figures that the first synthesis
-replaces.
+*Design plan*, Floorplan. As placed in run 19 the block is a
+356.40 x 501.66 um L with a 142.56 x 175.50 um notch. The outline follows
+the partition's synthesis, so it can still move by a few um. The spine's
+width is not settled either (*Design review*, case 20), and a wider spine
+would widen the die by the same amount.
 
 Clock for the controller
 ------------------------
@@ -51,7 +54,8 @@ because our outputs are held only to change no earlier than the edge.
   times them on the placed top, and sign-off checks that the port
   registers lie within its spread limit of the mean.
 - How far the ``ctrl_clk`` pin sits from the mean arrival is to be measured
-  after the clock tree is built. It will be recorded with that run.
+  after the top's clock tree is built, which has not been done yet. It
+  will be recorded with that run.
 - In shift mode ``ctrl_clk`` carries ``scan_clk``. The ``mc_`` and ``res_``
   budgets apply only in the functional mode.
 - APB is timed on ``pclk``, asynchronous to ``clk_core``, with 2.5 ns each
@@ -93,6 +97,11 @@ During operation each reset may be used alone:
   other DFI inputs. The controller keeps the DRAM in reset through
   power-up.
 
+The engine's registers enter reset on the second ``clk_core`` edge after
+``rst_n`` falls and leave it on the fourth edge after ``rst_n`` rises, and
+the partitions follow two edges later. What an APB access sees in that
+time is given in *Interface*, Resets.
+
 In shift mode the reset synchronizers are bypassed, and ``rst_n`` and
 ``presetn`` act directly.
 
@@ -123,61 +132,80 @@ and places the interface team's GDS at ``u_phy``.
 Hand-off views
 --------------
 
-The Makefile builds every view from the checkout and the installed tools.
-None is committed.
+The Makefile is to build every view from the checkout and the installed
+tools. The PHY's views are committed with their generator, and every other
+view is built under build/ and never committed. The table gives what
+exists now.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - contents
-     - built from
-   * - GDS
-     - the routed top with the four partition instances and the kit's
-       cells, and no layout inside ``u_phy``
-     - the top's final layout merged with the partition's GDS
-   * - LEF
-     - the L outline, the pins on their edges, routing obstructions up to
-       M7 and the supply pins on the mesh
-     - the routed top
-   * - Liberty
-     - timing views at SS, TT and FF
-     - the routed top with its extracted parasitics, one corner per session
-   * - netlist
-     - final netlists of ``sfe_top`` and ``sfe_part``
-     - the routed databases
-   * - SPEF
-     - parasitics of the top and of the partition, at each corner
-     - extraction of the final layouts
+     - state
+   * - PHY LEF and Liberty (SS, TT, FF)
+     - ``ddr5_phy`` as the block sees it (*PHY views*)
+     - committed in views/, written by ``make views`` and checked by
+       ``make check-views``
+   * - partition LEF
+     - the outline, every signal pin on the spine edge, obstructions up to
+       M6 and the supply pins on M6
+     - built by the flow from the placed partition (``make part-views``),
+       and read by the top's floorplan and placement
+   * - partition Liberty (SS, TT, FF)
+     - the partition's port timing, one corner a session, without the
+       port drivers
+     - built from the placed partition, so its arcs rest on estimated
+       wires, ideal clocks and the SRAM's typical view
+   * - netlists
+     - synthesized and placed netlists of both levels
+     - built, and the placed ones proved equal to the RTL. No routed
+       netlist exists yet.
    * - SDC
-     - the top's constraints for the functional and shift modes
-     - the committed constraints used at sign-off
+     - the constraints of both levels in the functional and shift modes
+     - committed (*Timing constraints*)
+   * - routed top, its GDS, LEF and Liberty
+     - the top with the four partition instances and the kit's cells, and
+       no layout inside ``u_phy``
+     - not built, because neither level has been routed
+   * - SPEF
+     - parasitics of the top and of the partition at each corner
+     - not built
+   * - flat timing report
+     - timing across both levels with extracted parasitics
+     - not built
 
 Partition abstract and budgets
 ------------------------------
 
 ``sfe_part`` is hardened once and placed four times (``u_part0`` R0,
-``u_part1`` MY, ``u_part2`` R0, ``u_part3`` MY). Its abstract is about
-150 x 140 um until the first synthesis fixes it at 56% utilization. It
-routes on M1 to M6, has its supply pins on M6 and has every signal pin on
-the southern half of its spine edge, one pin plan for all four instances.
-Its timing views are written at each corner in a session of their own.
+``u_part1`` MY, ``u_part2`` R0, ``u_part3`` MY). Its outline is sized from
+each synthesis at 56% utilization, 165.24 x 148.50 um in run 19. It routes
+on M1 to M6 and has its supply pins on M6. Its 347 signal pins alternate
+between M4 and M6 over the lower 60 um of its spine edge, one pin plan for
+all four instances. Its timing views are written one corner a session.
 
-Every ``row_`` and ``cfg_`` input is registered at the partition's pins,
-and every ``out_`` output comes from a register. The R3 registers sit at
-each pair's pins, so the wires between the two levels are short and nearly
-equal for all four instances. The budgets follow from the top's placed
-wires:
+Every ``row_`` and ``cfg_`` input and ``rst_n`` is registered at the
+partition's pins, and every ``out_`` output comes from a register.
+``out_ready`` alone is used in its own cycle (*Interface*, Partition
+ports). Each pair has its own spine registers at its pins, so that the
+wires between the two levels can stay short and nearly equal for all four
+instances. The budgets follow from the top's placed wires:
 
 - input and output -max budgets from the farthest instance,
 - input and output -min budgets from the nearest instance.
 
-The figures stand in the partition's sign-off configuration and its
-constraints, and flat timing across both levels checks them at both
-corners. They are to be measured on the top's first placement.
+They were measured on the placed top of run 17 and stand in the
+partition's constraints and sign-off configuration (*Timing constraints*,
+Partition port budgets). The placer did not keep the spine's registers at
+the pins in the full 10 um spine, so the -max budgets are 1.4 to 7 times
+the first estimates, and they will change with the spine's fix. Flat
+timing across both levels, which checks them at both corners, has not
+been run.
 
 Static IR drop is shared out as 0.5% inside a partition and 1.5% at the
-top, the PHY's supply pins included.
+top, the PHY's supply pins included. Neither level's drop has been
+measured.
 
 What the integrator provides
 ----------------------------
@@ -191,11 +219,13 @@ What the integrator provides
   when a refresh is due.
 - ``ck_ref`` at 2.8 GHz on the notch west edge, ``pclk`` at 200 MHz and an
   APB3 master on the west edge, and ``scan_clk``, ``scan_en``,
-  ``test_mode`` and the 48 chains to the tester.
+  ``test_mode`` and the 66 chains to the tester.
 - The bump array over the die that feeds the M8 and M9 mesh, including
   the bumps over the PHY, and the PHY's own PLL and I/O supply bumps.
 - The interface team's PHY GDS and views, and a module built from x8
   devices, so that a subchannel row is 4 KB.
 
-At the time of writing no view has been built and no figure above has been
-measured. The runs that give them are recorded in runs/.
+Of the figures above, the die, the partition's outline and its port
+budgets are measured on placed runs. The clock and IR figures wait for the
+clock tree, the routed top and sign-off, and runs/ records each as it
+comes.

@@ -263,10 +263,11 @@ Resets
      - 72 ``clk_core`` cycles
 
 ``rst_n`` and ``presetn`` may be asserted at any time. Their release is
-synchronized. Inside the core the reset is delayed by four ``clk_core``
-edges in the synchronizer and its pipeline and by two more on the way to
-the partitions, so every register is reset on one edge and a command is
-never changed in part. The minimum length of ``rst_n`` covers that delay,
+synchronized. Inside the core the reset takes effect two ``clk_core``
+edges after ``rst_n`` falls and ends four edges after it rises (the
+synchronizer and its pipeline), and reaches the partitions two edges
+later, so every register is reset on one edge and a command is never
+changed in part. The minimum length of ``rst_n`` covers that delay,
 the partitions' pipelines and the synchronizer that tells the APB side
 that the core is in reset. ``mc_rst_n`` is held long enough for every read
 return in flight to arrive and be discarded (largest ``T_RL`` 63, plus
@@ -417,7 +418,9 @@ A descriptor reads, on each subchannel in its mask, the rows ``DESC_ROW``
 to ``DESC_ROW + count - 1`` of each listed bank. Rows past 65535 wrap. The
 engine requests the DFI while a descriptor is queued, and releases it when
 the queue is empty and every row has been read and precharged. The order
-in which rows are read and given to partitions is free.
+in which rows are read and given to partitions is free. In this design
+subchannel a's rows go to ``u_part0`` and ``u_part1`` and subchannel b's
+to ``u_part2`` and ``u_part3``.
 
 Where requests meet
 -------------------

@@ -79,7 +79,7 @@ data that its receiver did not ask for are errors.
      - 413
    * - ``mc_rst_n`` length
      - 5
-     - 64 (see below)
+     - 72 (see below)
 
 The properties are these.
 

@@ -282,7 +282,7 @@ if {$design eq "sfe_top"} {
     lassign [box_of $phy] x0 y0 x1 y1
     check [expr {[$phy getOrient] eq "R0"}] "u_phy placed R0"
     check [near $y0 $core_y0 0.5] "u_phy on the bottom edge"
-    check [near [expr {$notch_x - $x1}] $phy_notch_gap 0.1] "u_phy east side $phy_notch_gap um from the notch"
+    check [near [expr {$notch_x - $x1}] $phy_notch_gap 0.2] "u_phy east side $phy_notch_gap um from the notch"
     check_keep_out $phy $phy_halo
 
     # PLL corner free of M8 and M9 supply straps

@@ -60,7 +60,9 @@ set upper_y [expr {$lower_y + $part_height + $pair_gap}]
 set phy [instances_of $phy_master]
 set phy_width [microns [[$db findMaster $phy_master] getWidth]]
 set phy_height [microns [[$db findMaster $phy_master] getHeight]]
-set phy_x [expr {$notch_x - $phy_notch_gap - $phy_width}]
+# The PHY's pins sit on every fourth M5 track, so its origin snaps to that pitch.
+set phy_pin_pitch 0.192
+set phy_x [expr {floor(($notch_x - $phy_notch_gap - $phy_width) / $phy_pin_pitch) * $phy_pin_pitch}]
 place_macro -macro_name $phy -location [list $phy_x $margin] -orientation R0
 [$block findInst $phy] setPlacementStatus FIRM
 
