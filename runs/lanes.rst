@@ -62,3 +62,37 @@ What this leaves open
   about 1,000. Thirteen chains would hold 964 each.
 - The counts were taken on the RTL of the day. Later synthesis runs of the
   same LANES moved by under 0.2% as the units changed.
+
+Second count and the change to 8
+--------------------------------
+
+Later timing work on the scheduler, lanes and compaction grew the
+partition by about an eighth. The same synthesis settings on that RTL gave
+these counts (commit e88d97e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - registers
+   * - 8
+     - 66,313
+     - 13,458
+   * - 9
+     - 72,909
+     - 14,217
+   * - 12
+     - 91,364
+     - 16,502
+   * - 14
+     - 103,472
+     - 18,020
+
+We now take ``LANES = 8``, the value nearest 64,000 cells, and it moves
+into the shared package so that the top instantiates the partition with
+no override. At 8 the outline sized from the first synthesis holds the
+partition at 55.6% at floorplan and 57.5% placed (run 19), where 9 would
+have pushed it past 62%. The workload's program binds four fields a word,
+so its throughput does not change; words with nine to sixteen fields take
+two passes where they took one or two.

@@ -14,7 +14,10 @@ module sfe_tb;
   localparam logic [11:0] ROWS_READ   = 12'h014;
   localparam logic [11:0] T_RCD       = 12'h020;
   localparam logic [11:0] T_RP        = 12'h024;
+  localparam logic [11:0] T_RAS       = 12'h028;
+  localparam logic [11:0] T_RRD_S     = 12'h030;
   localparam logic [11:0] T_RTP       = 12'h044;
+  localparam logic [11:0] T_RL        = 12'h048;
   localparam logic [11:0] T_GRANT     = 12'h04C;
   localparam logic [11:0] DESC_BANKS  = 12'h060;
   localparam logic [11:0] DESC_ROW    = 12'h064;
@@ -29,6 +32,7 @@ module sfe_tb;
   localparam int BUSY        = 0;
   localparam int OWNER       = 1;
   localparam int QUEUE_FULL  = 2;
+  localparam int RECOVERY    = 6;
 
   typedef struct packed {
     logic [3:0][4:0] banks;
@@ -167,10 +171,10 @@ module sfe_tb;
   // CLOCKS
   initial begin
     realtime high;
+    // The reference clock always runs at its 0.357 ns. A +period_ns plusarg
+    // names the first clock of whichever level is judged (ck_ref at the top,
+    // the partition's clk_core below it), so it is not read here.
     ck_period = 0.357;
-    if ($value$plusargs("period_ns=%f", ck_period)) begin
-      if (ck_period <= 0.0) ck_period = 0.357;
-    end
     // Half periods of whole picoseconds that add up to the period exactly.
     high = $floor(ck_period * 500.0) / 1000.0;
     ck_ref = 1'b0;
@@ -297,7 +301,7 @@ module sfe_tb;
 
   // RESETS
   // Each pulse lasts exactly its stated minimum: rst_n 32 clk_core cycles (which
-  // also covers 4 pclk cycles), presetn 4 pclk cycles, mc_rst_n 64 cycles.
+  // also covers 4 pclk cycles), presetn 4 pclk cycles, mc_rst_n 72 cycles.
   task automatic core_cycles(int count);
     repeat (count) @(posedge ctrl_clk);
   endtask
@@ -321,7 +325,7 @@ module sfe_tb;
     presetn = 1'b1;
   endtask
 
-  task automatic controller_reset_pulse(input int cycles = 64);
+  task automatic controller_reset_pulse(input int cycles = 72);
     engine_reads_expected = engine_reads;
     reset_cycles = cycles;
     @(posedge ctrl_clk);
@@ -343,7 +347,7 @@ module sfe_tb;
     apb_pwrite = 1'b0;
     apb_paddr = '0;
     apb_pwdata = '0;
-    if (!skip) reset_cycles = 64;
+    if (!skip) reset_cycles = 72;
     core_cycles(12);
     // outputs are judged from here on: the reset has acted everywhere
     checks_on = 1'b1;
@@ -402,6 +406,27 @@ module sfe_tb;
       current_image_id = next_image;
     end
   endtask
+
+  // Writes only the words that differ from the program in the engine, which
+  // must have been written in full before, and the control word last.
+  task automatic load_program_changes(image_t image);
+    image_t current;
+    current = images[current_image_id];
+    if (!program_valid(image)) fail("bench: program is not valid");
+    for (int w = 0; w < IMAGE_WORDS; w++) begin
+      if (w != 8'h90 && image[w] !== current[w]) write_reg(WINDOW | 12'(w << 2), image[w]);
+    end
+    write_reg(WINDOW | 12'(8'h90 << 2), image[8'h90]);
+    next_image++;
+    images[next_image] = image;
+    current_image_id = next_image;
+  endtask
+
+  function automatic void copy_constants(ref image_t image, input image_t from);
+    for (int c = 0; c < 16; c++) begin
+      for (int k = 1; k < 5; k++) image[8*c+k] = from[8*c+k];
+    end
+  endfunction
 
   // DESCRIPTORS
   function automatic descriptor_t make_descriptor(int bank0, int bank1, int bank2, int bank3, int bank_count, int first_row,
@@ -494,6 +519,146 @@ module sfe_tb;
     write_reg(T_GRANT, cycles);
   endtask
 
+  // A DRAM timing that the PHY model and the engine share.
+  task automatic set_timing(logic [11:0] address, int value);
+    write_reg(address, value);
+    case (address)
+      T_RCD: t_rcd = value;
+      T_RP: t_rp = value;
+      T_RAS: t_ras = value;
+      T_RTP: t_rtp = value;
+      T_RL: t_rl = value;
+      default: fail($sformatf("bench: no model value for timing register %h", address));
+    endcase
+  endtask
+
+  // Waits for a count that the controller or the PHY model raises at a clock
+  // edge, and returns just after that same edge.
+  task automatic wait_grant_edge(longint count);
+    int cycles;
+    cycles = 0;
+    while (grants < count && cycles < 20000) begin
+      @(posedge ctrl_clk);
+      #(0.001ns);
+      cycles++;
+    end
+    if (grants < count) fail($sformatf("bench at %0t: no grant %0d", $realtime, count));
+  endtask
+
+  task automatic wait_read_edge(longint count);
+    int cycles;
+    cycles = 0;
+    while (engine_reads < count && cycles < 20000) begin
+      @(posedge ctrl_clk);
+      #(0.001ns);
+      cycles++;
+    end
+    if (engine_reads < count) fail($sformatf("bench at %0t: engine issued only %0d of %0d reads", $realtime, engine_reads, count));
+  endtask
+
+  // Waits until BUSY is 0 and the result lanes have been quiet for a while.
+  task automatic wait_idle(input int max_reads = 60);
+    logic [31:0] status;
+    int quiet;
+    for (int tries = 0; tries < max_reads; tries++) begin
+      read_status(status);
+      if (!status[BUSY] && mc_scan_req === 1'b0) break;
+    end
+    if (status[BUSY] || mc_scan_req !== 1'b0) fail($sformatf("bench at %0t: STATUS %h, mc_scan_req %b, still busy", $realtime, status, mc_scan_req));
+    quiet = 0;
+    for (int cycles = 0; cycles < 4000 && quiet < 40; cycles++) begin
+      @(posedge ctrl_clk);
+      quiet = (res_valid === 1'b1) ? 0 : quiet + 1;
+    end
+  endtask
+
+  // Every row that the engine activated since the log was cleared came back
+  // as one packet, aborted or complete.
+  task automatic check_acted_rows(string when);
+    int missing;
+    missing = 0;
+    foreach (engine_act_log[i]) begin
+      if (!row_has_packet(engine_act_log[i])) begin
+        missing++;
+        if (missing <= 4) begin
+          fail($sformatf("bench at %0t: %s: row %0h bank %0d subchannel %0d was activated and never came back as a packet",
+                         $realtime, when, engine_act_log[i][15:0], engine_act_log[i][20:16], engine_act_log[i][21]));
+        end
+      end
+    end
+    engine_act_log.delete();
+  endtask
+
+  // TEST MODE
+  // scan_clk rises at 5 ns and then every 10 ns, and falls in between.
+  bit     shift_checks;
+  longint scan_rises;
+  longint ctrl_rises;
+
+  function automatic real scan_phase();
+    return $realtime - 10.0 * $floor($realtime / 10.0);
+  endfunction
+
+  always @(posedge scan_clk) if (shift_checks) scan_rises++;
+
+  always @(ctrl_clk) begin
+    if (shift_checks) begin
+      if (ctrl_clk !== scan_clk || (scan_phase() > 0.5 && (scan_phase() < 5.0 || scan_phase() > 5.5))) begin
+        fail($sformatf("bench at %0t: ctrl_clk %b does not follow scan_clk %b in test mode", $realtime, ctrl_clk, scan_clk));
+      end
+      if (ctrl_clk === 1'b1) ctrl_rises++;
+    end
+  end
+
+  // The APB logic runs on scan_clk, so its outputs change only at its rising edges.
+  always @(apb_pready or apb_pslverr or apb_prdata) begin
+    if (shift_checks && (scan_phase() < 5.0 || scan_phase() > 5.5)) begin
+      fail($sformatf("APB at %0t: pready %b pslverr %b prdata %h change %0.3f ns after a scan_clk rising edge", $realtime,
+                     apb_pready, apb_pslverr, apb_prdata, scan_phase() < 5.0 ? scan_phase() + 5.0 : scan_phase() - 5.0));
+    end
+  end
+
+  task automatic apb_access_scan(input bit write, input logic [11:0] address, input logic [31:0] wdata, output logic [31:0] rdata,
+                                 output bit error);
+    int waits;
+    @(posedge scan_clk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge scan_clk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge scan_clk);
+      if (apb_pready === 1'b1) break;
+      waits++;
+      if (waits > 100) begin
+        fail($sformatf("APB at %0t: access to %h on scan_clk never ends", $realtime, address));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  // Switches while every clock is low, so that neither clock mux makes a short pulse.
+  task automatic enter_test_mode();
+    forever begin
+      @(negedge ctrl_clk);
+      if (scan_clk === 1'b0 && pclk === 1'b0) break;
+    end
+    test_mode = 1'b1;
+    tb_phy_pkg::shift_mode = 1'b1;
+    @(posedge scan_clk);
+    scan_rises = 0;
+    ctrl_rises = 0;
+    shift_checks = 1'b1;
+  endtask
+
   // Common start of every run.
   task automatic start_run();
     logic [31:0] id;
@@ -545,6 +710,86 @@ module sfe_tb;
       for (int t = 0; t < 4; t++) set_literal(image, t, c, $urandom_range(3));
     end
     if (!program_valid(image)) image = light_program();
+    return image;
+  endfunction
+
+  // A few literals of every kind in each term, and every column in some term as true or complement.
+  function automatic void spread_literals(ref image_t image, input int count);
+    for (int c = 0; c < count; c++) begin
+      bit used;
+      used = 1'b0;
+      for (int t = 0; t < 4; t++) begin
+        int pick;
+        pick = $urandom_range(19);
+        if (pick < 3) begin
+          set_literal(image, t, c, $urandom_range(1, 2));
+          used = 1'b1;
+        end else if (pick < 5) begin
+          set_literal(image, t, c, 3);
+        end
+      end
+      if (!used) set_literal(image, $urandom_range(3), c, $urandom_range(1, 2));
+    end
+  endfunction
+
+  // Sixteen narrow columns, so that more fields end in a word than there are
+  // lanes, each with its own operation, constants and projection bit.
+  function automatic image_t dense_program(int length, int widest = 32);
+    image_t image;
+    int column_end;
+    int stride;
+    image = make_image(16, length, 4'b1111);
+    stride = length / 16;
+    for (int c = 0; c < 16; c++) begin
+      int width;
+      int op;
+      logic [63:0] a;
+      logic [63:0] b;
+      column_end = stride * (c + 1) - $urandom_range(stride - 1);
+      if (widest <= 8 || $urandom_range(1)) width = $urandom_range(1, column_end < 6 ? column_end : 6);
+      else width = $urandom_range(column_end < 17 ? column_end : 17, column_end < widest ? column_end : widest);
+      op = $urandom_range(5);
+      a = 64'($urandom()) & ((64'd1 << width) - 1);
+      if ($urandom_range(1)) a[1] = 1'b0;
+      b = a + (64'($urandom()) & ((64'd1 << width) - 1));
+      set_column(image, c, column_end - width, width, op, 1'($urandom_range(1)), a, b);
+    end
+    spread_literals(image, 16);
+    return image;
+  endfunction
+
+  // Sixteen wide columns whose comparisons are decided by the constants' high halves.
+  function automatic image_t wide_program(int length);
+    image_t image;
+    int stride;
+    image = make_image(16, length, 4'b1111);
+    stride = length / 16;
+    for (int c = 0; c < 16; c++) begin
+      int width;
+      logic [63:0] a;
+      logic [63:0] b;
+      width = $urandom_range(33, stride < 64 ? stride : 64);
+      a = {$urandom(), $urandom()} >> (64 - width);
+      b = {$urandom(), $urandom()} >> (64 - width);
+      if (a > b) {a, b} = {b, a};
+      set_column(image, c, stride * (c + 1) - width, width, $urandom_range(2, 5), 1'($urandom_range(1)), a, b);
+    end
+    spread_literals(image, 16);
+    return image;
+  endfunction
+
+  // Range tests on fields of 26 bits and less, with bit 25 of B set, four terms of four columns.
+  function automatic image_t range_program();
+    image_t image;
+    image = make_image(16, 128, 4'b1111);
+    for (int c = 0; c < 16; c++) begin
+      int width;
+      logic [63:0] b;
+      width = (8 * c + 8 < 26) ? 8 * c + 8 : 26;
+      b = (64'd1 << (width - 1)) | (64'($urandom()) & ((64'd1 << (width - 1)) - 1));
+      set_column(image, c, 8 * c + 8 - width, width, 4 + $urandom_range(1), 1'($urandom_range(1)), 64'($urandom_range(255)), b);
+      set_literal(image, c % 4, c, (column_op(image, c) == 4) ? 1 : 2);
+    end
     return image;
   endfunction
 
@@ -621,6 +866,9 @@ module sfe_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace_apb = $test$plusargs("trace_apb");
+    shift_checks = 1'b0;
+    scan_rises = 0;
+    ctrl_rises = 0;
     void'($urandom(seed));
     watchdog_cycles = 60000;
     run_test();
