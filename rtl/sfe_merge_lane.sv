@@ -63,8 +63,8 @@ module sfe_merge_lane (
   logic         ends_pop;
 
   // PREFETCH QUEUE
-  logic [127:0] prefetch_data [2];
-  logic         prefetch_last [2];
+  logic [1:0][127:0] prefetch_data;  // packed, so it stays two registers
+  logic [1:0]        prefetch_last;
   logic         prefetch_write;
   logic         prefetch_read;
   logic [1:0]   prefetch_count;

@@ -144,6 +144,8 @@ module ddr5_phy (
     faw[sub][0] = now;
     if (!mc_owner) begin
       engine_acts++;
+      last_engine_act_cycle = now;
+      engine_act_log.push_back({sub[0], bank[4:0], row[15:0]});
       if (first_engine_act < 0) begin
         first_engine_act = now;
       end
@@ -251,6 +253,17 @@ module ddr5_phy (
     return pins;
   endfunction
 
+  // ECC events of one launched engine word, for the counter checks
+  function automatic void count_errors(logic [159:0] pins);
+    for (int beat = 0; beat < 4; beat++) begin
+      logic [31:0] data;
+      int status;
+      ecc_decode(pins[40*beat +: 40], data, status);
+      if (status == ECC_CORRECTED) corrected_log[now] = (corrected_log.exists(now) ? corrected_log[now] : 0) + 1;
+      if (status == ECC_UNCORRECTABLE) uncorrectable_log[now] = (uncorrectable_log.exists(now) ? uncorrectable_log[now] : 0) + 1;
+    end
+  endfunction
+
   // SAMPLE AND LAUNCH
   always @(posedge dfi_clk) begin
     command_pins_t sampled;
@@ -266,6 +279,8 @@ module ddr5_phy (
 
     if (!checks_on) begin
       clear_state();
+    end else if (shift_mode) begin
+      if (sampled.cs_n !== 4'b1111) violation($sformatf("cycle %0d (%0t): chip select %b at the PHY in test mode", now, $realtime, sampled.cs_n));
     end else begin
       command(0, dfi_address_a_p0, dfi_address_a_p1, dfi_cs_n_a_p0, dfi_cs_n_a_p1);
       command(1, dfi_address_b_p0, dfi_address_b_p1, dfi_cs_n_b_p0, dfi_cs_n_b_p1);
@@ -289,6 +304,7 @@ module ddr5_phy (
         if (!head.controller) begin
           engine_words[s]++;
           last_engine_return = now;
+          if (error_mask.size() > 0) count_errors(pins);
         end
       end
       launched.rddata[2*s] = pins[79:0];

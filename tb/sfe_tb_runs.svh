@@ -125,6 +125,17 @@
     check_reg(ECC_UNCORR, 3);
     check_reg(EVENTS, 32'h2);
     check_reg(ROWS_READ, 2);
+    // the same words in the program window read 0 and leave the registers alone
+    for (logic [11:0] address = EVENTS; address <= ROWS_READ; address += 4) begin
+      check_reg(WINDOW | address, 0);
+      write_reg(WINDOW | address, 32'hFFFF_FFFF);
+      check_reg(WINDOW | address, 0);
+    end
+    check_reg(ECC_CORR, 8);
+    check_reg(ECC_UNCORR, 3);
+    check_reg(EVENTS, 32'h2);
+    check_reg(ROWS_READ, 2);
+    load_program(image);
     // W1C and write-clear
     write_reg(EVENTS, 32'h1);
     check_reg(EVENTS, 32'h2);
@@ -141,6 +152,66 @@
     check_reg(ECC_CORR, 2);
     check_reg(ECC_UNCORR, 3);
     check_reg(EVENTS, 32'h2);
+    clear_while_counting();
+  endtask
+
+  // Clears of the counters and EVENTS while the engine counts in every cycle:
+  // each counter must end at the count of the cycles from some cycle of its
+  // last clear on, and EVENTS must keep the events after it.
+  task automatic clear_while_counting();
+    descriptor_t d;
+    longint base;
+    longint window_start [3];
+    longint window_end [3];
+    logic [11:0] targets [3] = '{ECC_CORR, ECC_UNCORR, EVENTS};
+    logic [31:0] clears [3] = '{32'h0, 32'h0, 32'h2};
+    logic [31:0] data;
+    int bank;
+    int row;
+    int which;
+    bank = 5'b01101;
+    row = 16'h3C3C;
+    error_mask.delete();
+    for (int column = 0; column < 1024; column++) begin
+      inject(0, bank >> 2, bank & 3, row, column, 40'h1 << (column % 40));
+      inject(1, bank >> 2, bank & 3, row, column, 40'h3 << (column % 39));
+    end
+    write_reg(EVENTS, 32'h3);
+    write_reg(ECC_CORR, 0);
+    write_reg(ECC_UNCORR, 0);
+    corrected_log.delete();
+    uncorrectable_log.delete();
+    d = make_descriptor(bank, 0, 0, 0, 1, row, 1, 3);
+    base = engine_words[0] + engine_words[1];
+    push_descriptor(d);
+    while (engine_words[0] + engine_words[1] < base + 60) @(posedge ctrl_clk);
+    which = 0;
+    while (engine_words[0] + engine_words[1] < base + 420) begin
+      window_start[which] = bench_cycle;
+      write_reg(targets[which], clears[which]);
+      window_end[which] = bench_cycle;
+      which = (which + 1) % 3;
+    end
+    wait_scan_done(8000);
+    for (int k = 0; k < 2; k++) begin
+      bit found;
+      longint total;
+      read_reg(targets[k], data);
+      // counts reach the counter some cycles after the PHY launched the word
+      found = 1'b0;
+      for (longint c = window_start[k] - 16; c <= window_end[k] + 1; c++) begin
+        total = 0;
+        if (k == 0) begin
+          foreach (corrected_log[at]) if (at >= c) total += corrected_log[at];
+        end else begin
+          foreach (uncorrectable_log[at]) if (at >= c) total += uncorrectable_log[at];
+        end
+        if (total == data) found = 1'b1;
+      end
+      if (!found) fail($sformatf("bench: %s reads %0d, which no cycle of its last clear gives", k ? "ECC_UNCORR" : "ECC_CORR", data));
+    end
+    check_reg(EVENTS, 32'h2);
+    error_mask.delete();
   endtask
 
   // FIELDS
@@ -156,7 +227,9 @@
     int most;
     string path;
     logic [127:0] vectors [0:63];
-    watchdog_cycles = 40000;
+    int first_packets [4];
+    int program_lengths [5] = '{128, 168, 1024, 1040, 128};
+    watchdog_cycles = 80000;
     start_run();
     set_grant_delay(8);
 
@@ -220,6 +293,41 @@
       load_program(image);
       push_descriptor(d, 1'b0, int'(d.desc_id));
       wait_scan_done(10000);
+      // the same program on four more rows, which reach the other partitions
+      d = make_descriptor(5'b00000 + n, 5'b10100 + n, 0, 0, 2, 16'h1200 + n, 1, 3);
+      push_descriptor(d);
+      wait_scan_done(10000);
+    end
+
+    // sixteen columns, narrow and wide, on rows of both subchannels and four bank groups
+    foreach (partition_packets[p]) first_packets[p] = partition_packets[p];
+    for (int n = 0; n < 5; n++) begin
+      image_t previous;
+      previous = image;
+      image = (n < 2) ? dense_program(program_lengths[n]) : (n < 4) ? wide_program(program_lengths[n]) : range_program();
+      if (n % 2 == 1) copy_constants(image, previous);
+      if (n == 0) load_program(image);
+      else load_program_changes(image);
+      d = make_descriptor(n, 8 + n, 16 + n, 24 + n, 4, 16'h1100 + 16 * n, 1, 3);
+      push_descriptor(d);
+      wait_scan_done(10000);
+      $display("bench: program %0d of %0d bits, packets by partition %0d %0d %0d %0d", n, program_lengths[n],
+               partition_packets[0] - first_packets[0], partition_packets[1] - first_packets[1],
+               partition_packets[2] - first_packets[2], partition_packets[3] - first_packets[3]);
+    end
+    // the shortest records, 4096 in a row
+    image = make_image(2, 8, 4'b0011);
+    set_column(image, 0, 0, 3, 2, 1'b1, 64'd5);
+    set_column(image, 1, 3, 5, 4, 1'b0, 64'd3, 64'd20);
+    set_literal(image, 0, 0, 1);
+    set_literal(image, 1, 1, 2);
+    load_program(image);
+    d = make_descriptor(5'b00111, 5'b11110, 0, 0, 2, 16'h1180, 1, 3);
+    push_descriptor(d);
+    wait_scan_done(10000);
+
+    foreach (partition_packets[p]) begin
+      if (partition_packets[p] == first_packets[p]) fail($sformatf("bench: coverage, partition %0d filtered none of the sixteen-column rows", p));
     end
   endtask
 
@@ -228,7 +336,7 @@
     image_t image;
     descriptor_t d;
     int phase;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     start_run();
     set_grant_delay(8);
     image = make_image(3, 128, 4'b0011);
@@ -261,6 +369,33 @@
     ready_mode = READY_ALWAYS;
     wait_scan_done(10000);
     check_reg(ROWS_READ, 8);
+
+    // Slow filters and short DRAM latencies: every staging buffer is given a new
+    // row as soon as it is freed, and its first words arrive soon after.
+    set_timing(T_RCD, 10);
+    set_timing(T_RL, 12);
+    load_program(dense_program(64, 4));
+    ready_percent = 70;
+    ready_mode = READY_RANDOM;
+    d = make_descriptor(5'b00001, 5'b01010, 5'b10011, 5'b11100, 4, 16'h6000, 2, 3);
+    push_descriptor(d);
+    wait_scan_done(16000);
+
+    // the same with every field projected, so that the filters stall on the result path
+    image = make_image(16, 64, 4'b0001);
+    for (int c = 0; c < 16; c++) set_column(image, c, 4 * c, 4, 3, 1'b1, 64'h0);
+    set_literal(image, 0, 0, 1);
+    load_program(image);
+    burst_on = 60;
+    burst_off = 90;
+    ready_mode = READY_BURSTS;
+    d = make_descriptor(5'b00010, 5'b01011, 5'b10100, 0, 3, 16'h6100, 2, 3);
+    push_descriptor(d);
+    wait_scan_done(20000);
+    ready_mode = READY_ALWAYS;
+    set_timing(T_RCD, 23);
+    set_timing(T_RL, 23);
+    check_reg(ROWS_READ, 36);
   endtask
 
   // PASS-THROUGH
@@ -288,14 +423,40 @@
     core_cycles(500);
 
     // controller reset: deselect at the PHY, then its first command passes
-    controller_reset_pulse(64);
+    controller_reset_pulse(72);
     core_cycles(500);
     traffic = 1'b0;
     core_cycles(200);
+    run_test_mode();
     if (passthrough_commands < 1000) fail($sformatf("bench: only %0d pass-through cycles compared", passthrough_commands));
     if (passthrough_returns < 40) fail($sformatf("bench: only %0d controller read words compared", passthrough_returns));
     if (controller_writes < 4) fail($sformatf("bench: only %0d controller writes", controller_writes));
     if (grants < 1 || releases < 1) fail("bench: no hand-over during the pass-through run");
+  endtask
+
+  // Test mode: the core, ctrl_clk and the APB logic run on scan_clk, and the
+  // controller's commands never reach the DRAM.
+  task automatic run_test_mode();
+    logic [31:0] data;
+    bit error;
+    longint commands;
+    enter_test_mode();
+    traffic = 1'b1;
+    apb_access_scan(1'b0, ID, 32'h0, data, error);
+    if (error !== 1'b0 || data !== {24'h5FE000, 8'(lanes)}) fail($sformatf("APB at %0t: ID reads %h pslverr %b in test mode", $realtime, data, error));
+    apb_access_scan(1'b1, T_RRD_S, 32'd5, data, error);
+    if (error !== 1'b0) fail($sformatf("APB at %0t: write in test mode gives pslverr", $realtime));
+    apb_access_scan(1'b0, T_RRD_S, 32'h0, data, error);
+    if (error !== 1'b0 || data[9:0] !== 10'd5) fail($sformatf("APB at %0t: T_RRD_S reads %h pslverr %b in test mode", $realtime, data, error));
+    apb_access_scan(1'b0, 12'h018, 32'h0, data, error);
+    if (error !== 1'b0 || data !== 32'h0) fail($sformatf("APB at %0t: reserved word reads %h pslverr %b in test mode", $realtime, data, error));
+    commands = shift_commands;
+    repeat (200) @(posedge scan_clk);
+    traffic = 1'b0;
+    repeat (20) @(posedge scan_clk);
+    if (shift_commands == commands) fail("bench: the controller drove no command in test mode");
+    if (ctrl_rises != scan_rises || scan_rises < 200) fail($sformatf("bench: %0d ctrl_clk and %0d scan_clk rising edges in test mode", ctrl_rises, scan_rises));
+    $display("bench: test mode, %0d scan_clk cycles, %0d commands held off the DRAM", scan_rises, shift_commands);
   endtask
 
   // HAND-OVER
@@ -304,7 +465,8 @@
     descriptor_t d;
     longint release_offset;
     longint reads;
-    watchdog_cycles = 30000;
+    longint granted;
+    watchdog_cycles = 60000;
     start_run();
     load_program(light_program());
     grant_policy = GRANT_AT_ONCE;
@@ -349,6 +511,42 @@
     end
     check_banks_closed("after the hand-overs");
     if (collisions == 0) fail("bench: mc_scan_gnt never fell in the cycle of a release");
+
+    // The controller grants in the first cycle after its last read data, and
+    // every word of its reads still reaches it.
+    $display("bench: grants after controller reads from cycle %0d", bench_cycle);
+    // T_GRANT covers tRP of its last PRE, and no refresh is near.
+    refresh_on_takeback = 1'b0;
+    set_grant_delay(30);
+    core_cycles(450);
+    traffic = 1'b1;
+    tight_grant = 1'b1;
+    grant_policy = GRANT_AT_ONCE;
+    for (int i = 0; i < 8 && tight_grants == 0; i++) begin
+      core_cycles($urandom_range(20, 120));
+      d = make_descriptor(5'b00010 + 5'(i), 0, 0, 0, 1, 16'h0600 + i, 1, 1);
+      push_descriptor(d);
+      wait_scan_done(4000);
+    end
+    traffic = 1'b0;
+    tight_grant = 1'b0;
+    refresh_on_takeback = 1'b1;
+    if (tight_grants == 0) fail("bench: coverage, no grant came right after the controller's last read data");
+
+    $display("bench: read latency 63 from cycle %0d, %0d grants right after read data", bench_cycle, tight_grants);
+    // Read latency 63: the tag FIFO fills with RDs at tCCD, and the grant falls mid-scan.
+    core_cycles(100);
+    grant_policy = GRANT_SETTLED;
+    set_timing(T_RL, 63);
+    d = make_descriptor(5'b00011, 5'b01000, 5'b10001, 5'b11010, 4, 16'h0700, 1, 3);
+    granted = grants;
+    push_descriptor(d);
+    wait_grants(granted + 1);
+    wait_engine_reads(engine_reads + 70);
+    takeback = 1'b1;
+    wait_scan_done(20000);
+    check_banks_closed("after the hand-overs at read latency 63");
+    set_timing(T_RL, 23);
   endtask
 
   // APB
@@ -361,6 +559,7 @@
     int total_rows;
     longint words_before;
     bit owner_seen;
+    logic [31:0] other_control;
     logic [11:0] reserved [7] = '{12'h018, 12'h01C, 12'h050, 12'h05C, 12'h070, 12'h100, 12'h7FC};
     logic [11:0] window [4] = '{12'h800, 12'h840, 12'hA40, 12'hFFC};
     watchdog_cycles = 40000;
@@ -456,6 +655,23 @@
     if (!owner_seen) fail("bench: STATUS never showed BUSY and OWNER during a scan");
     wait_scan_done(20000);
     check_reg(ROWS_READ, total_rows);
+
+    // every register word mirrored in the program window reads 0 and changes no register
+    write_reg(DESC_BANKS, 32'h0100_0043);
+    write_reg(DESC_ROW, 32'h0000_0123);
+    write_reg(DESC_COUNT, 32'h0077_0001);
+    for (logic [11:0] address = ID; address <= DESC_PUSH; address += 4) begin
+      check_reg(WINDOW | address, 0);
+      write_reg(WINDOW | address, (address == EVENTS) ? 32'hFFFF_FFFF : 32'h0000_0000);
+      check_reg(WINDOW | address, 0);
+    end
+    check_reg(ROWS_READ, total_rows);
+    check_reg(STATUS, 0);
+    check_reg(EVENTS, 0);
+    for (int i = 0; i < TIMING_REGS; i++) check_reg(T_RCD + 12'(4 * i), (i == 11) ? 8 : TIMING_RESET[i], (i == 10) ? 32'h3F : 32'h3FF);
+    check_reg(DESC_BANKS, 32'h0100_0043);
+    check_reg(DESC_ROW, 32'h0000_0123);
+    check_reg(DESC_COUNT, 32'h0077_0001);
     write_reg(ROWS_READ, 32'h0);
     check_reg(ROWS_READ, 0);
     write_reg(EVENTS, 32'hFFFF_FFFF);
@@ -464,6 +680,46 @@
     // idle again: writes are taken
     load_program(light_program());
     write_reg(T_RCD, 32'd23);
+
+    // Accesses that share the control word's low address bits, with another
+    // control word on pwdata, leave the program alone, idle or busy.
+    other_control = {11'd0, 12'd31, 5'd1, 4'b0001};
+    write_reg(12'h240, other_control);
+    apb_access(1'b0, WINDOW | 12'(8'h90 << 2), other_control, data, error);
+    if (error !== 1'b0 || data !== 32'h0) fail($sformatf("APB at %0t: program window read gives %h pslverr %b", $realtime, data, error));
+    apb_access(1'b0, 12'h240, other_control, data, error);
+    if (error !== 1'b0 || data !== 32'h0) fail($sformatf("APB at %0t: reserved word 240 reads %h pslverr %b", $realtime, data, error));
+    grant_enable = 1'b0;
+    d = make_descriptor(5'b10101, 0, 0, 0, 1, 16'h0040, 1, 3);
+    push_descriptor(d);
+    write_reg(WINDOW | 12'(8'h90 << 2), other_control, 1'b1);
+    write_reg(12'h240, other_control);
+    apb_access(1'b0, 12'h240, other_control, data, error);
+    grant_enable = 1'b1;
+    wait_scan_done(8000);
+
+    // pushes while the sequencer takes heads, retried while the queue is full
+    write_reg(DESC_BANKS, {6'd0, 2'b01, 2'd0, 2'd0, 20'h00003});
+    write_reg(DESC_COUNT, {8'd0, 8'hC5, 16'd1});
+    for (int i = 0; i < 14; i++) begin
+      d = make_descriptor(5'b00011, 0, 0, 0, 1, 16'h0080 + i, 1, 1);
+      d.desc_id = 8'hC5;
+      write_reg(DESC_ROW, {16'd0, d.first_row});
+      error = 1'b1;
+      for (int tries = 0; tries < 40 && error; tries++) begin
+        apb_access(1'b1, DESC_PUSH, 32'h0, data, error);
+        if (!error) begin
+          expect_descriptor(d, current_image_id);
+          engine_reads_expected += 64;
+        end else begin
+          core_cycles(30);
+        end
+      end
+      if (error) fail("bench: the queue never took a push");
+      core_cycles($urandom_range(0, 40));
+    end
+    wait_scan_done(20000);
+    check_reg(STATUS, 0);
   endtask
 
   // ENGINE RESET
@@ -569,12 +825,155 @@
       if (error !== 1'b0 || data[9:0] !== 10'd23) fail($sformatf("APB at %0t: T_RCD reads %h pslverr %b after rst_n", $realtime, data, error));
     end
 
+    recovery_after_read();
+    reset_inside_refresh();
+    reset_in_drain();
+
     // scans work afterwards
     set_grant_delay(8);
     load_program(light_program());
     d = make_descriptor(5'b00111, 0, 0, 0, 1, 16'h0800, 1, 3);
     push_descriptor(d);
     wait_scan_done(6000);
+  endtask
+
+  // rst_n one to a few cycles after a RD deep in a row, read latency 63: the
+  // recovery's PREab waits T_RL + 6 after that RD, and the DFI comes back T_RP
+  // later. The last pass lengthens T_RP so that STATUS shows the recovery.
+  task automatic recovery_after_read();
+    descriptor_t d;
+    logic [31:0] status;
+    longint read;
+    longint act;
+    longint precharges;
+    longint precharge;
+    longint due;
+    int recovery_rp;
+    bit recovery_seen;
+    for (int k = 1; k <= 3; k++) begin
+      recovery_rp = (k == 3) ? 300 : 23;
+      set_grant_delay(8);
+      set_timing(T_RL, 63);
+      write_reg(T_RP, recovery_rp);
+      load_program(light_program());
+      d = make_descriptor(5'b01001 + k, 0, 0, 0, 1, 16'h0C00 + 2 * k, 2, 1);
+      push_descriptor(d);
+      wait_read_edge(engine_reads + 20 + 3 * k);
+      read = last_read_cycle[0];
+      act = last_engine_act_cycle;
+      precharges = all_bank_precharges[0];
+      repeat (k - 1) @(posedge ctrl_clk);
+      #(0.3 * ck_period * 2.0 * 1ns);
+      release_outstanding();
+      engine_reads_expected = engine_reads;
+      rst_n = 1'b0;
+      core_cycles(32);
+      #(0.3 * ck_period * 2.0 * 1ns);
+      rst_n = 1'b1;
+      recovery_seen = 1'b0;
+      while (mc_scan_req === 1'b1) begin
+        read_status(status);
+        if (status[RECOVERY] && mc_scan_req === 1'b1) begin
+          recovery_seen = 1'b1;
+          if (!status[BUSY]) fail($sformatf("bench at %0t: STATUS %h shows RECOVERY without BUSY", $realtime, status));
+        end
+      end
+      wait_released();
+      read_status(status);
+      if (status[RECOVERY] || status[BUSY]) fail($sformatf("bench at %0t: STATUS %h after the recovery", $realtime, status));
+      if (k == 3 && !recovery_seen) fail("bench: STATUS never showed RECOVERY during a recovery of 300 cycles");
+      if (all_bank_precharges[0] == precharges) begin
+        fail("bench: the recovery sent no PREab");
+      end else begin
+        precharge = last_precharge_cycle[0];
+        due = read + t_rl + 6;
+        if (act + t_ras > due) due = act + t_ras;
+        if (precharge < due - 1 || precharge > due + 10) begin
+          fail($sformatf("bench: recovery PREab %0d cycles after the last RD and %0d after the last ACT, expected %0d after the RD",
+                         precharge - read, precharge - act, due - read));
+        end
+        if (release_cycle - precharge < recovery_rp - 1 || release_cycle - precharge > recovery_rp + 10) begin
+          fail($sformatf("bench: mc_scan_req fell %0d cycles after the recovery's PREab, T_RP is %0d", release_cycle - precharge, recovery_rp));
+        end
+        $display("bench: recovery after a RD, PREab %0d cycles after the RD (%0d due), mc_scan_req fell %0d cycles later (T_RP %0d)",
+                 precharge - read, due - read, release_cycle - precharge, recovery_rp);
+      end
+      check_banks_closed("after a recovery timed by a RD");
+      core_cycles(30);
+    end
+    t_rl = 23;
+    write_reg(T_RL, 23);
+  endtask
+
+  // The controller refreshes and grants in the next cycle, and rst_n comes
+  // during T_GRANT: the engine has sent no ACT, so the recovery sends nothing.
+  task automatic reset_inside_refresh();
+    descriptor_t d;
+    int delays [4] = '{0, 2, 6, 10};
+    longint acts;
+    longint precharges;
+    longint start;
+    longint granted;
+    grant_policy = GRANT_AT_ONCE;
+    refresh_before_grant = 1'b1;
+    foreach (delays[i]) begin
+      load_program(light_program());
+      write_reg(T_GRANT, 413);
+      granted = grants;
+      d = make_descriptor(5'b00101, 0, 0, 0, 1, 16'h0D00 + i, 1, 1);
+      push_descriptor(d);
+      wait_grant_edge(granted + 1);
+      repeat (delays[i]) @(posedge ctrl_clk);
+      #(0.2 * ck_period * 2.0 * 1ns);
+      acts = engine_acts;
+      precharges = all_bank_precharges[0] + all_bank_precharges[1];
+      start = bench_cycle;
+      release_outstanding();
+      engine_reads_expected = engine_reads;
+      rst_n = 1'b0;
+      while (mc_scan_req === 1'b1 && bench_cycle < start + 40) @(posedge ctrl_clk);
+      $display("bench: rst_n %0d cycles after a grant that followed REFab, mc_scan_req fell %0d cycles later", delays[i],
+               bench_cycle - start);
+      if (mc_scan_req !== 1'b0 || bench_cycle - start > 8) begin
+        fail($sformatf("bench at %0t: mc_scan_req %b %0d cycles after rst_n in the T_GRANT wait", $realtime, mc_scan_req, bench_cycle - start));
+      end
+      core_cycles(32);
+      #(0.2 * ck_period * 2.0 * 1ns);
+      rst_n = 1'b1;
+      core_cycles(20);
+      if (engine_acts != acts || all_bank_precharges[0] + all_bank_precharges[1] != precharges) begin
+        fail($sformatf("bench at %0t: the engine sent a command after rst_n in the T_GRANT wait", $realtime));
+      end
+    end
+    if (refresh_grants < 4) fail($sformatf("bench: coverage, %0d grants right after a REFab", refresh_grants));
+    refresh_before_grant = 1'b0;
+    grant_policy = GRANT_SETTLED;
+  endtask
+
+  // rst_n while the engine drains after the grant fell, and after the release.
+  task automatic reset_in_drain();
+    descriptor_t d;
+    longint precharges;
+    set_grant_delay(8);
+    load_program(light_program());
+    d = make_descriptor(5'b01110, 5'b10111, 0, 0, 2, 16'h0E00, 1, 3);
+    push_descriptor(d);
+    wait_engine_reads(engine_reads + 30);
+    refresh_on_takeback = 1'b0;
+    takeback = 1'b1;
+    core_cycles(4);
+    release_outstanding();
+    engine_reset_pulse(32, 0.4);
+    wait_released();
+    check_banks_closed("after rst_n in the drain");
+    core_cycles(20);
+    precharges = all_bank_precharges[0] + all_bank_precharges[1];
+    engine_reset_pulse(32, 0.6);
+    core_cycles(40);
+    if (mc_scan_req !== 1'b0 || all_bank_precharges[0] + all_bank_precharges[1] != precharges) begin
+      fail("bench: rst_n after the release sent a command or raised mc_scan_req");
+    end
+    refresh_on_takeback = 1'b1;
   endtask
 
   // APB RESET
@@ -674,7 +1073,7 @@
     logic [31:0] data;
     logic [31:0] status;
     bit error;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     start_run();
     // recoveries and aborts close rows that were read in part
     whole_rows = 1'b0;
@@ -685,7 +1084,7 @@
     core_cycles(300);
 
     // alone with no scan: core state stays
-    controller_reset_pulse(64);
+    controller_reset_pulse(72);
     core_cycles(300);
     traffic = 1'b0;
     check_reg(T_RP, 24);
@@ -700,7 +1099,7 @@
     while (engine_words[0] + engine_words[1] < 700) @(posedge ctrl_clk);
     release_outstanding();
     forget_descriptor(queued);
-    controller_reset_pulse(64);
+    controller_reset_pulse(72);
     for (int tries = 0; tries < 40; tries++) begin
       read_status(status);
       if (!status[BUSY]) break;
@@ -728,11 +1127,160 @@
           @(posedge pclk);
           repeat (k) @(posedge pclk);
           #((0.2 + 0.13 * k) * pclk_period * 1ns);
-          controller_reset_pulse(64);
+          controller_reset_pulse(72);
         end
       join
     end
     d = make_descriptor(5'b11100, 0, 0, 0, 1, 16'h0F00, 1, 3);
+    push_descriptor(d);
+    wait_scan_done(6000);
+
+    $display("bench: aborts after engine RDs from cycle %0d", bench_cycle);
+    abort_after_read();
+    abort_at_row_end();
+    abort_with_rows_held();
+    abort_in_grant_and_recovery();
+  endtask
+
+  // Arms a controller reset of 72 cycles, first sampled 'delay' edges after the
+  // PHY takes the engine's RD number 'reads'.
+  task automatic abort_at_read(longint reads, int delay);
+    longint resets_before;
+    int waited;
+    int after;
+    resets_before = read_resets;
+    read_reset_cycle = -1;
+    read_reset_delay = delay;
+    read_reset_length = 72;
+    read_reset_target = reads;
+    waited = 0;
+    after = 0;
+    while (read_resets == resets_before && waited < 20000 && after <= delay + 8) begin
+      @(posedge ctrl_clk);
+      waited++;
+      if (engine_reads >= reads) after++;
+      else if (engine_reads_expected <= engine_reads) break;
+    end
+    if (read_resets == resets_before) fail($sformatf("bench at %0t: the scan ended before RD %0d", $realtime, reads));
+    read_reset_target = -1;
+    release_outstanding();
+    controller_reset_wait();
+  endtask
+
+  // Read latency 63 and mc_rst_n from the cycle after a RD: no return in flight
+  // reaches the controller or a buffer, and the next grant's first RD lands in its own buffer.
+  task automatic abort_after_read();
+    descriptor_t d;
+    engine_act_log.delete();
+    set_timing(T_RL, 63);
+    d = make_descriptor(5'b00110, 5'b01011, 0, 0, 2, 16'h2000, 1, 1);
+    push_descriptor(d);
+    abort_at_read(engine_reads + 10, 1);
+    wait_idle();
+    check_acted_rows("abort after a RD");
+    check_reg(EVENTS, 32'h1);
+    write_reg(EVENTS, 32'h1);
+    d = make_descriptor(5'b00110, 5'b01011, 0, 0, 2, 16'h2010, 1, 1);
+    push_descriptor(d);
+    wait_scan_done(6000);
+    set_timing(T_RL, 23);
+  endtask
+
+  // mc_rst_n from 1 to T_RL + 2 cycles after the last RD of a row, and in each
+  // of the six cycles after its data reaches the first return register.
+  task automatic abort_at_row_end();
+    descriptor_t d;
+    int delays [10] = '{1, 8, 16, 24, 25, 26, 27, 28, 29, 30};
+    foreach (delays[i]) begin
+      engine_act_log.delete();
+      d = make_descriptor(5'(4 * (i % 8) + 1), 0, 0, 0, 1, 16'h2100 + i, 1, 2);
+      push_descriptor(d);
+      abort_at_read(engine_reads + 64, delays[i]);
+      wait_idle();
+      check_acted_rows($sformatf("abort %0d cycles after the last RD of a row", delays[i]));
+    end
+    write_reg(EVENTS, 32'h1);
+  endtask
+
+  // Aborts with rows given and partly filled, rows held by a second buffer with
+  // no data yet, scans on one subchannel only, and filters held by res_ready.
+  task automatic abort_with_rows_held();
+    descriptor_t d;
+    longint granted;
+    engine_act_log.delete();
+    d = make_descriptor(5'b00000, 5'b01001, 5'b10010, 5'b11011, 4, 16'h2200, 2, 3);
+    push_descriptor(d);
+    abort_at_read(engine_reads + 1, 1);
+    wait_idle();
+    check_acted_rows("abort after the first RD");
+    for (int sub = 0; sub < 2; sub++) begin
+      engine_act_log.delete();
+      d = make_descriptor(5'b00100, 5'b01101, 0, 0, 2, 16'h2300 + 16 * sub, 3, 1 << sub);
+      push_descriptor(d);
+      abort_at_read(engine_reads + 150, 3);
+      wait_idle();
+      check_acted_rows($sformatf("abort on subchannel %0d alone", sub));
+    end
+
+    // two aborts at the minimum spacing while the filters hold their rows
+    engine_act_log.delete();
+    ready_mode = READY_LOW;
+    d = make_descriptor(5'b00001, 5'b01010, 5'b10011, 5'b11100, 4, 16'h2400, 1, 3);
+    push_descriptor(d);
+    abort_at_read(engine_reads + 200, 2);
+    d = make_descriptor(5'b00010, 5'b01011, 0, 0, 2, 16'h2410, 1, 3);
+    granted = grants;
+    push_descriptor(d);
+    wait_grants(granted + 1);
+    core_cycles(12);
+    release_outstanding();
+    controller_reset_pulse(72);
+    d = make_descriptor(5'b00011, 5'b01100, 0, 0, 2, 16'h2420, 1, 3);
+    push_descriptor(d);
+    core_cycles(1500);
+    ready_mode = READY_ALWAYS;
+    wait_scan_done(12000);
+    wait_idle();
+    check_acted_rows("two aborts while res_ready is low");
+    write_reg(EVENTS, 32'h1);
+  endtask
+
+  // mc_rst_n in the T_GRANT wait, and during a recovery after rst_n.
+  task automatic abort_in_grant_and_recovery();
+    descriptor_t d;
+    longint acts;
+    longint granted;
+    set_grant_delay(300);
+    granted = grants;
+    d = make_descriptor(5'b10001, 0, 0, 0, 1, 16'h2500, 1, 3);
+    push_descriptor(d);
+    wait_grants(granted + 1);
+    core_cycles(20);
+    acts = engine_acts;
+    release_outstanding();
+    controller_reset_pulse(72);
+    wait_idle();
+    if (engine_acts != acts) fail("bench: the engine sent an ACT after mc_rst_n in the T_GRANT wait");
+
+    set_grant_delay(8);
+    d = make_descriptor(5'b10010, 0, 0, 0, 1, 16'h2510, 1, 3);
+    push_descriptor(d);
+    wait_engine_reads(engine_reads + 12);
+    release_outstanding();
+    fork
+      engine_reset_pulse(32, 0.5);
+      begin
+        core_cycles(12);
+        controller_reset_pulse(72);
+      end
+    join
+    first_access_after_reset("rst_n and mc_rst_n in its recovery");
+    wait_released();
+    check_banks_closed("after mc_rst_n in a recovery");
+    set_grant_delay(8);
+    load_program(light_program());
+    write_reg(T_RP, 24);
+    d = make_descriptor(5'b10011, 0, 0, 0, 1, 16'h2520, 1, 3);
     push_descriptor(d);
     wait_scan_done(6000);
   endtask
@@ -773,7 +1321,7 @@
         end
         if (which[2]) begin
           core_cycles($urandom_range(0, 20));
-          controller_reset_pulse(64);
+          controller_reset_pulse(72);
         end
       join
       first_access_after_reset("random resets");

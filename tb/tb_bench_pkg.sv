@@ -16,6 +16,11 @@ package tb_bench_pkg;
   int     reset_cycles     = 0;     // mc_rst_n pulse length, cleared by the controller
   bit     reset_active     = 1'b0;
   longint engine_reads_expected;    // engine RDs that the pushed descriptors still need
+  bit     tight_grant      = 1'b0;  // grant in the first cycle after the last read data
+  bit     refresh_before_grant = 1'b0;  // REFab just before each grant
+  longint read_reset_target = -1;   // mc_rst_n once the PHY has seen this many engine RDs
+  int     read_reset_delay  = 1;    // first sampled low this many edges after that RD
+  int     read_reset_length = 72;
 
   // CONTROLLER STATE
   longint bench_cycle;              // ctrl_clk edges since time 0
@@ -32,6 +37,11 @@ package tb_bench_pkg;
   longint passthrough_returns;      // controller read words compared at mc_dfi_rddata
   longint release_cycle;            // bench cycle of the last mc_scan_req fall
   longint collisions;               // releases in the cycle in which mc_scan_gnt fell
+  longint tight_grants;             // grants in the first cycle after the controller's last data
+  longint refresh_grants;           // grants one cycle after a REFab
+  longint read_resets;              // resets started by read_reset_target
+  longint read_reset_cycle;         // PHY cycle of the RD that started the last one
+  longint shift_commands;           // commands driven while test_mode is 1
 
   // RESULT SINK
   localparam int READY_ALWAYS = 0;
@@ -59,6 +69,12 @@ package tb_bench_pkg;
     takebacks = 0;
     releases = 0;
     collisions = 0;
+    tight_grants = 0;
+    refresh_grants = 0;
+    read_resets = 0;
+    read_reset_cycle = -1;
+    shift_commands = 0;
+    read_reset_target = -1;
     controller_refreshes = 0;
     passthrough_commands = 0;
     passthrough_returns = 0;

@@ -187,6 +187,7 @@ module tb_controller (
   endfunction
 
   function automatic bit reads_returned();
+    if (tight_grant) return cycle - last_read_any >= t_rl + 7;
     return cycle - last_read_any > t_rl + 8;
   endfunction
 
@@ -259,6 +260,8 @@ module tb_controller (
     sample = cycle - 1;
     drive = cycle - 3;
     if (!check_outputs || !phy_entries.exists(sample) || !drives.exists(drive)) return;
+    // in test mode the PHY model itself checks that chip select stays high
+    if (tb_phy_pkg::shift_mode) return;
     if (drives[drive].in_reset) begin
       if (phy_entries[sample].sampled.cs_n !== 4'b1111) begin
         tb_ref_pkg::fail($sformatf("%s: PHY command pins not deselected during mc_rst_n: %s", where(), pins_text(phy_entries[sample].sampled)));
@@ -277,7 +280,7 @@ module tb_controller (
     logic [3:0] want_valid;
     return_pins_t launched;
     launch = cycle - 2;
-    if (!check_outputs || !drives.exists(launch) || !phy_entries.exists(launch)) return;
+    if (!check_outputs || tb_phy_pkg::shift_mode || !drives.exists(launch) || !phy_entries.exists(launch)) return;
     launched = phy_entries[launch].launched;
     if (drives[launch].in_reset) begin
       if (valid !== 4'b0000) tb_ref_pkg::fail($sformatf("%s: mc_dfi_rddata_valid %b during mc_rst_n", where(), valid));
@@ -383,7 +386,10 @@ module tb_controller (
       // OWNERSHIP HANDSHAKE
       case (state)
         OWN: begin
-          if (req === 1'b1 && grant_enable) state = WIND_DOWN;
+          if (req === 1'b1 && grant_enable) begin
+            state = WIND_DOWN;
+            if (refresh_before_grant) refresh_pending = 1'b1;
+          end
         end
         WIND_DOWN: begin
           if (req !== 1'b1) begin
@@ -396,6 +402,9 @@ module tb_controller (
               gnt_driven = 1'b1;
               grant_cycle = cycle;
               grants++;
+              // a RD driven after edge c returns its last word to the controller at edge c + T_RL + 7
+              if (cycle - last_read_any == t_rl + 7) tight_grants++;
+              if (cycle - ref_cycle == 1) refresh_grants++;
             end
           end
         end
@@ -469,6 +478,8 @@ module tb_controller (
       end
     end
 
+    if (tb_phy_pkg::shift_mode && pins.cs_n != 4'b1111) shift_commands++;
+
     // A WR or write data from this drive reaches the PHY two edges later.
     tb_phy_pkg::writes_allowed = controller_owns && !driving_reset;
 
@@ -498,6 +509,24 @@ module tb_controller (
     if (drives.exists(cycle - 8)) drives.delete(cycle - 8);
     if (phy_entries.exists(cycle - 8)) phy_entries.delete(cycle - 8);
     if (edge_time.exists(cycle - 8)) edge_time.delete(cycle - 8);
+  end
+
+  // RESET AFTER AN ENGINE RD
+  // Runs just after each edge, once the PHY model has taken that edge's RD, so
+  // that mc_rst_n can be sampled low as early as the edge after the RD.
+  always @(posedge ctrl_clk) begin
+    #(0.001ns);
+    if (read_reset_target >= 0 && engine_reads >= read_reset_target && reset_left == 0) begin
+      if (read_reset_cycle < 0) read_reset_cycle = tb_phy_pkg::cycle;
+      if (tb_phy_pkg::cycle - read_reset_cycle + 1 >= read_reset_delay) begin
+        read_reset_target = -1;
+        read_resets++;
+        engine_reads_expected = engine_reads;
+        reset_left = read_reset_length - 1;
+        reset_active = 1'b1;
+        mc_rst_n = 1'b0;
+      end
+    end
   end
 
 endmodule

@@ -21,6 +21,7 @@ package tb_phy_pkg;
   bit writes_allowed = 1'b0;  // WR and wrdata_en are legal
   bit mc_owner       = 1'b1;  // tag for reads sampled now
   bit whole_rows     = 1'b0;  // a precharged row must be read completely or not at all
+  bit shift_mode     = 1'b0;  // test_mode is 1: no command may reach the DRAM
 
   // COUNTERS
   int      violations;
@@ -37,6 +38,10 @@ package tb_phy_pkg;
   longint  last_read_cycle [2];
   longint  last_precharge_cycle [2];
   int      open_banks [2];
+  longint  last_engine_act_cycle;
+  int unsigned engine_act_log [$];   // {subchannel, bank, row} of every engine ACT
+  int      corrected_log [longint];  // corrected beats of engine words launched in a cycle
+  int      uncorrectable_log [longint];
 
   // PIN LOG
   // One entry per dfi_clk edge: what the model sampled and what it launched.
@@ -93,6 +98,10 @@ package tb_phy_pkg;
     all_bank_precharges[1] = 0;
     first_engine_act = -1;
     last_engine_return = -1;
+    last_engine_act_cycle = -1000000;
+    engine_act_log.delete();
+    corrected_log.delete();
+    uncorrectable_log.delete();
     for (int s = 0; s < 2; s++) begin
       last_read_cycle[s] = -1000000;
       last_precharge_cycle[s] = -1000000;

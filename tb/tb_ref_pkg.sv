@@ -24,6 +24,7 @@ package tb_ref_pkg;
   int         packets_checked;
   int         packets_aborted;
   int         lane_packets [2];
+  int         partition_packets [4];
 
   function automatic void clear_scoreboard();
     errors = 0;
@@ -31,6 +32,7 @@ package tb_ref_pkg;
     packets_aborted = 0;
     lane_packets[0] = 0;
     lane_packets[1] = 0;
+    foreach (partition_packets[p]) partition_packets[p] = 0;
     rows.delete();
   endfunction
 
@@ -255,6 +257,14 @@ package tb_ref_pkg;
     rows.delete();
   endfunction
 
+  // A packet has arrived for this row, from any descriptor.
+  function automatic bit row_has_packet(int unsigned place);
+    foreach (rows[key]) begin
+      if (key[21:0] == place[21:0] && rows[key].state == ROW_SEEN) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic string show_words(logic [127:0] words [$], int from, int count);
     string text;
     text = "";
@@ -282,6 +292,7 @@ package tb_ref_pkg;
     aborted = header[1];
     key = row_key(desc_id, sub, bank, row);
     lane_packets[lane]++;
+    partition_packets[header[3:2]]++;
     if (header[127:34] != '0) fail($sformatf("sink lane %0d at %0t: header %032h has reserved bits set", lane, at, header));
     if (!rows.exists(key)) begin
       fail($sformatf("sink lane %0d at %0t: packet for a row that no descriptor asked for, header %032h", lane, at, header));
