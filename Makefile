@@ -79,5 +79,24 @@ early-part: $(PART_BUILD)/4_place.odb
 early-top: $(TOP_BUILD)/4_place.odb
 	signoff run signoff/sfe_top.toml --early $(TOP_BUILD)/4_place.def
 
+# GDS
+# KLayout streams the final DEF with the platform's layer map and puts the
+# cells' own GDS under their instances. The SRAM has no layout and stays an
+# empty cell.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PART_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+PART_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb flow/scripts/def2gds.py
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) flow/scripts/def2gds.py --def $(PART_BUILD)/6_final.def --top sfe_part \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs "$(PART_GDS_LEFS)" --gds "$(PART_CELL_GDS)" \
+	  --black-boxes fakeram_256x128 --out $@ > $(PART_BUILD)/gds.log 2>&1 || { tail -20 $(PART_BUILD)/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(PART_BUILD)/stage_times.txt
+
+runs/%_route.png: $(BUILD)/%/6_final.gds flow/scripts/layout_picture.py
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $< $@ 480
+
 include $(wildcard tools/*.mk)
 include $(wildcard mk/*.mk)

@@ -9,8 +9,10 @@ crosses them is an estimate. Overflow is the global router's forecast on
 the placement (the fullest spot against what detailed routing fills with
 ease, and the tracks over 115% added up), or, where the row says so, the
 overflow that global routing of the placed top ends with, summed over
-M2 to M7. No run has been routed yet, so no
-DRC count exists. Area is all cells and macros, taps included.
+M2 to M7. From the clock tree on, clocks are propagated and hold is given
+at SS and FF (SS / FF), and after detailed routing the wires are
+extracted. DRC is the router's count of violations. Area is all cells
+and macros, taps included, fillers left out.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +237,46 @@ DRC count exists. Area is all cells and macros, taps included.
      - not routed
      -
      - trial on run 19 (``part_cts.rst``): skew 22.9 ps, SRAMs on the register tree
+   * - 21
+     - sfe_part
+     - clock tree
+     - -2.8
+     - -4.0
+     - +19.5 / +7.1
+     -
+     - not routed
+     - 15,319
+     - ``make part-cts`` on run 19 (``part_route.rst``): SS and FF repaired, scan paths included, u_cfg_port gate clock delayed 31.7 ps, input port buffers
+   * - 21
+     - sfe_part
+     - global route
+     - +4.0
+     - 0
+     - +20.6 / +8.6
+     - none (119% at the fullest spot)
+     - not routed
+     - 15,449
+     - scan enable tree rebuffered for slew
+   * - 21
+     - sfe_part
+     - detailed route
+     - +4.0
+     - 0
+     - +19.8 / +6.1
+     - none
+     - 0
+     - 15,449
+     - final database and GDS, routed views
+   * - 21
+     - sfe_part
+     - sign-off
+     - +10.6
+     - 0
+     - +19.5 / +5.8
+     - none
+     - 0
+     - 15,449
+     - whole sign-off, with the PHY's views (``part_signoff.rst``): FAIL on clock slew at TT (74.2 ps), crossings, gatesim, mutants, record
 
 Stage times
 -----------
@@ -275,3 +317,33 @@ the machine:
 
 ``make ci-flow`` takes about 13 minutes from a clean build, most of it in
 the two early sign-off runs.
+
+Run 21 of the partition, from its placement, on 6 threads for layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - time
+   * - clock tree, SRAM clocks, gate skew, repair at SS and FF
+     - ``part-cts``
+     - 97 s
+   * - global route, slew, setup and hold repair, route again
+     - ``part-global-route``
+     - 38 s
+   * - detailed route, fill, extraction and reports
+     - ``part-route``
+     - 36 s
+   * - final database, DEF, netlist and checks
+     - ``part-final``
+     - 15 s
+   * - GDS by KLayout
+     - ``part-final``
+     - 15 s
+   * - routed views, one corner a session
+     - ``part-views-routed``
+     - 11 s, 9 s, 9 s
+   * - whole sign-off with 6 jobs
+     - ``signoff run``
+     - 9.5 min (stopped on the configuration), 57 min

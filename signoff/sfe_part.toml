@@ -13,7 +13,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 # The bench runs the partition where it stands in the top, beside the PHY.
 [[macro]]
 name = "ddr5_phy"
+lef = "views/ddr5_phy.lef"
 model = ["tb/ddr5_phy_model.sv"]
+lib = { slow = "views/ddr5_phy_ss.lib", typical = "views/ddr5_phy_tt.lib", fast = "views/ddr5_phy_ff.lib" }
 
 [[mode]]
 name = "func"
@@ -69,13 +71,6 @@ output_ns = [0.066, 5.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
-
-# CROSSINGS
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan_en is 0 in function mode, so no chain samples scan_in"
 
 # SCAN
 [[inserted]]

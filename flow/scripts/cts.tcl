@@ -1,10 +1,21 @@
 source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
 
-read_checkpoint 4_place
+read_checkpoint_corners 4_place
 setup_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
+
+# NET NAMES
+# The scan enable tree's nets carry the names of their buffers, which a
+# Verilog reader refuses in the final netlist. They get a suffix.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well
@@ -60,27 +71,162 @@ foreach {iterm root} $sram_clocks {
   }
   $iterm connect $best
   puts "[[$iterm getInst] getName] clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+
+  # The SRAM's clock pin loads the leaf well beyond a register, so its
+  # buffer takes the largest size, or the registers beside it see over
+  # 60 ps of clock slew at TT.
+  set driver [$best getFirstOutput]
+  set leaf_buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  if {$leaf_buffer ne "NULL" && [[$leaf_buffer getMaster] getName] ne [lindex $clock_buffers end]} {
+    set held [$leaf_buffer isDoNotTouch]
+    $leaf_buffer setDoNotTouch 0
+    $leaf_buffer swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]
+    $leaf_buffer setDoNotTouch $held
+    puts "[$leaf_buffer getName] now [lindex $clock_buffers end]"
+  }
 }
 
-# REPAIR AFTER THE TREE
-# The constraints are read again with the tree built, so that the port
-# budgets count from the mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# CONSTRAINTS AGAIN
+# With the tree built, the port budgets count from the mean clock arrival.
+setup_tree_timing
 estimate_parasitics -placement
-report_clock_skew > $report_dir/cts_skew.txt
+report_clock_skew > $report_dir/cts_skew_built.txt
+
+# FIRST REPAIR
+free_scan_enable
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+
+# CLOCK GATES WITH LATE ENABLES
+# The tree balances a gated branch from the gate's output, so the gate
+# itself is clocked about 140 ps before the registers, and the gate's
+# enable setup is 68 ps at SS. Where the enable still comes too late (as
+# cfg_valid, straight from its port, into u_columns.u_cfg_port), the gate's
+# clock pin is delayed by buffers. Its registers move with it, so they are
+# held within gate_skew_most of the mean arrival, 10 ps inside
+# sign-off's bound on port registers (5% of the period, 35.7 ps).
+set skew_buffer BUFx2_ASAP7_75t_L
+set gate_skew_most 25.0        ;# ps after the mean arrival
+set dbu [$block getDbUnitsPerMicron]
+
+proc gate_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      } else {
+        lappend found [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $found
+}
+
+# Rising-edge clock arrival at SS, midway between early and late, as the
+# mean arrival counts it
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene ss -digits 3 [get_pins $pin]}
+  if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text whole early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc latest_register {gate} {
+  set latest -1e9
+  foreach pin [gate_registers $gate] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+
+set mean_arrival [mean_clock_arrival clk_core ss]
+puts "mean clock arrival at SS [format %.1f $mean_arrival] ps"
+foreach gate_cell [get_cells -hierarchical * -filter "ref_name == ICGx1_ASAP7_75t_R"] {
+  set name [get_name $gate_cell]
+  set gate [$block findInst $name]
+  set slack [get_property [get_pins $name/ENA] slack_max]
+  while {$slack < 0} {
+    if {[latest_register $gate] - $mean_arrival > $gate_skew_most} {
+      puts "clock gate $name: enable slack [format %.1f $slack] ps, registers already late"
+      break
+    }
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $name/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name gate_skew -net_name gate_skew]
+    estimate_parasitics -placement
+    set latest [latest_register $gate]
+    if {$latest - $mean_arrival > $gate_skew_most} {
+      # Too far: the buffer goes again.
+      if {[catch {get_name $buffer} buffer_name]} {
+        set buffer_name [$buffer getName]
+      }
+      if {$buffer_name eq ""} {
+        error "no name for the skew buffer of $name"
+      }
+      remove_buffers [get_cells $buffer_name]
+      estimate_parasitics -placement
+      puts "clock gate $name: enable slack [format %.1f $slack] ps, a buffer would put its registers [format %.1f [expr {$latest - $mean_arrival}]] ps after the mean"
+      break
+    }
+    set slack [get_property [get_pins $name/ENA] slack_max]
+    puts "clock gate $name: registers now [format %.1f [expr {$latest - $mean_arrival}]] ps after the mean, enable slack [format %.1f $slack] ps"
+  }
+}
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching input port and its
+# logic. The first repair leaves some inputs straight on a flop or a gate,
+# so each such port gets a buffer, kept from later repairs.
+set port_buffer BUFx2_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getName] in {clk scan_en test_mode}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer]
+    if {[catch {get_name $buffer} buffer_name]} {
+      set buffer_name [$buffer getName]
+    }
+    set_dont_touch [get_cells $buffer_name]
+    puts "input [$bterm getName]: buffer $buffer_name"
+  }
+}
+
 detailed_placement
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup
+set hold_margin 8
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
 check_placement
 
+# REPORTS
+setup_tree_timing
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 > $report_dir/cts_setup.txt
-report_checks -path_delay min -group_path_count 10 > $report_dir/cts_hold.txt
-set summary [open $report_dir/cts.txt w]
-puts $summary "wns_ps [format %.1f [sta::worst_slack -max]]"
-puts $summary "tns_ps [format %.1f [sta::total_negative_slack -max]]"
-puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
-close $summary
+write_timing_reports cts
+write_summary cts
 save_checkpoint 5_cts

@@ -1,11 +1,23 @@
 source flow/scripts/load.tcl
 
-read_checkpoint 4_place
+# Views of the placed partition, or of the routed one (VIEWS_FROM=6_final)
+# on propagated clocks and extracted wires
+set views_from [expr {[info exists ::env(VIEWS_FROM)] ? $::env(VIEWS_FROM) : "4_place"}]
+read_checkpoint $views_from
 
 # The port drivers stay out of the views, or every arc would count them.
 set ::port_drivers 0
+if {$views_from ne "4_place"} {
+  set ::clock_tree_built 1
+}
 setup_timing
-estimate_parasitics -placement
+if {$views_from eq "4_place"} {
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/views_$corner.spef
+  read_spef $build_dir/views_$corner.spef
+}
 
 set views_dir $::env(PART_VIEWS)
 file mkdir $views_dir

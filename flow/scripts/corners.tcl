@@ -1,0 +1,68 @@
+# Stages after placement load SS and FF together, so that setup and hold
+# are repaired at both. The SRAM has one typical view, read at each.
+set timing_corners {ss ff}
+
+proc read_checkpoint_corners {stage} {
+  define_corners {*}$::timing_corners
+  read_db $::build_dir/$stage.odb
+  foreach corner $::timing_corners {
+    foreach lib [concat [set ::${corner}_libs] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Propagated clocks from the constraints, clock wires estimated on M5
+proc setup_tree_timing {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  source $::rc_script
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Repairs see the scan paths as well. The constraints hold scan_en at 0,
+# and with it at 1 the timer passes no clock through the gates, so it is
+# left free while hold is repaired.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc write_summary {name} {
+  set summary [open $::report_dir/$name.txt w]
+  puts $summary "wns_ps [format %.1f [sta::worst_slack -max -corner ss]]"
+  puts $summary "tns_ps [format %.1f [sta::total_negative_slack -max -corner ss]]"
+  puts $summary "hold_ss_ps [format %.1f [sta::worst_slack -min -corner ss]]"
+  puts $summary "hold_ff_ps [format %.1f [sta::worst_slack -min -corner ff]]"
+  puts $summary "setup_ff_ps [format %.1f [sta::worst_slack -max -corner ff]]"
+  set area 0.0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} {
+      continue
+    }
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  puts $summary "area_um2 [format %.0f $area]"
+  close $summary
+}
+
+proc write_timing_reports {name} {
+  report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded > $::report_dir/${name}_setup.txt
+  report_checks -path_delay min -corner ss -group_path_count 10 > $::report_dir/${name}_hold_ss.txt
+  report_checks -path_delay min -corner ff -group_path_count 10 > $::report_dir/${name}_hold_ff.txt
+  report_checks -path_delay max -corner ss -format end -slack_max 0 -group_path_count 100000 > $::report_dir/${name}_setup_violators.txt
+  report_checks -path_delay min -format end -slack_max 0 -group_path_count 100000 > $::report_dir/${name}_hold_violators.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${name}_drv.txt
+  report_clock_skew > $::report_dir/${name}_skew.txt
+}
+
+# Extracted wires reach the timer through a SPEF file.
+proc extract_wires {name} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::build_dir/$name.spef
+  read_spef $::build_dir/$name.spef
+}

@@ -1,0 +1,63 @@
+source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
+
+# TIMING ON SIGN-OFF'S PARASITICS
+# The routed partition is timed on the SPEF files of the sign-off run, one
+# a corner, and the constraints are read after them, as sign-off does.
+read_checkpoint_corners 6_final
+set signoff_dir $::env(SIGNOFF_DIR)
+foreach corner $timing_corners {
+  set spef [glob -nocomplain $signoff_dir/parasitics/[string toupper $corner].spef]
+  if {[llength $spef] != 1} {
+    error "no single $corner SPEF under $signoff_dir/parasitics: $spef"
+  }
+  read_spef -corner $corner [lindex $spef 0]
+}
+setup_tree_timing
+write_timing_reports eco_before
+write_summary eco_before
+
+# ECO
+# Only where setup or hold fail: new and resized cells are placed between
+# the fixed ones, and only their nets are routed again.
+free_scan_enable
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set kept [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin 4
+  # Cells that kept their master are locked while the new and resized
+  # ones are legalized.
+  set locked {}
+  dict for {name master} $kept {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/eco_drc.rpt
+  filler_placement [concat {*}[lmap flavour {L R SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
+  global_connect
+  check_placement
+  extract_wires 6_eco
+  setup_tree_timing
+  puts "eco: repaired, stream the GDS again from 6_eco"
+} else {
+  puts "eco: setup and hold met on sign-off's parasitics, nothing to repair"
+}
+write_timing_reports eco
+write_summary eco
+save_checkpoint 6_eco
