@@ -58,7 +58,7 @@ define place_and_route
 	@start=$$(date +%s); \
 	DESIGN=$(1) BUILD_DIR=$(2) NETLIST=$(4) SDC=$(5) THREADS=$(PNR_THREADS) CORNER=$(or $(6),ss) \
 	PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) PART_VIEWS=$(PART_VIEWS) PART_CHAINS=$(PART_CHAINS) \
-	PLACE_REPORT_HOOK=tools/place_reports.tcl \
+	PLACE_REPORT_HOOK=tools/place_reports.tcl ROUTE_CHECK_HOOK=tools/route_checks.tcl \
 	$(PNR) -exit flow/scripts/$(3).tcl > $(2)/$(3)$(if $(6),_$(6)).log 2>&1 \
 	  || { tail -20 $(2)/$(3)$(if $(6),_$(6)).log; exit 1; }; \
 	echo "$(3)$(if $(6), $(6)) $$(( $$(date +%s) - start )) s" >> $(2)/stage_times.txt
@@ -150,3 +150,52 @@ eqcheck-top: $(TOP_BUILD)/4_place.odb
 .PHONY: ci-flow
 ci-flow:
 	@tools/ci_flow.sh
+
+# PARTITION AFTER PLACEMENT
+# Stages from the clock tree on run on 6 threads, since other jobs share the
+# machine. Each reads the previous checkpoint.
+LAYOUT_THREADS := 6
+PART_ROUTED_STAGES := $(PART_BUILD)/5_cts.odb $(PART_BUILD)/5_1_grt.odb $(PART_BUILD)/5_route.odb \
+  $(PART_BUILD)/6_final.odb $(PART_BUILD)/6_eco.odb
+$(PART_ROUTED_STAGES): private PNR_THREADS := $(LAYOUT_THREADS)
+
+.PHONY: part-cts part-global-route part-route part-final part-eco part-views-routed
+
+$(PART_BUILD)/5_cts.odb: $(PART_BUILD)/4_place.odb flow/scripts/cts.tcl flow/scripts/corners.tcl
+	$(call place_and_route,sfe_part,$(@D),cts,$(PART_NETLIST),$(PART_SDC))
+
+$(PART_BUILD)/5_1_grt.odb: $(PART_BUILD)/5_cts.odb flow/scripts/route_global.tcl flow/scripts/corners.tcl
+	$(call place_and_route,sfe_part,$(@D),route_global,$(PART_NETLIST),$(PART_SDC))
+
+$(PART_BUILD)/5_route.odb: $(PART_BUILD)/5_1_grt.odb flow/scripts/route_detail.tcl flow/scripts/corners.tcl
+	$(call place_and_route,sfe_part,$(@D),route_detail,$(PART_NETLIST),$(PART_SDC))
+
+$(PART_BUILD)/6_final.odb: $(PART_BUILD)/5_route.odb flow/scripts/final.tcl tools/route_checks.tcl flow/scripts/corners.tcl
+	$(call place_and_route,sfe_part,$(@D),final,$(PART_NETLIST),$(PART_SDC))
+
+# The ECO stage reads the sign-off run's parasitics (PART_SIGNOFF).
+PART_SIGNOFF ?= build/so/part_full
+$(PART_BUILD)/6_eco.odb: $(PART_BUILD)/6_final.odb flow/scripts/eco.tcl flow/scripts/corners.tcl
+	@start=$$(date +%s); \
+	SIGNOFF_DIR=$(PART_SIGNOFF) DESIGN=sfe_part BUILD_DIR=$(@D) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) THREADS=$(PNR_THREADS) \
+	$(PNR) -exit flow/scripts/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }; \
+	echo "eco $$(( $$(date +%s) - start )) s" >> $(@D)/stage_times.txt
+
+part-cts: $(PART_BUILD)/5_cts.odb
+part-global-route: $(PART_BUILD)/5_1_grt.odb
+part-route: $(PART_BUILD)/5_route.odb
+part-final: $(PART_BUILD)/6_final.odb $(PART_BUILD)/6_final.gds
+part-eco: $(PART_BUILD)/6_eco.odb
+
+# Views of the routed partition, one corner a session, on the paths that
+# the top reads
+part-views-routed: $(PART_BUILD)/6_final.odb flow/scripts/part_views.tcl
+	@mkdir -p $(PART_VIEWS)
+	@for corner in ss tt ff; do \
+	  start=$$(date +%s); \
+	  VIEWS_FROM=6_final DESIGN=sfe_part BUILD_DIR=$(PART_BUILD) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) \
+	  THREADS=$(LAYOUT_THREADS) CORNER=$$corner PART_VIEWS=$(PART_VIEWS) \
+	  $(PNR) -exit flow/scripts/part_views.tcl > $(PART_BUILD)/part_views_routed_$$corner.log 2>&1 \
+	    || { tail -20 $(PART_BUILD)/part_views_routed_$$corner.log; exit 1; }; \
+	  echo "part_views routed $$corner $$(( $$(date +%s) - start )) s" >> $(PART_BUILD)/stage_times.txt; \
+	done
