@@ -1,0 +1,70 @@
+Sign-off excerpts
+=================
+
+Short excerpts of the sign-off command's reports behind the figures in the
+README. The partition's whole run is in ``part_signoff.rst``.
+
+CI at commit 9c4ef75
+--------------------
+
+``bash .ci/run`` on a clean clone, with an empty HOME, took 27 minutes on
+the shared machine.
+
+Top, ``--only lock,design,bench,mutants``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        17 of 17 items passed, 150 s
+           note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 808 s
+   figures: bench_scan_bits_per_cycle=250.9
+   SIGNOFF PARTIAL sfe_top (not signed off): 4 passed
+
+The draw caught 28 of 30 mutants over all modules and 18 of 20 in control
+logic (``mutants.csv`` of the run). The survivors:
+
+.. code-block:: text
+
+   survivor 4 (all): rtl/sfe_terms.sv:104: u_part1.u_terms.scan_head[18] stuck at 0
+   survivor 28 (all): rtl/sfe_columns.sv:133: u_part2.u_columns.cfg_valid_q inverted
+   survivor 93 (control): rtl/sfe_seq_channel.sv:794: abort marks a reserved buffer
+   survivor 97 (control): rtl/sfe_stage.sv:95: '!read_addr[8]' stuck at 1
+
+Partition, ``--only lock,design,bench`` (the top's bench, through
+``sfe_tb.dut.u_part0`` to ``u_part3``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  bench        15 of 15 items passed, 97 s
+   SIGNOFF PARTIAL sfe_part (not signed off): 3 passed
+
+Flow through placement at both levels (``make ci-flow``, 608 s):
+
+.. code-block:: text
+
+         sfe_part: WNS 15.4 ps
+   pass  sfe_part setup slack at placement
+         sfe_top: WNS 30.9 ps
+   pass  sfe_top setup slack at placement
+         sfe_part: exit 0, SIGNOFF PARTIAL sfe_part
+   pass  sfe_part early sign-off
+         sfe_top: exit 0, SIGNOFF PARTIAL sfe_top
+   pass  sfe_top early sign-off
+   pass  floorplan and scan targets
+   pass  partition netlist equal to its RTL
+   pass  top netlist equal to its RTL
+   17 passed, 0 failed
+
+What these runs leave out
+-------------------------
+
+- The bench's runs take 49 s together on the shared machine, over the
+  40 s the specification asks for. The ``fields`` run is the longest.
+- The top's placement is judged with ideal clocks. It has no clock tree
+  and no hold repair yet, and it does not route.
+- Coverage last ran at commit 19d4123 (pass), before the bench's second
+  round. It joins CI at RTL freeze.
