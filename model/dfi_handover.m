@@ -120,7 +120,7 @@ var
   -- no further reset once set, so that liveness is checked without them
   calm: boolean;
 
--- HELPERS
+-- FUNCTIONS
 function Reached(t: 0..15; limit: 0..15): boolean;
 begin
   return t >= limit;

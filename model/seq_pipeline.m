@@ -121,7 +121,7 @@ var
 
   calm: boolean;
 
--- HELPERS
+-- FUNCTIONS
 function TakeableBank(b: Bank): boolean;
 begin
   return queued & !aborting & !bank[b].open & nextRow[b] < ROWS;

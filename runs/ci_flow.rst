@@ -38,7 +38,7 @@ last ``N passed, M failed``. It exits 1 when any check fails.
    * - floorplan and scan targets
      - ``make check-floorplan`` failing at either level
    * - equivalence of each level
-     - ``make eqcheck-part`` or ``make eqcheck-top`` ending with any exit
+     - the equivalence target of either level ending with any exit
        code but 0
 
 Seen to fail

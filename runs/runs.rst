@@ -196,7 +196,7 @@ and macros, taps included, fillers left out.
      - 10,714 tracks at global route, 310%; -93.9 ps at global route
      - not routed
      - 121,257
-     - 66 scan chains, spine's own pair registers, PHY cut for equivalence (``eqcheck.rst``)
+     - 66 scan chains, spine's own pair registers, PHY cut for equivalence (``equivalence.rst``)
    * - 18
      - sfe_part
      - placement

@@ -1,7 +1,7 @@
 Equivalence of the placed netlists
 ==================================
 
-``make eqcheck-part`` and ``make eqcheck-top`` prove each level's placed
+The equivalence targets of the two levels (``tools/README.rst``) prove each level's placed
 netlist (scan flops stitched, repair done) against its RTL. The scan
 outputs are taken off both sides, the mode pins are held at 0, and the
 synthesis stages serve as hints.
@@ -34,8 +34,8 @@ Almost every register of the top is clocked from the PHY's ``clk_core``
 pin, the output of a box. The checker takes only top inputs as clocks, and
 refuses a job that names the pin.
 
-``make eqcheck-top`` now cuts the PHY out of the reference, the placed
-netlist and every synthesis stage (``tools/eqcheck_cut.py``). Its outputs
+The top's target now cuts the PHY out of the reference, the placed
+netlist and every synthesis stage (a script in ``tools/``). Its outputs
 become top inputs (``cut_phy_clk_core`` and the read data), and the job
 names ``cut_phy_clk_core`` as a clock beside ``ck_ref``, ``pclk`` and
 ``scan_clk``. Its inputs become top outputs, so the commands and write
