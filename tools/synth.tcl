@@ -45,7 +45,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The constraints may source the sign-off helpers.
+# The constraints may source the sign-off's SDC procedures.
 if {[info exists ::env(SYNTH_SDC_DIR)]} {
   read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 } else {
