@@ -186,13 +186,11 @@ grep '^check_floorplan' "$log_dir/check_floorplan.log" | sed 's/^/      /'
 result $status "floorplan and scan targets"
 
 # EQUIVALENCE
-make eqcheck-part > "$log_dir/eqcheck_part.log" 2>&1 &
-part_job=$!
-make eqcheck-top > "$log_dir/eqcheck_top.log" 2>&1 &
-top_job=$!
-wait $part_job
+# One level after the other: both makes check the partition's stage stamps,
+# and two of them at once race on the stamps' temporary files.
+make eqcheck-part > "$log_dir/eqcheck_part.log" 2>&1
 result $? "partition netlist equal to its RTL ($log_dir/eqcheck_part.log)"
-wait $top_job
+make eqcheck-top > "$log_dir/eqcheck_top.log" 2>&1
 result $? "top netlist equal to its RTL ($log_dir/eqcheck_top.log)"
 
 echo "ci-flow took $(( $(date +%s) - start )) s"
