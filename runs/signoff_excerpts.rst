@@ -59,6 +59,25 @@ Flow through placement at both levels (``make ci-flow``, 608 s):
    pass  top netlist equal to its RTL
    17 passed, 0 failed
 
+CI at commit 7a490aa
+--------------------
+
+The same script on the commit with the partition's routing stages passed
+every step but one. The top's equivalence check failed before it began:
+
+.. code-block:: text
+
+   mv: cannot stat 'build/sfe_part/2_floorplan.sha256.new': No such file or directory
+   rm: cannot remove 'build/sfe_part/4_place.sha256.new': No such file or directory
+   FAIL  top netlist equal to its RTL (build/ci/eqcheck_top.log)
+   16 passed, 1 failed
+
+The two equivalence checks ran at the same time, and both makes rechecked
+the partition's stage stamps, racing on their temporary files. They now
+run one after the other, and ``make ci-flow`` on a clean clone of
+4f07fcf passed all 17 of its checks in 686 s. The bench's runs took 48 s
+together on the idle machine of that run.
+
 What these runs leave out
 -------------------------
 
