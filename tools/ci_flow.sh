@@ -44,18 +44,25 @@ fi
 
 # SLACK AFTER ROUTING
 # Every endpoint with negative setup or hold slack on the routed, extracted
-# layout must stand in signoff/pending under LEVEL:slack or
-# LEVEL:slack:ENDPOINT.
+# layout, timed one corner a session in sta (final_ss.txt, final_ff.txt),
+# must stand in signoff/pending under LEVEL:slack, LEVEL:slack:ENDPOINT or
+# the flow's own key flow_slack_LEVEL.
 check_slack() {
   local level=$1
-  local summary=$root/$level/reports/final.txt
+  local reports=$root/$level/reports
   local wns
   local hold
-  wns=$(awk '$1 == "wns_ps" {print $2}' "$summary" 2>/dev/null)
-  hold=$(awk '$1 == "hold_ss_ps" {a = $2} $1 == "hold_ff_ps" {b = $2} END {if (a != "" && b != "") print (a < b ? a : b)}' "$summary" 2>/dev/null)
-  if [ -z "$wns" ] || [ -z "$hold" ] || [ ! -f "$root/$level/reports/final_setup_violators.txt" ] \
-     || [ ! -f "$root/$level/reports/final_hold_violators.txt" ]; then
-    echo "      $level: no timing report"
+  wns=$(awk '$1 == "setup_ps" {print $2}' "$reports/final_ss.txt" 2>/dev/null)
+  hold=$(awk '$1 == "hold_ps" {print $2}' "$reports/final_ss.txt" "$reports/final_ff.txt" 2>/dev/null | sort -g | head -n 1)
+  local report
+  for report in final_ss_setup_violators final_ss_hold_violators final_ff_hold_violators; do
+    if [ ! -f "$reports/$report.txt" ]; then
+      echo "      $level: no $report.txt"
+      return 1
+    fi
+  done
+  if [ -z "$wns" ] || [ -z "$hold" ] || [ "$(grep -c hold_ps "$reports/final_ss.txt" "$reports/final_ff.txt" | awk -F: '{n += $2} END {print n}')" -ne 2 ]; then
+    echo "      $level: no timing summary"
     return 1
   fi
   if awk -v w="$wns" -v h="$hold" 'BEGIN {exit !(w >= 0 && h >= 0)}'; then
@@ -63,7 +70,7 @@ check_slack() {
     return 0
   fi
   local endpoints
-  endpoints=$(awk '/\(VIOLATED\)$/ {print $1}' "$root/$level/reports/final_setup_violators.txt" "$root/$level/reports/final_hold_violators.txt")
+  endpoints=$(awk '/\(VIOLATED\)$/ {print $1}' "$reports/final_ss_setup_violators.txt" "$reports/final_ss_hold_violators.txt" "$reports/final_ff_hold_violators.txt")
   if [ -z "$endpoints" ]; then
     echo "      $level: WNS $wns ps, hold $hold ps, but no endpoint read from the violator reports"
     return 1
@@ -75,14 +82,14 @@ check_slack() {
     if [ -f "$pending" ]; then
       while read -r key _; do
         case "$key" in
-          "$level:slack" | "$level:slack:*") covered=0 ;;
+          "$level:slack" | "$level:slack:*" | "flow_slack_$level") covered=0 ;;
           "$level:slack:"*) [[ "$endpoint" == ${key#"$level:slack:"} ]] && covered=0 ;;
         esac
       done < "$pending"
     fi
     if [ $covered -ne 0 ]; then
       unlisted=$((unlisted + 1))
-      [ $unlisted -le 5 ] && echo "      $level: $endpoint misses setup and is not pending"
+      [ $unlisted -le 5 ] && echo "      $level: $endpoint misses setup or hold and is not pending"
     fi
   done
   echo "      $level: WNS $wns ps, hold $hold ps, $unlisted failing endpoints not pending"

@@ -184,6 +184,21 @@ $(PART_BUILD)/5_route.odb: $(PART_BUILD)/5_1_grt.odb flow/scripts/route_detail.t
 $(PART_BUILD)/6_final.odb: $(PART_BUILD)/5_route.odb flow/scripts/final.tcl tools/route_checks.tcl flow/scripts/corners.tcl
 	$(call place_and_route,sfe_part,$(@D),final,$(PART_NETLIST),$(PART_SDC))
 
+# The routed level's slack, one corner a session, in sta: laypnr's timer
+# removes no clock reconvergence pessimism on paths from ports whose delay
+# counts from a register's clock pin, and read the top's pass-through
+# inputs 21 ps worse than sign-off (run 36).
+define final_timing
+	@start=$$(date +%s); \
+	DESIGN=$(1) BUILD_DIR=$(2) SDC=$(3) CORNER=$(4) PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) PART_VIEWS=$(PART_VIEWS) \
+	sta -no_splash -exit flow/scripts/final_timing.tcl > $(2)/final_timing_$(4).log 2>&1 \
+	  || { tail -20 $(2)/final_timing_$(4).log; exit 1; }; \
+	echo "final_timing $(4) $$(( $$(date +%s) - start )) s" >> $(2)/stage_times.txt
+endef
+
+$(PART_BUILD)/reports/final_ss.txt $(PART_BUILD)/reports/final_ff.txt: $(PART_BUILD)/reports/final_%.txt: $(PART_BUILD)/6_final.odb flow/scripts/final_timing.tcl
+	$(call final_timing,sfe_part,$(PART_BUILD),$(PART_SDC),$*)
+
 # The ECO stage reads the sign-off run's parasitics (PART_SIGNOFF).
 PART_SIGNOFF ?= build/so/part_full
 $(PART_BUILD)/6_eco.odb: $(PART_BUILD)/6_final.odb flow/scripts/eco.tcl flow/scripts/corners.tcl
@@ -195,7 +210,7 @@ $(PART_BUILD)/6_eco.odb: $(PART_BUILD)/6_final.odb flow/scripts/eco.tcl flow/scr
 part-cts: $(PART_BUILD)/5_cts.odb
 part-global-route: $(PART_BUILD)/5_1_grt.odb
 part-route: $(PART_BUILD)/5_route.odb
-part-final: $(PART_BUILD)/6_final.odb $(PART_BUILD)/6_final.gds
+part-final: $(PART_BUILD)/6_final.odb $(PART_BUILD)/6_final.gds $(PART_BUILD)/reports/final_ss.txt $(PART_BUILD)/reports/final_ff.txt
 part-eco: $(PART_BUILD)/6_eco.odb
 
 part-views-routed: part-views
@@ -218,6 +233,9 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/scripts/route_detail.tcl
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb flow/scripts/final.tcl tools/route_checks.tcl flow/scripts/corners.tcl
 	$(call place_and_route,sfe_top,$(@D),final,$(TOP_NETLIST),$(TOP_SDC))
 
+$(TOP_BUILD)/reports/final_ss.txt $(TOP_BUILD)/reports/final_ff.txt: $(TOP_BUILD)/reports/final_%.txt: $(TOP_BUILD)/6_final.odb flow/scripts/final_timing.tcl
+	$(call final_timing,sfe_top,$(TOP_BUILD),$(TOP_SDC),$*)
+
 TOP_SIGNOFF ?= build/signoff/sfe_top
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_final.odb flow/scripts/eco.tcl flow/scripts/corners.tcl
 	@start=$$(date +%s); \
@@ -229,5 +247,5 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_final.odb flow/scripts/eco.tcl flow/scrip
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-global-route: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
-top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/final_ss.txt $(TOP_BUILD)/reports/final_ff.txt
 top-eco: $(TOP_BUILD)/6_eco.odb
