@@ -30,7 +30,11 @@ set clock_layers M4-M6
 
 # PDN
 set pdn_pin_layer M6
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+# The offset puts a strap pair 0.2 um east of u_stage0's halo, where its
+# pins face the port registers and hold buffers, the densest cells of the
+# block. With the pair inside the halo, which takes no vias, those cells
+# hung on rails fed from 4.4 um away (run 24: 0.82% of drop there).
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.500}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
 # TIMING
@@ -51,6 +55,9 @@ set static_inputs {clk scan_en test_mode}  ;# no port buffer
 # ROUTING GATE
 set route_setup_floor -14.3     ;# ps at global route, 2% of the period
 set route_hold_floor 0         ;# ps at global route
+
+# SETUP REPAIR
+set setup_margin 0             ;# ps
 
 # HOLD REPAIR
 # Flat timing reads hold inside a block a few ps worse than the block

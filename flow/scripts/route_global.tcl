@@ -23,11 +23,11 @@ unset_dont_touch [get_nets -of_objects [get_pins scan_en_tree_*/Y]]
 unset_dont_touch [get_nets scan_en]
 free_scan_enable
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 if {[info exists shift_hold_repair] && $shift_hold_repair} {
   repair_shift_hold
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
 }
 detailed_placement
 check_placement
