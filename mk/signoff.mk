@@ -151,6 +151,25 @@ targets-fails:
 	echo "targets-fails: $$failed of $(words $(TARGETS_BAD_CASES)) cases not as expected"; \
 	[ $$failed -eq 0 ]
 
+# SUPPLY BUMPS
+# Sign-off feeds the top's grid at its bumps, which the committed
+# signoff/sfe_top.bumps.toml places on the M9 straps. make bumps writes it
+# from the top's power grid, and a clean sign-off fails if the grid has
+# moved under it.
+BUMP_PITCH := $(shell awk '$$1 == "set" && $$2 == "bump_pitch" {print $$3}' flow/config/sfe_top.tcl)
+BUMP_PITCH_PHY := $(shell awk '$$1 == "set" && $$2 == "bump_pitch_phy" {print $$3}' flow/config/sfe_top.tcl)
+BUMP_PAD := $(shell awk '$$1 == "set" && $$2 == "bump_pad" {print $$3}' flow/config/sfe_top.tcl)
+BUMP_ARGS = $(TOP_BUILD)/3_pdn.def $(PHY_LEF) $(BUMP_PITCH) $(BUMP_PITCH_PHY) $(BUMP_PAD)
+
+.PHONY: bumps bumps-unchanged
+bumps: $(TOP_BUILD)/3_pdn.odb
+	python3 flow/scripts/bumps.py $(BUMP_ARGS) signoff/sfe_top.bumps.toml
+
+bumps-unchanged: $(TOP_BUILD)/3_pdn.odb
+	@mkdir -p $(BUILD)/bumps
+	python3 flow/scripts/bumps.py $(BUMP_ARGS) $(BUILD)/bumps/sfe_top.bumps.toml
+	cmp $(BUILD)/bumps/sfe_top.bumps.toml signoff/sfe_top.bumps.toml
+
 # SIGN-OFF FROM A CLEAN BUILD
 # Every step runs, even after a failure, and the summary fails on any
 # failed step. A sign-off step passes only on SIGNOFF PASS. The ECO stages
@@ -159,7 +178,7 @@ targets-fails:
 SIGNOFF_BUILD := $(BUILD)/signoff_steps
 SIGNOFF_CORES ?= 8
 SIGNOFF_BUILD_STEPS := part-synth part-place part-cts part-route part-final part-views-routed \
-  top-synth top-place top-cts top-route top-final
+  top-synth top-place bumps-unchanged top-cts top-route top-final
 SIGNOFF_STEPS := signoff-clean $(SIGNOFF_BUILD_STEPS) signoff-part signoff-top part-eco top-eco eco-unchanged \
   targets flat-timing scan-shift xcheck xcheck-netlist
 SIGNOFF_STEP_FLAGS := PART_SIGNOFF=$(TARGETS_SO_PART) TOP_SIGNOFF=$(TARGETS_SO_TOP)

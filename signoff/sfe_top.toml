@@ -1,4 +1,4 @@
-include = "signoff/sfe_top.limits.toml"
+include = ["signoff/sfe_top.limits.toml", "signoff/sfe_top.bumps.toml"]
 design = "design.json"
 
 [files]

@@ -46,8 +46,27 @@ set clock_layers M4-M7
 set pdn_pin_layer M9
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set m8_strap {-width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0}
-set m9_strap {-width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0}
+# M7 straps carry the via stacks down to M6, since a stack straight from
+# M6 to M9 leaves M7 pads wider than the layer's 0.64 um limit. M8 and M9
+# carry nothing else, so their straps stand as close as the wide-metal
+# spacing of 1 um allows, and every supply pin of the PHY meets an M8
+# strap of its net every 5.4 um.
+set m7_strap {-width 0.544 -spacing 2.656 -pitch 10.0 -offset 4.528}
+set m8_strap {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0}
+set m9_strap {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0}
+# Cut pitches that keep V6 45 nm apart, as the deck asks, and the M8/M9
+# via arrays within what the GDS writer keeps.
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# BUMPS
+# Supply bumps in a grid, VDD and VSS alternating in both directions, each
+# a 14 um pad fed onto the M9 straps of its net below it. The PHY draws
+# 70 mW from 0.009 mm2, four times the die's mean density, so its own
+# grid is denser. None stands over the PLL corner.
+set bump_pitch 30.0
+set bump_pitch_phy 20.0
+set bump_pad 14.0
 
 # TIMING
 # ctrl_clk carries clk_core to the memory controller, and no data is timed
@@ -104,7 +123,13 @@ set shift_hold_repair 1        ;# repair hold in shift too, at global route and 
 set shift_hold_skip {mc_* res_ready}
 # The flow's extraction reads shift hold at FF about 15 ps better than
 # sign-off's (run 32: +0.9 against -14.4 ps).
-set shift_hold_margin 20       ;# ps
+set shift_hold_margin 30       ;# ps
+
+# SETUP REPAIR
+# A little in hand at global route: the routed top of run 35 ended at
+# -0.04 ps in the flow, and sign-off passed run 36's write data into
+# u_rbuf0 by only 1.7 ps.
+set setup_margin 3             ;# ps
 
 # HOLD REPAIR
 set hold_margin 8              ;# ps

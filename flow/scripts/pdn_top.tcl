@@ -34,23 +34,25 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 {*}$m5_strap
 add_pdn_stripe -grid core -layer M6 {*}$m6_strap
+add_pdn_stripe -grid core -layer M7 {*}$m7_strap
 add_pdn_stripe -grid core -layer M8 {*}$m8_strap
 add_pdn_stripe -grid core -layer M9 {*}$m9_strap
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $v8_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # PARTITIONS
-# Via stacks from the M9 straps down to the partitions' M6 supply pins.
+# The M7 straps cross the partitions' horizontal M6 supply pins.
 define_pdn_grid -name partitions -macro -cells $part_master -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # PHY
 # The M8 straps take the PHY's vertical M7 supply pins.
 define_pdn_grid -name phy -macro -cells $phy_master -voltage_domains CORE
-add_pdn_connect -grid phy -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid phy -layers {M7 M8} -cut_pitch $v8_cut_pitch
 
 # SRAMS
 define_pdn_grid -name sram -macro -cells $sram_master -halo [list $row_halo $row_halo $row_halo $row_halo] \
