@@ -186,8 +186,8 @@ repair_timing -setup
 # enable setup is 68 ps at SS. Where the enable still comes too late (as
 # cfg_valid, straight from its port, into u_columns.u_cfg_port), the gate's
 # clock pin is delayed by buffers. Its registers move with it, so they are
-# held within gate_skew_most of the mean arrival, 10 ps inside
-# sign-off's bound on port registers (5% of the period, 35.7 ps).
+# held within gate_skew_most of the port registers' mean arrival, 10 ps
+# inside sign-off's bound on port registers (5% of the period, 35.7 ps).
 set skew_buffer BUFx2_ASAP7_75t_L
 set gate_skew_most 25.0        ;# ps after the mean arrival
 set dbu [$block getDbUnitsPerMicron]
@@ -235,8 +235,44 @@ proc latest_register {gate} {
   return $latest
 }
 
-set mean_arrival [mean_clock_arrival clk_core ss]
-puts "mean clock arrival at SS [format %.1f $mean_arrival] ps"
+# The mean is the port registers', as sign-off counts port skew. The
+# registers behind the result lanes' gates are port registers, and a
+# bound from the mean of every register (57 ps later at the top) let their
+# gates' buffers put them 41 ps after the port registers' mean (run 34).
+proc port_register_clocks {} {
+  set found {}
+  foreach port [get_ports -filter "direction == output"] {
+    if {[string match scan_* [get_name $port]]} {
+      continue
+    }
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      lappend found [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  foreach port [get_ports -filter "direction == input"] {
+    if {[string match scan_* [get_name $port]] || [get_name $port] in $::static_inputs} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      lappend found [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set clocks {}
+  foreach name [lsort -unique $found] {
+    if {[llength [get_pins -quiet $name/CLK]] && [clock_arrival $name/CLK] ne ""} {
+      lappend clocks $name/CLK
+    }
+  }
+  return $clocks
+}
+
+set port_clocks [port_register_clocks]
+set sum 0.0
+foreach pin $port_clocks {
+  set sum [expr {$sum + [clock_arrival $pin]}]
+}
+set mean_arrival [expr {$sum / [llength $port_clocks]}]
+puts "mean clock arrival at SS [format %.1f [mean_clock_arrival clk_core ss]] ps, [format %.1f $mean_arrival] ps at [llength $port_clocks] port registers"
 
 # CLOCK OUTPUTS
 # A clock output port hangs on the tree's root, beside the root buffer. It
@@ -325,6 +361,7 @@ foreach gate_cell [get_cells -hierarchical * -filter "ref_name == ICGx1_ASAP7_75
     puts "clock gate $name: registers now [format %.1f [expr {$latest - $mean_arrival}]] ps after the mean, enable slack [format %.1f $slack] ps"
   }
 }
+
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching input port and its
 # logic. The first repair leaves some inputs straight on a flop or a gate,
