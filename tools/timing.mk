@@ -1,10 +1,14 @@
-TIMER := laypnr
+# OpenSTA times the flat design: laypnr's timer removes no clock
+# reconvergence pessimism on paths from ports whose delay counts from a
+# register's clock pin, and read the pass-through inputs 10.5 ps short
+# where sta and sign-off pass them (run 36).
+TIMER := sta -no_splash
 
 # FLAT TIMING SESSION
 # One mode and one corner a session. The script writes result.txt into the
 # folder and exits non-zero when it cannot finish or a check fails. A
-# session takes under half a minute, so one still running after half an
-# hour is stopped and counts as failed.
+# session takes about 25 minutes in sta beside other jobs, so one still
+# running after an hour is stopped and counts as failed.
 # $(1) mode, $(2) corner, $(3) folder, $(4) constraints, $(5) top's
 # parasitics, $(6) partition's parasitics
 define flat_timing_session
@@ -13,7 +17,7 @@ mkdir -p $(3); \
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_LEVEL=$(FLAT_LEVEL) TOP_SDC=$(4) TOP_SPEF=$(5) PART_SPEF=$(6) \
 TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) PHY_LIB=$(PHY_LIB) FLAT_LIB_DIR=$(FLAT_LIB_DIR) \
 CLOCK_TREE=$(FLAT_CLOCK_TREE) THREADS=$(FLAT_THREADS) \
-timeout 1800 $(TIMER) -exit checks/timing/flat.tcl > $(3)/session.log 2>&1
+timeout 3600 $(TIMER) -exit checks/timing/flat.tcl > $(3)/session.log 2>&1
 endef
 
 # TOP WIRES FROM PLACEMENT
@@ -21,5 +25,5 @@ endef
 define estimate_top_wires
 mkdir -p $(dir $(3)); \
 THREADS=$(FLAT_THREADS) TOP_DEF=$(1) PART_LEF=$(2) PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) TOP_SPEF=$(3) \
-$(TIMER) -exit checks/timing/estimate_top.tcl > $(3:.spef=.log) 2>&1 || { tail -20 $(3:.spef=.log); exit 1; }
+laypnr -exit checks/timing/estimate_top.tcl > $(3:.spef=.log) 2>&1 || { tail -20 $(3:.spef=.log); exit 1; }
 endef
