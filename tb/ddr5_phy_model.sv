@@ -146,6 +146,8 @@ module ddr5_phy (
       engine_acts++;
       last_engine_act_cycle = now;
       engine_act_log.push_back({sub[0], bank[4:0], row[15:0]});
+      engine_row_words[{sub[0], bank[4:0], row[15:0]}] = 0;
+      engine_row_done.delete({sub[0], bank[4:0], row[15:0]});
       if (first_engine_act < 0) begin
         first_engine_act = now;
       end
@@ -300,6 +302,14 @@ module ddr5_phy (
         launched.controller_read[s] = head.controller;
         if (!head.controller) begin
           engine_words[s]++;
+          begin
+            int unsigned place;
+            place = {s[0], 3'(head.bg), 2'(head.ba), 16'(head.row)};
+            if (engine_row_words.exists(place)) begin
+              engine_row_words[place]++;
+              if (engine_row_words[place] == 256) engine_row_done[place] = now;
+            end
+          end
           last_engine_return = now;
           if (error_mask.size() > 0) count_errors(pins);
         end

@@ -212,17 +212,26 @@ module sfe_tb;
   end
 
   // APB MONITOR
+  // The reset reaches the APB registers through the synchronizer's two
+  // assertion stages, so the outputs are judged from the fourth pclk edge
+  // after presetn falls. Held low from power-on, presetn may show the
+  // synchronizer no fall, and its first stages then clear only at the first
+  // pclk edge, so the count starts after that edge.
+  bit presetn_fell;
+
+  always @(negedge presetn) if ($realtime > 0) presetn_fell = 1'b1;
+
   always @(posedge pclk) begin
     if (presetn === 1'b0) begin
-      presetn_low_edges++;
+      if (presetn_fell) presetn_low_edges++;
+      presetn_fell = 1'b1;
       presetn_high_edges = 0;
     end else begin
+      presetn_fell = 1'b0;
       presetn_high_edges++;
       presetn_low_edges = 0;
     end
     if (check_outputs) begin
-      // The reset reaches the APB registers through the synchronizer's two
-      // assertion stages, so the outputs are judged from the fourth edge.
       if (presetn_low_edges >= 4 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)) begin
         fail($sformatf("APB at %0t: pready %b pslverr %b while presetn is low", $realtime, apb_pready, apb_pslverr));
       end
@@ -336,8 +345,23 @@ module sfe_tb;
     while (reset_cycles != 0 || reset_active) @(posedge ctrl_clk);
   endtask
 
-  // The engine reset clears the program.
-  always @(negedge rst_n) engine_image = '0;
+  // The engine reset clears the program and loses the rows in flight. Words
+  // of reads sent before it took effect may still leave the PHY up to T_RL
+  // cycles after it ends, and they complete no row.
+  longint engine_reset_end;   // PHY cycle from which completed rows count again
+
+  always @(negedge rst_n) begin
+    engine_image = '0;
+    engine_reset_end = 64'h7FFF_FFFF_FFFF_FFFF;
+    release_all();
+  end
+
+  always @(posedge rst_n) engine_reset_end = tb_phy_pkg::cycle + t_rl + 8;
+
+  // A controller reset keeps the rows that the engine had read in full.
+  always @(negedge mc_rst_n) begin
+    if (check_outputs) keep_completed_rows(tb_phy_pkg::cycle, engine_reset_end);
+  end
 
   // Every reset at its minimum together, from whatever state the design is in.
   task automatic power_on();
@@ -834,8 +858,8 @@ module sfe_tb;
       fail($sformatf("bench: packets left incomplete on the lanes, %0d and %0d words", sink_partial[0], sink_partial[1]));
     end
     if (outstanding() != 0) fail($sformatf("bench: %0d rows never arrived", outstanding()));
-    $display("bench: %0d packets checked, %0d aborted, lanes %0d/%0d packets, %0d PHY violations, %0d errors, %0d cycles",
-             packets_checked, packets_aborted, lane_packets[0], lane_packets[1], violations, errors, bench_cycle);
+    $display("bench: %0d packets checked, %0d aborted, %0d complete rows kept over aborts, lanes %0d/%0d packets, %0d PHY violations, %0d errors, %0d cycles",
+             packets_checked, packets_aborted, rows_kept, lane_packets[0], lane_packets[1], violations, errors, bench_cycle);
     $display("bench: pass-through %0d commands and %0d read words compared, %0d controller reads and %0d writes",
              passthrough_commands, passthrough_returns, controller_reads, controller_writes);
     $display("bench: %0d grants, %0d take-backs, %0d at a release, %0d refreshes, result words %0d and %0d in %0d and %0d valid cycles",
@@ -880,8 +904,10 @@ module sfe_tb;
     next_image = 0;
     next_desc_id = 0;
     engine_image = '0;
+    engine_reset_end = 0;
     presetn_low_edges = 0;
     presetn_high_edges = 0;
+    presetn_fell = 1'b0;
     clear_scoreboard();
     clear_bench_counters();
     clear_counters();

@@ -1190,11 +1190,13 @@
     set_timing(T_RL, 23);
   endtask
 
-  // mc_rst_n from 1 to T_RL + 2 cycles after the last RD of a row, and in each
-  // of the six cycles after its data reaches the first return register.
+  // mc_rst_n from 1 to T_RL + 2 cycles after the last RD of a row, in each of
+  // the six cycles after its data reaches the first return register, and
+  // twice once the row is complete but before its packet has left, which
+  // must then arrive whole.
   task automatic abort_at_row_end();
     descriptor_t d;
-    int delays [10] = '{1, 8, 16, 24, 25, 26, 27, 28, 29, 30};
+    int delays [12] = '{1, 8, 16, 24, 25, 26, 27, 28, 29, 30, 34, 40};
     foreach (delays[i]) begin
       engine_act_log.delete();
       d = make_descriptor(5'(4 * (i % 8) + 1), 0, 0, 0, 1, 16'h2100 + i, 1, 2);
@@ -1241,7 +1243,7 @@
     controller_reset_pulse(72);
     d = make_descriptor(5'b00011, 5'b01100, 0, 0, 2, 16'h2420, 1, 3);
     push_descriptor(d);
-    core_cycles(1500);
+    core_cycles(800);
     ready_mode = READY_ALWAYS;
     wait_scan_done(12000);
     wait_idle();
@@ -1281,9 +1283,11 @@
   // just freed. With every record passing and res_ready low, the filters stop
   // in their rows and the sequencer waits for a buffer, so the next ACT follows
   // the rise of res_ready by a fixed count. A first scan measures it at the
-  // PHY, and the resets then start from 1 to 7 cycles before that ACT. Each
-  // reset must either come after the ACT at the measured cycle or drop it, and
-  // the sweep must hold both kinds, so it brackets the ACT's own cycle.
+  // PHY, and the resets then start 1 cycle after and 2 to 5 cycles before
+  // that ACT. Each reset must either come after the ACT at the measured cycle
+  // or drop it, and the sweep must hold both kinds, so it brackets the ACT's
+  // own cycle. Four banks in four bank groups fill the buffers at the full
+  // read rate.
   task automatic abort_at_freed_buffer();
     image_t image;
     descriptor_t d;
@@ -1299,16 +1303,17 @@
     latency = -1;
     dropped = 1'b0;
     kept = 1'b0;
-    // The first scan measures; the others start the reset from 2 cycles
-    // after to 7 cycles before the ACT, so that the sweep brackets it in
-    // every model of the design, however its pipeline delays fall.
-    for (int step = 0; step <= 9; step++) begin
+    // The first scan measures. In the RTL the abort meets the sequencer's
+    // choice of the ACT when the reset starts 4 cycles ahead of it, and the
+    // sweep reaches a cycle past that on each side, however another model of
+    // the design moves its pipeline delays.
+    for (int step = 0; step <= 5; step++) begin
       int lead;
-      lead = (step == 0) ? 0 : (step <= 2) ? step - 3 : step - 2;
+      lead = (step == 0) ? 0 : (step == 1) ? -1 : step;
       engine_act_log.delete();
       ready_mode = READY_LOW;
       acts = engine_acts;
-      d = make_descriptor(5'b00101, 0, 0, 0, 1, 16'h2600 + 16 * lead, 12, 1);
+      d = make_descriptor(5'b00101, 5'b01101, 5'b10101, 5'b11101, 4, 16'h2600 + 16 * lead, 3, 1);
       push_descriptor(d);
       wait_stalled(acts);
 

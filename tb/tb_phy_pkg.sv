@@ -39,6 +39,8 @@ package tb_phy_pkg;
   int      open_banks [2];
   longint  last_engine_act_cycle;
   int unsigned engine_act_log [$];   // {subchannel, bank, row} of every engine ACT
+  int      engine_row_words [int unsigned];  // words launched for the row last opened by the engine, same key
+  longint  engine_row_done [int unsigned];   // cycle in which its last word was launched
   int      corrected_log [longint];  // corrected beats of engine words launched in a cycle
   int      uncorrectable_log [longint];
 
@@ -99,6 +101,8 @@ package tb_phy_pkg;
     last_engine_return = -1;
     last_engine_act_cycle = -1000000;
     engine_act_log.delete();
+    engine_row_words.delete();
+    engine_row_done.delete();
     corrected_log.delete();
     uncorrectable_log.delete();
     for (int s = 0; s < 2; s++) begin

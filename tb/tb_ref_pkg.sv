@@ -12,10 +12,12 @@ package tb_ref_pkg;
   localparam int ROW_EXPECTED = 1;   // must arrive once, complete
   localparam int ROW_OPTIONAL = 2;   // may arrive once, aborted or complete
   localparam int ROW_SEEN     = 3;
+  localparam int ROW_COMPLETE = 4;   // read in full before an abort: must arrive once, complete
 
   typedef struct packed {
     int image;
     int state;
+    int since;     // PHY cycle in which the row was expected
   } row_entry_t;
 
   image_t     images [int];
@@ -23,6 +25,7 @@ package tb_ref_pkg;
   int         errors;
   int         packets_checked;
   int         packets_aborted;
+  int         rows_kept;        // rows released for an abort, then found complete
   int         lane_packets [2];
   int         partition_packets [4];
 
@@ -30,6 +33,7 @@ package tb_ref_pkg;
     errors = 0;
     packets_checked = 0;
     packets_aborted = 0;
+    rows_kept = 0;
     lane_packets[0] = 0;
     lane_packets[1] = 0;
     foreach (partition_packets[p]) partition_packets[p] = 0;
@@ -235,21 +239,52 @@ package tb_ref_pkg;
   function automatic void expect_row(int image, int desc_id, int sub, int bank, int row);
     int unsigned key;
     key = row_key(desc_id, sub, bank, row);
-    if (rows.exists(key) && rows[key].state != ROW_SEEN) fail($sformatf("bench: row %h expected twice", key));
-    rows[key] = '{image: image, state: ROW_EXPECTED};
+    // Nested, because a read of a missing entry would create it.
+    if (rows.exists(key)) begin
+      if (rows[key].state != ROW_SEEN) fail($sformatf("bench: row %h expected twice", key));
+    end
+    rows[key] = '{image: image, state: ROW_EXPECTED, since: int'(cycle)};
   endfunction
 
-  // After an abort or an engine reset every outstanding row may come or not.
+  // After an abort or an engine reset every outstanding row may come or not,
+  // but for the complete rows that a controller reset keeps.
   function automatic void release_outstanding();
     foreach (rows[key]) begin
       if (rows[key].state == ROW_EXPECTED) rows[key].state = ROW_OPTIONAL;
     end
   endfunction
 
+  // The controller's reset aborts the scan, but a row whose last word had
+  // reached the engine is complete and must still arrive as a whole packet.
+  // Its last word must have left the PHY at least four cycles before
+  // mc_rst_n fell, which gives the return registers time to pop its tag,
+  // and after the last engine reset.
+  function automatic void keep_completed_rows(longint reset_cycle, longint engine_reset_cycle);
+    foreach (rows[key]) begin
+      int unsigned place;
+      place = {10'd0, key[21:0]};
+      if (rows[key].state != ROW_SEEN && engine_row_done.exists(place)) begin
+        longint done;
+        done = engine_row_done[place];
+        if (done <= reset_cycle - 4 && done > engine_reset_cycle && done > rows[key].since && rows[key].state != ROW_COMPLETE) begin
+          rows_kept++;
+          rows[key].state = ROW_COMPLETE;
+        end
+      end
+    end
+  endfunction
+
+  // The engine reset loses every row in flight, complete or not.
+  function automatic void release_all();
+    foreach (rows[key]) begin
+      if (rows[key].state == ROW_EXPECTED || rows[key].state == ROW_COMPLETE) rows[key].state = ROW_OPTIONAL;
+    end
+  endfunction
+
   function automatic int outstanding();
     int count;
     count = 0;
-    foreach (rows[key]) if (rows[key].state == ROW_EXPECTED) count++;
+    foreach (rows[key]) if (rows[key].state == ROW_EXPECTED || rows[key].state == ROW_COMPLETE) count++;
     return count;
   endfunction
 
