@@ -407,6 +407,56 @@ and macros, taps included, fillers left out.
      - 0
      - 117,544
      - sequencer fix of commit fde7724, shift hold repaired to a 20 ps margin; whole sign-off (``signoff_excerpts.rst``)
+   * - 34
+     - sfe_top
+     - final
+     - +6.7
+     - 0
+     - +18.9 / +2.5
+     - none
+     - 0
+     - not kept
+     - shift hold repaired on the APB ports too; sign-off's timing and clocks (``signoff_excerpts.rst``)
+   * - 35
+     - sfe_part
+     - final
+     - +17.2
+     - 0
+     - +18.1 / +5.9
+     - none
+     - 0
+     - 15,648
+     - an M5 strap pair just outside ``u_stage0``'s halo; sign-off's drop 0.31% / 0.33% (``power_grid.rst``)
+   * - 35
+     - sfe_top
+     - final
+     - -0.0
+     - -0.0
+     - +16.7 / +1.9
+     - none
+     - 0
+     - 117,736
+     - M7 straps carry the grid's stacks, 40 um bumps; leaf buffers moved up the tree for port skew (made it worse, taken out); sign-off's slack passes, drop 2.0% / 4.9% at the PHY, port skew 72.7 ps (``power_grid.rst``, ``port_skew.rst``)
+   * - 36
+     - sfe_top
+     - final
+     - -9.3 (sta: -4.2)
+     - -76.6
+     - +29.1 / +7.6
+     - none
+     - 0
+     - 117,682
+     - M8 and M9 at 5.4 um, bumps 30 um and 20 um over the PHY, gate buffers bounded by the port registers' mean; sign-off's slack and drop pass (0.87% / 1.01%), port skew 70.6 ps
+   * - 37
+     - sfe_top
+     - final
+     - -46.2 (sta: -36.8)
+     - -1,568
+     - +14.1 / -0.4
+     - none
+     - 0
+     - 117,723
+     - trial, not kept: the result lanes' data flops on enables in place of their clock gate; a prefetch gate's branch then came 100 ps before its launch flops (``port_skew.rst``)
 
 Stage times
 -----------
