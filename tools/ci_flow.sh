@@ -36,7 +36,7 @@ if [ "$checks_only" != 1 ]; then
 
   # LAYOUT
   # The partition is routed and its views written before the top starts.
-  make part-views > "$log_dir/part.log" 2>&1
+  make part-final part-views > "$log_dir/part.log" 2>&1
   result $? "partition flow through detailed routing and views ($log_dir/part.log)"
   make top-final > "$log_dir/top.log" 2>&1
   result $? "top flow through detailed routing with the partition views ($log_dir/top.log)"
