@@ -123,6 +123,10 @@ each pad onto every strap of its net below it.
 With run 35's partition (0.31% and 0.33%) the two levels add up to 1.18%
 on VDD and 1.34% on VSS, within the 2% per rail. The worst top cells now
 stand in the band west of the notch, among the clock tree's leaf buffers.
-The grid's new stacks have not met the DRC deck in full yet: run 36's DRC
-run was stopped after 97 of its windows, with no M7 width or V6 spacing
-marker among them (the whole run's result is in ``signoff_excerpts.rst``).
+Sign-off's DRC of run 36 passes on its 368 windows, with no M7 width or
+V6 spacing marker (``signoff_excerpts.rst``).
+
+The top's run 36 figures were taken before the partition's own run had
+judged run 35's layout, so sign-off took none of the partitions' power
+(about 50 mW each) into the top's drop. The run after it, with that power
+in, is in ``signoff_excerpts.rst``.

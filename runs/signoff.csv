@@ -1,4 +1,19 @@
 name,figure,value
+sfe_part,bench_scan_bits_per_cycle,252.6
+sfe_part,cell_area_um2,11351
+sfe_part,core_area_um2,23865.1
+sfe_part,die_area_um2,24538.1
+sfe_part,excepted_endpoints,42
+sfe_part,exceptions,5
+sfe_part,hold_slack_ns,0.003832
+sfe_part,max_delays_ns,5
+sfe_part,period_ns,0.714
+sfe_part,power_mw,49.875
+sfe_part,setup_slack_ns,0.023484
+sfe_part,synth_cells,60881
+sfe_part,timed_endpoints,55261
+sfe_part,wire_length_um,546377
+sfe_top,bench_scan_bits_per_cycle,252.6
 sfe_top,cell_area_um2,7783.4
 sfe_top,core_area_um2,123573
 sfe_top,die_area_um2,180909

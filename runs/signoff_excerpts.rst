@@ -4,6 +4,28 @@ Sign-off excerpts
 Short excerpts of the sign-off command's reports behind the figures in the
 README. The partition's whole run is in ``part_signoff.rst``.
 
+CI at commits 1460677 and fb90cff
+---------------------------------
+
+``bash .ci/run`` on a clean clone of 1460677, with an empty HOME, beside
+two sign-off runs: the view checks, the model's self-test, and both
+levels' ``--only lock,design,bench,coverage,mutants`` passed; the flow
+step failed on the partition's slack check, whose one-corner reports
+``make part-views`` did not build. Commit fb90cff builds them, and
+``make ci-flow`` on a clean clone of it passed in 1,989 s:
+
+.. code-block:: text
+
+   pass  sfe_part setup and hold slack after routing
+   pass  sfe_top setup and hold slack after routing
+         sfe_top: WNS -4.2 ps, hold 7.6 ps, 0 failing endpoints not pending
+   pass  partition netlist equal to its RTL (build/ci/eqcheck_part.log)
+   pass  top netlist equal to its RTL (build/ci/eqcheck_top.log)
+   19 passed, 0 failed
+
+The partition's bench note read "the runs took 41 s in all" there, with
+the machine under load.
+
 CI at commit e0c059a
 --------------------
 
@@ -22,6 +44,113 @@ alone in the same clone:
    PASS  mutants      2 of 2 items passed, 1078 s      (top)
    PASS  mutants      2 of 2 items passed, 775 s       (partition)
    figures: bench_scan_bits_per_cycle=252.6
+
+Partition, whole run on run 35
+------------------------------
+
+``signoff run signoff/sfe_part.toml --record -j 4`` on the routed
+partition of run 35, with the bench of commit d4cee65. Every check
+passes but the record item, which read the pending row ``sfe_part:record``
+at the run's start and failed on it once the run had written the row.
+The pending row is removed.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2090 s
+   PASS  ir           2 of 2 items passed, 3596 s
+   PASS  clocks       10 of 10 items passed, 3606 s
+   PASS  gatesim      24 of 24 items passed, 4962 s
+   PASS  drc          3 of 3 items passed, 5043 s
+   PASS  mutants      2 of 2 items passed, 5696 s
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row sfe_part:record: remove the row
+         note: 14 figures were written to runs/signoff.csv, not compared
+   figures: bench_scan_bits_per_cycle=252.6 synth_cells=60881 power_mw=49.875 setup_slack_ns=0.023484 hold_slack_ns=0.003832
+   SIGNOFF FAIL sfe_part (not signed off): 27 passed; failed: record
+
+The partition's mutant survivors: 17 (``sfe_compact.sv`` line 544), and in
+control 90, 101, 105 and 109.
+
+Top, bench checks with the final bench
+--------------------------------------
+
+``signoff run signoff/sfe_top.toml --only bench,coverage,mutants,gatesim,goals
+--record -j 4`` with the bench of commit d4cee65, on the netlists of run
+36. The gate-level runs pass from every start on both netlists, and the
+item failed only on the pending row ``sfe_top:gatesim``, which is removed.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 578 s
+   PASS  coverage     3 of 3 items passed, 690 s
+   FAIL  gatesim      24 of 25 items passed, 937 s
+         fail pending/*: nothing fails under the pending row sfe_top:gatesim: remove the row
+   PASS  mutants      2 of 2 items passed, 1786 s
+   PASS  goals        1 of 1 items passed, 0 s
+
+Top survivors: 28 (``sfe_columns.sv`` line 131) and, in control, 97.
+
+Top, layout checks on run 36
+----------------------------
+
+``signoff run signoff/sfe_top.toml --only`` every check but bench,
+coverage, mutants and gatesim, ``--record -j 8``, on the routed top of
+run 36 (rebuilt as run 38 from commit d20806e, with the same DEF). The
+partitions' power was not in its power and drop figures, because no run
+of the partition had yet judged run 35's layout (the levels item).
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 974 s
+   PASS  ir           2 of 2 items passed, 1732 s
+   PASS  lvs          7 of 7 items passed, 1618 s
+   PASS  routing      6 of 6 items passed, 2236 s
+   PASS  drc          3 of 3 items passed, 4477 s
+         note: the deck ran on 368 of the die's 1836 windows; --seed draws others
+         note: 243973 markers lie in 19 rules that stock blocks break too, and are not judged
+   OPEN  clocks       10 of 13 items passed, 2006 s
+         fail port_skew/func/SS/clk_core: 0.070576 ns (at most 0.0357), u_merge.u_lane1.lane_data[119]$_DFF_P_/CLK at 0.8487, mean 0.7781; 135 of 987 port registers over
+   OPEN  equiv        5 of 6 items passed, 392 s
+   OPEN  rtl          4 of 6 items passed, 1539 s
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail sfe_part: no run of its own has judged this GDS; see 'signoff help levels'
+   drop/VDD pass 0.87271 % (at most 1.5), 6.11 mV at clkbuf_9_0_0_ctrl_clk (151.956, 114.75)
+   drop/VSS pass 1.0069 % (at most 1.5), 7.05 mV at clkbuf_leaf_126_ctrl_clk (209.898, 143.64)
+   setup/func/SS pass 0.00173 ns (at least 0), u_merge.u_lane0.input_read[1]$_SDFFE_PP0P_/QN to u_merge.u_rbuf0.u_mem/wd_in[44]
+   figures: synth_cells=29079 die_area_um2=1.8091e+05 core_area_um2=1.2357e+05 setup_slack_ns=0.00173 hold_slack_ns=0.01014
+
+Flat timing of run 36
+---------------------
+
+``make flat-timing`` on the routed netlists and extracted wires of run 35's
+partition (four copies) and run 36's top. The function-mode sessions ran
+in sta (``build/timing_sta``); the shift sessions are from the run just
+before, in laypnr, whose timer removes no reconvergence pessimism at the
+ports and read the function-mode pass-through inputs 10.5 ps short. The
+shift sessions were not run again in sta.
+
+.. code-block:: text
+
+   level          mode   corner   setup WNS   hold WNS  crossing setup WNS  crossing hold WNS
+   flat-6_final   func   ss            -4.2       18.2                20.2               42.4   (sta)
+   flat-6_final   func   ff               -        5.7                   -                5.7   (sta)
+   flat-6_final   shift  ss          5037.6       18.0              5037.6               42.5   (laypnr)
+   flat-6_final   shift  ff               -        5.7                   -                5.7   (laypnr)
+
+The one setup miss is ``u_merge.u_rbuf0.u_mem/wd_in[44]``, which the
+flow's routed timing also reads at -4.2 ps and sign-off at +1.7 ps.
+
+Top, DRC of run 33
+------------------
+
+The DRC item of run 33's whole run ended after the excerpt below was
+taken, and failed on the grid's via stacks, which run 35 rebuilt:
+
+.. code-block:: text
+
+   FAIL  drc          5825.6 s
+         rule/M7.W.2 fail 555 of 'Max. horizontal width of M7 : 640nm' at (185.08, 179.79) in sfe_top
+         rule/V6.S.1-2-3 fail 5560 of 'Min. spacing between V6 : 45nm' at (187.80, 180.18) in sfe_top
 
 Top, whole run on run 33
 ------------------------
