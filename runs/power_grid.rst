@@ -128,5 +128,18 @@ V6 spacing marker (``signoff_excerpts.rst``).
 
 The top's run 36 figures were taken before the partition's own run had
 judged run 35's layout, so sign-off took none of the partitions' power
-(about 50 mW each) into the top's drop. The run after it, with that power
-in, is in ``signoff_excerpts.rst``.
+into the top's drop. With each partition's 49.9 mW counted (321.4 mW in
+all), the same layout fails:
+
+.. code-block:: text
+
+   fail drop/VDD: 1.6774 % (at most 1.5), 11.7 mV at u_part1 (265.836, 264.837)
+   fail drop/VSS: 1.6721 % (at most 1.5), 11.7 mV at u_part2 (90.636, 425.653)
+
+The worst points are now the partitions' own supply nodes, 9.3 to 11.7 mV
+down, while the PHY stays at 4.2 and 6.8 mV. Each partition draws about
+71 mA, which enters its M6 pins through the M7 straps at a 10 um pitch.
+With the partition's 2.33 mV the two levels add up to 1.99% on VDD and
+2.00% on VSS (``make targets``). Denser M7 straps over the partitions are
+the next step; they take M7 tracks from the spine's buses, so the top's
+routing has to be judged again with them. Not run this session.

@@ -446,7 +446,7 @@ and macros, taps included, fillers left out.
      - none
      - 0
      - 117,682
-     - M8 and M9 at 5.4 um, bumps 30 um and 20 um over the PHY, gate buffers bounded by the port registers' mean; sign-off's slack and drop pass (0.87% / 1.01%), port skew 70.6 ps
+     - M8 and M9 at 5.4 um, bumps 30 um and 20 um over the PHY, gate buffers bounded by the port registers' mean; sign-off's slack, DRC and LVS pass; drop 0.87% / 1.01% without the partitions' power, 1.68% / 1.67% with it; port skew 70.6 ps
    * - 37
      - sfe_top
      - final

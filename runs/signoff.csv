@@ -22,7 +22,7 @@ sfe_top,exceptions,15
 sfe_top,hold_slack_ns,0.01014
 sfe_top,max_delays_ns,5.714
 sfe_top,period_ns,0.357
-sfe_top,power_mw,121.908
+sfe_top,power_mw,321.408
 sfe_top,setup_slack_ns,0.00173
 sfe_top,synth_cells,29079
 sfe_top,timed_endpoints,36853

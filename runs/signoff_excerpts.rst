@@ -140,6 +140,23 @@ shift sessions were not run again in sta.
 The one setup miss is ``u_merge.u_rbuf0.u_mem/wd_in[44]``, which the
 flow's routed timing also reads at -4.2 ps and sign-off at +1.7 ps.
 
+Top, power and drop with the partitions' power
+----------------------------------------------
+
+``signoff run signoff/sfe_top.toml --only power,ir,levels --record`` on
+run 36 after the partition's whole run:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 514 s
+         note: each sfe_part counts with the 49.87 mW of its own run
+   FAIL  ir           0 of 2 items passed, 1303 s
+         fail drop/VDD: 1.6774 % (at most 1.5), 11.7 mV at u_part1 (265.836, 264.837)
+         fail drop/VSS: 1.6721 % (at most 1.5), 11.7 mV at u_part2 (90.636, 425.653)
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail sfe_part: build/signoff/sfe_part/report.json says FAIL
+   figures: power_mw=321.41
+
 Top, DRC of run 33
 ------------------
 
