@@ -24,7 +24,9 @@ step failed on the partition's slack check, whose one-corner reports
    19 passed, 0 failed
 
 The partition's bench note read "the runs took 41 s in all" there, with
-the machine under load.
+the machine under load. The whole ``bash .ci/run`` then passed on a clean
+clone of 5ed1a6c with an empty HOME, in 31 minutes on a quiet machine
+(``6 passed, 0 failed``; the flow step ``19 passed, 0 failed``).
 
 CI at commit e0c059a
 --------------------
