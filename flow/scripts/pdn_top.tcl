@@ -45,9 +45,28 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $v8_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # PARTITIONS
-# The M7 straps cross the partitions' horizontal M6 supply pins.
-define_pdn_grid -name partitions -macro -cells $part_master -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
+# Each partition draws about 71 mA through its M6 supply pins, which are
+# only 0.288 um wide. Over the partitions the M7 straps stand at half the
+# core grid's pitch: its own straps, whose grid a macro grid replaces, and
+# a second set halfway between them. A macro grid's offset counts from
+# the instance's edge, so each instance gets a grid of its own.
+set m7_pitch [dict get $m7_strap -pitch]
+set m7_core [expr {[[$block getCoreArea] xMin] / double($dbu) + [dict get $m7_strap -offset]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $part_master} {
+    continue
+  }
+  set name [$inst getName]
+  set left [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  define_pdn_grid -name part_$name -macro -instances $name -voltage_domains CORE
+  foreach shift [list 0.0 [expr {$m7_pitch / 2.0}]] {
+    set offset [expr {$m7_core + $shift - $left}]
+    set offset [expr {$offset - floor($offset / $m7_pitch) * $m7_pitch}]
+    add_pdn_stripe -grid part_$name -layer M7 {*}[dict replace $m7_strap -offset [format %.3f $offset]]
+  }
+  add_pdn_connect -grid part_$name -layers {M6 M7} -cut_pitch $v6_cut_pitch
+  add_pdn_connect -grid part_$name -layers {M7 M8} -cut_pitch $v8_cut_pitch
+}
 
 # PHY
 # The M8 straps take the PHY's vertical M7 supply pins.
