@@ -35,7 +35,7 @@ set notch_pin_gap 0.2
 set port_plan {
   west        {M4}    {rst_n presetn pclk test_mode apb_* scan_*}
   notch_west  {M4 M6} {ck_ref ctrl_clk mc_*}
-  notch_north {M5}    {res_*}
+  notch_north {M5}    {res_ready res_*}
 }
 
 # ROUTING
