@@ -200,12 +200,16 @@ partition's constraints and sign-off configuration (*Timing constraints*,
 Partition port budgets). The placer did not keep the spine's registers at
 the pins in the full 10 um spine, so the -max budgets are 1.4 to 7 times
 the first estimates, and they will change with the spine's fix. Flat
-timing across both levels, which checks them at both corners, has not
-been run.
+timing across both levels checks them at both corners. On run 40 every
+path across the partition boundary meets setup (+20.8 ps at SS), and two
+scan-input paths from the spine into ``u_part2`` miss hold at FF by
+1.9 ps.
 
 Static IR drop is shared out as 0.5% inside a partition and 1.5% at the
-top, the PHY's supply pins included. Neither level's drop has been
-measured.
+top, the PHY's supply pins included. Sign-off measures 0.31% on VDD and
+0.33% on VSS inside the partition (run 35), and 1.26% and 0.97% at the
+top with the partitions' power (run 40). Added up at the worst partition
+pins, the two levels drop 1.57% on VDD and 1.12% on VSS.
 
 What the integrator provides
 ----------------------------

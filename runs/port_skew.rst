@@ -4,7 +4,7 @@ Port-register skew at the top
 Sign-off holds every register on a ``clk_core`` port path within 5% of the
 period (35.7 ps) of the port registers' mean clock arrival. Runs 33 to 37
 missed it on the result lanes' data registers, ``u_merge.u_laneN.lane_data``,
-which drive ``res_data``. The item is still open.
+which drive ``res_data``. Run 40 meets it with 9.7 ps at SS.
 
 Cause
 -----
@@ -50,6 +50,12 @@ Runs
    * - 37
      - lane data flops on enables in place of the clock gate (RTL trial)
      - not run: the flow's timing failed first
+   * - 39
+     - (M7 straps over the partitions only)
+     - not run alone
+   * - 40
+     - ``res_ready`` at the west end of the notch's north edge
+     - 9.7 ps, none of 987 registers over
 
 Run 35's leaf moves loaded the nets they moved onto, and the registers on
 them came later still, so the step was taken out.
@@ -70,6 +76,29 @@ paths, and setup then failed by 36.8 ps (sta, SS):
 The RTL change was not kept, since the RTL is frozen and the trial did
 not close. Both runs point at the same weakness: the tree step balances
 gated branches on estimated clock wires, and after routing their
-arrivals differ from the estimate by up to 100 ps. The next step is a
-balance of the gated branches on the routed wires, as an ECO stage on
-sign-off's parasitics, together with the lane change.
+arrivals differ from the estimate by up to 100 ps.
+
+Run 40
+------
+
+The enable path itself was long. The floorplan placed the ``res_`` ports
+along the notch's north edge in name order, so ``res_ready`` stood at the
+east end, at x = 351.6 um, while in run 39 the two lane gates sat at
+x = 211 and 220 um, next to ``u_rbuf0`` and ``u_rbuf1``. Run 40 puts ``res_ready``
+first, at the west end of the edge. The clock-tree step then found every
+gate's enable in time and delayed none, and the lane registers stay on
+the tree's own balance. No RTL changed.
+
+.. code-block:: text
+
+   run 39  clock gate u_merge.u_lane1.u_output_gate.u_icg: registers now -33.5 ps after the mean, enable slack 1.8 ps
+   run 40  (no gate delayed)
+
+   pass port_skew/func/SS/clk_core 0.0096834 ns (at most 0.0357), u_merge.u_lane0.lane_data[22]$_DFF_P_/CLK at 0.7822, mean 0.7725; 0 of 987 port registers over
+   pass port_skew/func/TT/clk_core 0.0064707 ns (at most 0.0357)
+   pass port_skew/func/FF/clk_core 0.0055522 ns (at most 0.0357)
+
+The whole run on run 40 failed the clock item only on its pending row,
+which the same run had made obsolete; the row is removed. The flow's own
+timing of the routed top also improved, from +0.7 ps to +8.9 ps of setup
+at SS (sta).

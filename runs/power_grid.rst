@@ -1,7 +1,7 @@
 Power grid and static drop
 ==========================
 
-Runs 33 to 36 took the static drop of both levels from the first grids to
+Runs 33 to 39 took the static drop of both levels from the first grids to
 the bump array. Drops are sign-off's, at the typical corner (0.7 V) on the
 activity of the bench run ``workload``, against the partition's share of
 0.5% and the top's of 1.5%.
@@ -140,6 +140,62 @@ The worst points are now the partitions' own supply nodes, 9.3 to 11.7 mV
 down, while the PHY stays at 4.2 and 6.8 mV. Each partition draws about
 71 mA, which enters its M6 pins through the M7 straps at a 10 um pitch.
 With the partition's 2.33 mV the two levels add up to 1.99% on VDD and
-2.00% on VSS (``make targets``). Denser M7 straps over the partitions are
-the next step; they take M7 tracks from the spine's buses, so the top's
-routing has to be judged again with them. Not run this session.
+2.00% on VSS (``make targets``).
+
+Sign-off's solver takes a partition's current in at the middle of each of
+its M6 supply pins (x = 90.6 um in ``u_part0`` and ``u_part2``, 265.8 um in
+``u_part1`` and ``u_part3``). The pins are 0.288 um wide, 1.3 ohm/um on
+M6, and the M7 straps at a 10 um pitch stood 3.0 and 7.0 um from that
+point on VDD. The currents in ``ir/VDD.current.csv`` show it:
+
+.. code-block:: text
+
+   M6 265.836,281.037 -> M6 268.808,281.037   1.76 mA   (one of 27 VDD pins)
+   M9 256.180,259.050 -> M9 256.180,259.860   2.07 mA   (an M9 strap 10 um west)
+
+That pin segment alone, 2.97 um of 1.3 ohm/um, loses 6.9 of the 11.7 mV.
+Run 39 halves the M7 pitch over the partitions only: a macro grid for each
+instance keeps the core grid's straps and adds a set halfway between them,
+so the straps stay aligned across the partition edges and the spine and
+the band keep their 10 um pitch. The grid's V6 via arrays went from 5,381
+to 8,957. M7's global-routing capacity fell 11% (usage
+6.4%), and the flow's timing of the routed top came out better than run
+36's (setup +0.7 ps against -4.2 ps in sta at SS), with no router
+violation.
+
+.. code-block:: text
+
+   drop/VDD: 1.27 %, 8.86 mV      (sign-off, power and ir only, 322.7 mW)
+   drop/VSS: 1.20 %, 8.37 mV
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M7 over the partitions
+     - VDD
+     - VSS
+     - with the partition's 0.31% / 0.33%
+   * - 36
+     - 10 um pitch
+     - 1.68%
+     - 1.67%
+     - 1.99% / 2.00%
+   * - 39
+     - 5 um pitch
+     - 1.27%
+     - 1.20%
+     - 1.58% / 1.53%
+   * - 40
+     - 5 um pitch, whole run
+     - 1.26%
+     - 0.97%
+     - 1.57% / 1.12% (``make targets``)
+
+Run 39's figures come from ``--only power,ir`` with the partitions' power
+given by ``macro_mw`` in a scratch configuration, since the partition's
+own report was being rewritten at the time. Run 40 has the same grid and
+moves one port. Its whole run took each partition's 49.87 mW from the
+partition's report, and the drop passes on both rails. In the last
+column, run 39 adds the two levels' worst figures, and run 40 gives
+``make targets``, which adds them at the partitions' pins.

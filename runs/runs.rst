@@ -457,6 +457,36 @@ and macros, taps included, fillers left out.
      - 0
      - 117,723
      - trial, not kept: the result lanes' data flops on enables in place of their clock gate; a prefetch gate's branch then came 100 ps before its launch flops (``port_skew.rst``)
+   * - 39
+     - sfe_top
+     - final
+     - +0.1 (sta: +0.7)
+     - 0
+     - +12.9 / -0.2 (sta: +33.9 / +12.9)
+     - none
+     - 0
+     - 117,859
+     - M7 straps at 5 um over the partitions, a macro grid per instance; sign-off's drop with the partitions' power 1.27% / 1.20% (``power_grid.rst``)
+   * - 40
+     - sfe_top
+     - final
+     - -13.8 (sta: +8.9)
+     - -14.7 (sta: 0)
+     - +22.8 / +3.2 (sta: +45.5 / +5.9)
+     - none
+     - 0
+     - 117,678
+     - ``res_ready`` moved to the west end of the notch's north edge, beside the result lanes' clock gates, which then need no delay; whole sign-off: slack +7.1 / +9.8 ps, port skew 9.7 ps, drop 1.26% / 0.97%, DRC and LVS pass, open only on the ``tool:`` rows and the ECC registers; flat timing -2.8 ps setup, -1.9 ps hold (``port_skew.rst``, ``signoff_excerpts.rst``)
+   * - 40
+     - sfe_top
+     - ECO
+     - -12.9
+     - -195.5
+     - +27.0 / +5.6
+     - none
+     - 0
+     - 118,465
+     - the ECO stage on sign-off's parasitics of run 40, not kept: the router's timer read ``mc_rst_n`` to ``u_dfi_mux.raw_valid[0]`` at -14.2 ps (sta: +8.9, sign-off passes), and the shift-mode hold repair at its 30 ps margin added 2,413 buffers and resized 4,204 cells; the stage needs sta's timing and a margin for routed wires
 
 Stage times
 -----------

@@ -19,8 +19,8 @@ step failed on the partition's slack check, whose one-corner reports
    pass  sfe_part setup and hold slack after routing
    pass  sfe_top setup and hold slack after routing
          sfe_top: WNS -4.2 ps, hold 7.6 ps, 0 failing endpoints not pending
-   pass  partition netlist equal to its RTL (build/ci/eqcheck_part.log)
-   pass  top netlist equal to its RTL (build/ci/eqcheck_top.log)
+   pass  partition netlist equal to its RTL (log path left out)
+   pass  top netlist equal to its RTL (log path left out)
    19 passed, 0 failed
 
 The partition's bench note read "the runs took 41 s in all" there, with
@@ -46,6 +46,93 @@ alone in the same clone:
    PASS  mutants      2 of 2 items passed, 1078 s      (top)
    PASS  mutants      2 of 2 items passed, 775 s       (partition)
    figures: bench_scan_bits_per_cycle=252.6
+
+Top, whole run on run 40
+------------------------
+
+``signoff run signoff/sfe_top.toml --record -j 8`` on the routed top of
+run 40 (commit bb77c6d), with the partition's signed-off run 35 and the
+bench of commit d4cee65. It took 92 minutes:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 359 s
+   PASS  coverage     3 of 3 items passed, 464 s
+   OPEN  equiv        5 of 6 items passed, 698 s
+         fail macros: 56 of 1469 macro inputs differ from the synthesised netlist: u_part3/scan_in[0], ... [open: tool: ...]
+   PASS  slack        39 of 39 items passed, 1378 s
+   PASS  gatesim      24 of 24 items passed, 1515 s
+   PASS  power        5 of 5 items passed, 1692 s
+         note: each sfe_part counts with the 49.87 mW of its own run
+   OPEN  rtl          4 of 6 items passed, 1966 s
+         error registers: 279 of 8143 registers' next states are undecided, with differences elsewhere: data_a[0], ... [open: ...]
+         fail macros: 56 of 1469 macro inputs differ from the RTL: u_part3/scan_in[0], ... [open: tool: ...]
+   PASS  lvs          7 of 7 items passed, 2024 s
+   PASS  ir           2 of 2 items passed, 2527 s
+   FAIL  clocks       13 of 14 items passed, 2614 s
+         fail pending/*: nothing fails under the pending row sfe_top:clocks: remove the row
+   PASS  routing      6 of 6 items passed, 2920 s
+   PASS  mutants      2 of 2 items passed, 3310 s
+   PASS  drc          3 of 3 items passed, 5500 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: bench_scan_bits_per_cycle=252.6 synth_cells=29079 power_mw=321.73 setup_slack_ns=0.007115 hold_slack_ns=0.009829
+   SIGNOFF FAIL sfe_top (not signed off): 26 passed; failed: clocks; open: equiv, rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its drop is 1.26% on VDD and 0.97% on VSS (``ir/VDD.log`` and
+``ir/VSS.log``), and its port-register skew 9.7 ps at SS
+(``port_skew.rst``). The two ``tool:`` rows were tried again with version
+1.6d and stay open. The mutant survivors are the same two as before
+(``mutants.rst``).
+
+Flat timing of run 40
+---------------------
+
+``make flat-timing`` in sta on the final netlists and the flow's
+parasitics of run 35's partition (four copies) and run 40's top, one mode
+and corner a session:
+
+.. code-block:: text
+
+   level          mode   corner   setup WNS   hold WNS  crossing setup WNS  crossing hold WNS
+   flat-6_final   func   ss            -2.8       18.2                20.8               34.9
+   flat-6_final   func   ff               -       -1.9                   -               -1.9
+   flat-6_final   shift  ss          5045.0       18.2              5045.0               34.9
+   flat-6_final   shift  ff               -       -1.9                   -               -1.9
+
+   run time: func_ss 1671 s, func_ff 1459 s, shift_ss 1114 s, shift_ff 1096 s
+
+The setup miss runs from ``mc_rst_n`` to ``u_dfi_mux.raw_valid[0]``
+through a hold buffer (40 ps), a path that the flow's timing and
+sign-off's both pass. The hold miss is a scan path from the spine's
+``u_pair1.row_data[30]`` into ``u_part2``'s scan input, which ends at its
+row port register ``q[103]``; a second endpoint misses by 0.3 ps. Sign-off
+times the same paths against the partition's FF view and passes them.
+Both are listed in ``signoff/pending``.
+
+Partition, signed off on run 35
+-------------------------------
+
+``signoff run signoff/sfe_part.toml --record -j 8`` on the routed
+partition of run 35 again, with the bench of commit d4cee65 and without
+the pending row that the run before had failed on. It ran in 58 minutes
+beside the top's layout runs and gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 725 s
+   PASS  clocks       10 of 10 items passed, 2029 s
+   PASS  coverage     3 of 3 items passed, 2127 s
+   PASS  drc          3 of 3 items passed, 3068 s
+   PASS  gatesim      24 of 24 items passed, 3215 s
+   PASS  ir           2 of 2 items passed, 3468 s
+   PASS  mutants      2 of 2 items passed, 3496 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_scan_bits_per_cycle=252.6 synth_cells=60881 power_mw=49.875 setup_slack_ns=0.023484 hold_slack_ns=0.003832
+   SIGNOFF PASS sfe_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures equal the run before, so ``runs/signoff.csv`` did not change.
+The same five mutants survive (below).
 
 Partition, whole run on run 35
 ------------------------------
@@ -127,8 +214,8 @@ Flat timing of run 36
 ``make flat-timing`` on the routed netlists and extracted wires of run 35's
 partition (four copies) and run 36's top. The function-mode sessions ran
 in sta (``build/timing_sta``); the shift sessions are from the run just
-before, in laypnr, whose timer removes no reconvergence pessimism at the
-ports and read the function-mode pass-through inputs 10.5 ps short. The
+before, in the router's timer, which removes no reconvergence pessimism
+at the ports and read the function-mode pass-through inputs 10.5 ps short. The
 shift sessions were not run again in sta.
 
 .. code-block:: text
@@ -136,8 +223,8 @@ shift sessions were not run again in sta.
    level          mode   corner   setup WNS   hold WNS  crossing setup WNS  crossing hold WNS
    flat-6_final   func   ss            -4.2       18.2                20.2               42.4   (sta)
    flat-6_final   func   ff               -        5.7                   -                5.7   (sta)
-   flat-6_final   shift  ss          5037.6       18.0              5037.6               42.5   (laypnr)
-   flat-6_final   shift  ff               -        5.7                   -                5.7   (laypnr)
+   flat-6_final   shift  ss          5037.6       18.0              5037.6               42.5   (router's timer)
+   flat-6_final   shift  ff               -        5.7                   -                5.7   (router's timer)
 
 The one setup miss is ``u_merge.u_rbuf0.u_mem/wd_in[44]``, which the
 flow's routed timing also reads at -4.2 ps and sign-off at +1.7 ps.
@@ -348,7 +435,7 @@ every step but one. The top's equivalence check failed before it began:
 
    mv: cannot stat 'build/sfe_part/2_floorplan.sha256.new': No such file or directory
    rm: cannot remove 'build/sfe_part/4_place.sha256.new': No such file or directory
-   FAIL  top netlist equal to its RTL (build/ci/eqcheck_top.log)
+   FAIL  top netlist equal to its RTL (log path left out)
    16 passed, 1 failed
 
 The two equivalence checks ran at the same time, and both makes rechecked
