@@ -200,7 +200,7 @@ $(PART_BUILD)/reports/final_ss.txt $(PART_BUILD)/reports/final_ff.txt: $(PART_BU
 	$(call final_timing,sfe_part,$(PART_BUILD),$(PART_SDC),$*)
 
 # The ECO stage reads the sign-off run's parasitics (PART_SIGNOFF).
-PART_SIGNOFF ?= build/so/part_full
+PART_SIGNOFF ?= build/signoff/sfe_part
 $(PART_BUILD)/6_eco.odb: $(PART_BUILD)/6_final.odb flow/scripts/eco.tcl flow/scripts/corners.tcl
 	@start=$$(date +%s); \
 	SIGNOFF_DIR=$(PART_SIGNOFF) DESIGN=sfe_part BUILD_DIR=$(@D) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) THREADS=$(PNR_THREADS) \
