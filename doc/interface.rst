@@ -414,8 +414,11 @@ error.
      - word ``paddr[10:2]`` of the predicate program, reads return 0
 
 ``BUSY`` is 1 while a descriptor is queued or being read, while any row
-given to a partition has not come back as a ``row_free`` pulse, and while
-the recovery runs. Writes to the timing registers and to the program
+given to a partition has not come back, and while the recovery runs. A
+row comes back once its buffer's ``row_free`` pulse has been seen and its
+packet's header has reached the merge, since the sequencer reuses the
+buffer only then. With ``res_ready`` low, ``BUSY`` can therefore stay 1
+after every row has been filtered. Writes to the timing registers and to the program
 window are refused with ``apb_pslverr`` while ``BUSY`` is 1, and change
 nothing. A push is refused with ``apb_pslverr`` when the queue is full
 (four entries), when the row count is 0, when the subchannel mask is 0, or

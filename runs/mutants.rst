@@ -106,6 +106,7 @@ Findings on the way
 - ``STATUS.BUSY`` stays 1 until each row's packet header has reached the
   merge, not only until ``row_free``. With ``res_ready`` low it therefore
   stays 1 after every row has been filtered. The interface specification
-  defines it by ``row_free`` alone, which leaves this case open.
+  defined it by ``row_free`` alone, and now states the header too, as the
+  sequencer's buffer reuse has it.
 - The ``passthrough`` run enters test mode with scan_en at 0, where the
   shift mode has both at 1.
