@@ -486,7 +486,7 @@ and macros, taps included, fillers left out.
      - none
      - 0
      - 118,465
-     - the ECO stage on sign-off's parasitics of run 40, not kept: the router's timer read ``mc_rst_n`` to ``u_dfi_mux.raw_valid[0]`` at -14.2 ps (sta: +8.9, sign-off passes), and the shift-mode hold repair at its 30 ps margin added 2,413 buffers and resized 4,204 cells; the stage needs sta's timing and a margin for routed wires
+     - the ECO stage on sign-off's parasitics of run 40, not kept: the router's timer read ``mc_rst_n`` to ``u_dfi_mux.raw_valid[0]`` at -14.2 ps (sta: +8.9, sign-off passes), and the shift-mode hold repair at its 30 ps margin added 2,413 buffers and resized 4,204 cells; the stage now repairs only what sign-off's timing fails, and with sign-off's slack passing it leaves runs 35 and 40 as they are
 
 Stage times
 -----------

@@ -17,12 +17,26 @@ setup_tree_timing
 write_timing_reports eco_before
 write_summary eco_before
 
+# SIGN-OFF'S VERDICT
+# The ECO repairs only where sign-off's own timing failed. This timer
+# removes no reconvergence pessimism on port paths whose delay counts
+# from a register's clock pin, and read run 40's top 14.2 ps short on
+# such a path, which sign-off passed. Its shift-mode hold repair then
+# added 2,413 buffers to a layout that met hold in shift.
+set report_file [open $signoff_dir/report.json]
+set report_text [read $report_file]
+close $report_file
+if {![regexp {"slack":\s*\{\s*"status":\s*"([a-z]+)"} $report_text -> slack_verdict]} {
+  error "no verdict of the slack check in $signoff_dir/report.json"
+}
+puts "eco: sign-off's slack check says $slack_verdict"
+
 # ECO
 # Only where setup or hold fail: new and resized cells are placed between
 # the fixed ones, and only their nets are routed again.
 free_scan_enable
 set shift_repair [expr {[info exists shift_hold_repair] && $shift_hold_repair}]
-if {$shift_repair || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+if {$slack_verdict ne "pass"} {
   set block [ord::get_db_block]
   remove_fillers
   set kept {}
@@ -62,7 +76,7 @@ if {$shift_repair || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}
   setup_tree_timing
   puts "eco: repaired, stream the GDS again from 6_eco"
 } else {
-  puts "eco: setup and hold met on sign-off's parasitics, nothing to repair"
+  puts "eco: setup and hold met in sign-off, nothing to repair"
 }
 write_timing_reports eco
 write_summary eco
