@@ -79,6 +79,14 @@ bench of commit d4cee65. It took 92 minutes:
    figures: bench_scan_bits_per_cycle=252.6 synth_cells=29079 power_mw=321.73 setup_slack_ns=0.007115 hold_slack_ns=0.009829
    SIGNOFF FAIL sfe_top (not signed off): 26 passed; failed: clocks; open: equiv, rtl; not applicable: frozen, antenna, rebuilt, faults, record
 
+With the obsolete row removed, ``signoff run signoff/sfe_top.toml --only
+clocks -j 8`` on the same layout passes the item (a run with ``--only`` is
+no sign-off):
+
+.. code-block:: text
+
+   PASS  clocks       13 of 13 items passed, 1699 s
+
 Its drop is 1.26% on VDD and 0.97% on VSS (``ir/VDD.log`` and
 ``ir/VSS.log``), and its port-register skew 9.7 ps at SS
 (``port_skew.rst``). The two ``tool:`` rows were tried again with version
