@@ -112,7 +112,22 @@ and corner a session:
 
 The setup miss runs from ``mc_rst_n`` to ``u_dfi_mux.raw_valid[0]``
 through a hold buffer (40 ps), a path that the flow's timing and
-sign-off's both pass. The hold miss is a scan path from the spine's
+sign-off's both pass. Timed alone in sta on the flow's parasitics, the
+top reads the same path at +8.9 ps with the same required time
+(1413.6 ps); the data only starts 11.7 ps later in the flat session:
+
+.. code-block:: text
+
+   top alone   hold22490/Y  1187.4   data arrival 1404.7   required 1413.6   slack  8.9
+   flat        hold22490/Y  1199.1   data arrival 1416.4   required 1413.6   slack -2.8
+
+The port budgets count from the registers' mean clock arrival, which the
+constraints take from the sign-off helper at the time they are read. At
+the top the partitions are blocks and their registers do not count; in
+the flat session every register of the four partitions counts too, and
+the reference comes 11.7 ps later. The budgets and ``ctrl_clk`` stand
+on the top's mean, so the flat session moves the reference, not the
+layout. The flat script keeps the helper's choice for now. The hold miss is a scan path from the spine's
 ``u_pair1.row_data[30]`` into ``u_part2``'s scan input, which ends at its
 row port register ``q[103]``; a second endpoint misses by 0.3 ps. Sign-off
 times the same paths against the partition's FF view and passes them.
