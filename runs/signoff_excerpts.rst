@@ -4,6 +4,25 @@ Sign-off excerpts
 Short excerpts of the sign-off command's reports behind the figures in the
 README. The partition's whole run is in ``part_signoff.rst``.
 
+CI at commit 32d65cb
+--------------------
+
+``bash .ci/run`` on a clean clone of 32d65cb, with an empty HOME, passed
+in 31.6 minutes beside the top's ``--only clocks`` run. The flow step
+rebuilt run 40's top exactly (the same slack as the run itself):
+
+.. code-block:: text
+
+         sfe_top: WNS 8.9 ps, hold 5.9 ps
+   pass  sfe_top setup and hold slack after routing
+         sfe_top: 0 router violations
+   pass  sfe_top router violations
+   pass  top netlist equal to its RTL (log path left out)
+   19 passed, 0 failed
+   == ci-signoff-top: pass in 926 s
+   == ci-signoff-part: pass in 793 s
+   6 passed, 0 failed
+
 CI at commits 1460677 and fb90cff
 ---------------------------------
 
