@@ -81,8 +81,12 @@ registers = ["u_ecc.*"]
 reason = "synthesis restructures the syndrome and correction XOR trees, which the rtl check leaves undecided; the equivalence proof of the routed top in the flow covers them"
 
 # SCAN
+# The layout links each partition's chains into the top's, so the
+# partitions' scan_in pins are driven from other nets than in the RTL.
+# Nothing reads them while scan_en is 0, so they are held at 0 on both
+# sides of the comparison.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in by the layout flow, and the RTL ties scan_out low"
+reason = "scan flops and chains are put in by the layout flow, the RTL ties scan_out low, and the partitions' scan inputs are rewired into the top's chains"
