@@ -343,8 +343,7 @@ expects to fail.
      - minor
      - While ``test_mode`` is 1, ``dfi_reset_n`` is held high and every
        ``dfi_wrdata_en`` low, beside every ``dfi_cs_n`` high.
-     - scan shift simulation of the top (``dfi_cs_n`` checked in shift;
-       ``dfi_reset_n`` and ``dfi_wrdata_en`` not yet checked there)
+     - scan shift simulation of the top, which checks all three in shift
    * - 32
      - The read path table put R3 in the spine, which holds no cells.
      - minor
@@ -364,9 +363,11 @@ expects to fail.
      - The plan marks that column as made with the 6 um channel.
      - none needed
 
-Not every run named above exists yet. The twelve bench runs pass, both
-models and all their variants behave as stated, and the floorplan check
-and the top's global route have run on the placed design. The scan shift
-simulation (case 10), hold at the fast corner in the top's sign-off
-(case 9) and flat timing across both levels (cases 15 and 21) have not
-run, so those fixes are not yet shown to hold.
+The twelve bench runs pass, both models and all their variants behave as
+stated, and the floorplan check and the top's global route have run on
+the placed design. On run 40 the scan shift simulation passes (cases 10
+and 31), and the top's sign-off passes hold at the fast corner (case 9).
+Flat timing across both levels has run on run 40 (cases 15 and 21):
+every ``row_`` and ``cfg_`` path across the partition edge meets setup
+and hold, and two scan paths from the spine into ``u_part2`` miss hold
+at FF by up to 1.9 ps, which ``signoff/pending`` lists.

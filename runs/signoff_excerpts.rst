@@ -148,8 +148,17 @@ the reference comes 11.7 ps later. The budgets and ``ctrl_clk`` stand
 on the top's mean, so the flat session moves the reference, not the
 layout. The flat script keeps the helper's choice for now. The hold miss is a scan path from the spine's
 ``u_pair1.row_data[30]`` into ``u_part2``'s scan input, which ends at its
-row port register ``q[103]``; a second endpoint misses by 0.3 ps. Sign-off
-times the same paths against the partition's FF view and passes them.
+row port register ``q[103]``. The flat script now also lists every
+violating endpoint, and a second function-mode FF session with it gave
+both:
+
+.. code-block:: text
+
+   u_part2/u_staging.u_row_port.q[103]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  501.86  499.97   -1.90 (VIOLATED)
+   u_part2/u_staging.u_row_port.q[56]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  502.10  501.75   -0.35 (VIOLATED)
+
+Sign-off times the same paths against the partition's FF view and passes
+them.
 Both are listed in ``signoff/pending``.
 
 Partition, signed off on run 35

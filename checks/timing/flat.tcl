@@ -357,6 +357,7 @@ foreach side $sides {
   record ${check}_tns [format %.1f [sta::total_negative_slack -$side]]
   record ${check}_violations [sta::endpoint_violation_count $side]
   report_checks -path_delay $side -group_path_count 1 -sort_by_slack {*}$report_options > $out_dir/${check}_worst.rpt
+  report_checks -path_delay $side -format end -slack_max 0 -group_path_count 1000 > $out_dir/${check}_violators.rpt
 
   # Crossing paths
   set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -sort_by_slack]
