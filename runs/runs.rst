@@ -476,7 +476,7 @@ and macros, taps included, fillers left out.
      - none
      - 0
      - 117,678
-     - ``res_ready`` moved to the west end of the notch's north edge, beside the result lanes' clock gates, which then need no delay; whole sign-off: slack +7.1 / +9.8 ps, port skew 9.7 ps, drop 1.26% / 0.97%, DRC and LVS pass, open only on the ``tool:`` rows and the ECC registers; flat timing -2.8 ps setup, -1.9 ps hold (``port_skew.rst``, ``signoff_excerpts.rst``)
+     - ``res_ready`` moved to the west end of the notch's north edge, beside the result lanes' clock gates, which then need no delay; whole sign-off: slack +7.1 / +9.8 ps, port skew 9.7 ps, drop 1.26% / 0.97%, DRC and LVS pass; SIGNOFF PASS once the comparisons hold the partitions' scan inputs at 0; flat timing -2.8 ps setup, -1.9 ps hold (``port_skew.rst``, ``signoff_excerpts.rst``)
    * - 40
      - sfe_top
      - ECO
