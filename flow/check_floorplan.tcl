@@ -98,6 +98,12 @@ set die_y0 [microns [$die yMin]]
 set die_x1 [microns [$die xMax]]
 set die_y1 [microns [$die yMax]]
 set core [$block getCoreArea]
+
+# FROZEN OUTLINE
+lassign $die_size frozen_width frozen_height
+check [expr {[near $die_x0 0 0.001] && [near $die_y0 0 0.001] && [near $die_x1 $frozen_width 0.001] && [near $die_y1 $frozen_height 0.001]}] \
+  "die [format %.3f [expr {$die_x1 - $die_x0}]] x [format %.3f [expr {$die_y1 - $die_y0}]] um is the frozen $frozen_width x $frozen_height"
+
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
@@ -247,6 +253,9 @@ if {$design eq "sfe_top"} {
       set notch_y $y
     }
   }
+  lassign $notch_corner frozen_notch_x frozen_notch_y
+  check [expr {[near $notch_x $frozen_notch_x 0.001] && [near $notch_y $frozen_notch_y 0.001]}] \
+    "notch corner at [format %.3f $notch_x], [format %.3f $notch_y] um is the frozen $frozen_notch_x, $frozen_notch_y"
   check [near [expr {($die_x1 - $notch_x) / ($die_x1 - $die_x0)}] $notch_width_share 0.01] "notch 40% of the width"
   check [near [expr {($notch_y - $die_y0) / ($die_y1 - $die_y0)}] $notch_height_share 0.01] "notch 35% of the height"
 

@@ -26,6 +26,29 @@ MY, so that its pins face the core edge:
 On the unchanged DEF the same line reads ``pass ... pins facing the logic
 (west)``.
 
+Frozen outline
+--------------
+
+The outline was frozen with the RTL: the partition's die is 165.24 x
+148.5 um (24,538 um2, run 35) and the top's L is 356.4 x 507.6 um with
+the notch's corner at (213.84, 177.66) um (run 40). The floorplan scripts
+take these figures from the configuration, and the check compares the die
+with them. Rebuilt from the netlists of runs 35 and 40, both floorplan
+DEFs came out byte for byte equal to the runs' own.
+
+We made the partition's placed DEF 2.7 um taller and moved the top's
+notch corner 2.16 um east:
+
+.. code-block:: text
+
+   FAIL  die 165.240 x 151.200 um is the frozen 165.24 x 148.5
+   check_floorplan sfe_part: 1 failed
+
+   FAIL  notch corner at 216.000, 177.660 um is the frozen 213.84, 177.66
+   FAIL  u_phy east side 5.0 um from the notch
+   FAIL  ports on their edges (714 misplaced)
+   check_floorplan sfe_top: 3 failed
+
 Current result
 --------------
 

@@ -25,3 +25,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# OUTLINE
+# Fixed at RTL freeze, with the frozen netlist at 56% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 24600

@@ -59,6 +59,12 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# OUTLINE
+# The L outline, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 181000
+
 # THROUGHPUT
 [[goal]]
 figure = "bench_scan_bits_per_cycle"

@@ -4,10 +4,11 @@ set macro_lefs [list $sram_lef]
 set macro_libs [list $sram_lib]
 
 # FLOORPLAN
-# Utilization counts standard cells and taps over the core less the SRAMs
-# and their halos.
+# The outline was frozen with the RTL, from run 35, where the netlist came
+# to 56% utilization (standard cells and taps over the core less the SRAMs
+# and their halos). The floorplan check fails on any other die.
+set die_size {165.24 148.5}    ;# um
 set target_utilization 0.56
-set aspect_ratio 0.90          ;# core height over width
 set core_margin 1.08
 set sram_halo 2.0
 set pin_band_width 45.0        ;# port registers between the staging pair and the spine edge

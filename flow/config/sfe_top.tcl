@@ -5,7 +5,11 @@ set macro_lefs [list $sram_lef $::env(PHY_LEF) $::env(PART_VIEWS)/sfe_part.lef]
 set macro_libs [list $sram_lib [string map [list _ss.lib _$corner.lib] $::env(PHY_LIB)] $::env(PART_VIEWS)/sfe_part_$corner.lib]
 
 # FLOORPLAN
-# The die is an L: the memory controller takes the bottom-right notch.
+# The die is an L: the memory controller takes the bottom-right notch, 40%
+# of the width by 35% of the height. The outline was frozen with the RTL,
+# from run 40, and the floorplan check fails on any other die.
+set die_size {356.4 507.6}     ;# um, bounding box
+set notch_corner {213.84 177.66}  ;# um, the notch's north-west corner
 set notch_width_share 0.40
 set notch_height_share 0.35
 set core_margin 1.08

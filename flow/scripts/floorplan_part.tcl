@@ -17,43 +17,22 @@ proc snap {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
-# CELL AREA
-# Flops are counted at the area of their scan twins, which replace them
-# right after the floorplan.
-set cell_area 0.0
+# MACROS
 set srams {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     lappend srams $inst
-    continue
   }
-  set master_name [$master getName]
-  foreach {flop twin} $scan_twins {
-    if {[string match ${flop}_* $master_name]} {
-      set master [$db findMaster [string map [list $flop $twin] $master_name]]
-      break
-    }
-  }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
 set sram_width [microns [[$db findMaster $sram_master] getWidth]]
 set sram_height [microns [[$db findMaster $sram_master] getHeight]]
 set sram_keepout [expr {[llength $srams] * ($sram_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo)}]
 
-# CORE SIZE
-# Taps take about one tap width every tap_distance along each row, and two
-# endcaps a row.
-set tap_width [microns [[$db findMaster $tap_master] getWidth]]
-set first_width [expr {sqrt(($cell_area / $target_utilization + $sram_keepout) / $aspect_ratio)}]
-set tap_share [expr {$tap_width / $tap_distance + 2 * $tap_width / $first_width}]
-set free_area [expr {$cell_area / ($target_utilization - $tap_share)}]
-set core_area [expr {$free_area + $sram_keepout}]
-set core_width [snap [expr {max(sqrt($core_area / $aspect_ratio), 3 * $sram_width + $pin_band_width)}] [expr {$site_width * 10}]]
-set core_height [snap [expr {max($core_area / $core_width, 1.5 * $sram_height)}] [expr {$row_height * 2}]]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# CORE
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

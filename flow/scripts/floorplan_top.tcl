@@ -13,10 +13,6 @@ proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-
 proc instances_of {master_name} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -29,16 +25,17 @@ proc instances_of {master_name} {
 
 # DIE
 # Two mirrored pairs of partitions on a spine stand over the band that
-# holds the PHY, the top's logic and the notch. The notch takes 40% of the
-# width and 35% of the height, so the height follows from the pairs above it.
+# holds the PHY, the top's logic and the notch.
 set part [$db findMaster $part_master]
 set part_width [microns [$part getWidth]]
 set part_height [microns [$part getHeight]]
 
-set die_width [snap [expr {2 * $edge_margin + 2 * $part_width + $spine_width}] [expr {10 * $site_width}]]
-set die_height [snap [expr {(2 * $part_height + $pair_gap + $result_band + $edge_margin) / (1.0 - $notch_height_share)}] [expr {2 * $row_height}]]
-set notch_x [snap [expr {(1.0 - $notch_width_share) * $die_width}] [expr {10 * $site_width}]]
-set notch_y [snap [expr {$notch_height_share * $die_height}] [expr {2 * $row_height}]]
+lassign $die_size die_width die_height
+lassign $notch_corner notch_x notch_y
+set pairs_top [expr {$notch_y + $result_band + 2 * $part_height + $pair_gap}]
+if {$pairs_top > $die_height - $core_margin || 2 * $part_width + $spine_width > $die_width - 2 * $core_margin} {
+  error "partitions of [format %.2f $part_width] x [format %.2f $part_height] um do not fit the frozen die"
+}
 
 set die [list 0 0 $notch_x 0 $notch_x $notch_y $die_width $notch_y $die_width $die_height 0 $die_height]
 set margin $core_margin
