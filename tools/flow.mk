@@ -58,7 +58,7 @@ define place_and_route
 	@start=$$(date +%s); \
 	DESIGN=$(1) BUILD_DIR=$(2) NETLIST=$(4) SDC=$(5) THREADS=$(PNR_THREADS) CORNER=$(or $(6),ss) \
 	PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) PART_VIEWS=$(PART_VIEWS) PART_CHAINS=$(PART_CHAINS) \
-	PLACE_REPORT_HOOK=tools/place_reports.tcl ROUTE_CHECK_HOOK=tools/route_checks.tcl \
+	PLACE_REPORT_HOOK=tools/place_reports.tcl ROUTE_CHECK_HOOK=tools/route_checks.tcl NET_LAYER_HOOK=tools/trunk_layers.tcl \
 	$(PNR) -exit flow/scripts/$(3).tcl > $(2)/$(3)$(if $(6),_$(6)).log 2>&1 \
 	  || { tail -20 $(2)/$(3)$(if $(6),_$(6)).log; exit 1; }; \
 	echo "$(3)$(if $(6), $(6)) $$(( $$(date +%s) - start )) s" >> $(2)/stage_times.txt
@@ -221,7 +221,7 @@ TOP_ROUTED_STAGES := $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD
 
 .PHONY: top-cts top-global-route top-route top-final top-eco
 
-$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/scripts/cts.tcl flow/scripts/corners.tcl
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl tools/trunk_layers.tcl flow/scripts/corners.tcl
 	$(call place_and_route,sfe_top,$(@D),cts,$(TOP_NETLIST),$(TOP_SDC))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_cts.odb flow/scripts/route_global.tcl flow/scripts/corners.tcl
