@@ -85,9 +85,10 @@ if {$timing_mode eq "func"} {
     # SCAN PORTS
     # scan_en is 0 in function mode, so no chain samples scan_in and scan_out
     # carries nothing. Shift mode times them. Here they keep only a bound, half
-    # the shift period, as at the top's ports that they run to.
+    # the shift period, as at the top's ports that they run to. Hold from
+    # scan_in stays checked: the timing views are written in this mode, and
+    # the top needs their hold arcs at scan_in for its shift paths.
     set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*]
-    set_false_path -hold -from [get_ports scan_in*]
     set_max_delay -ignore_clock_latency 5000 -to [get_ports scan_out*]
 } else {
     # SHIFT PORTS
