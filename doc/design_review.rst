@@ -15,7 +15,8 @@ whose counterexamples A to H settled the hand-over and abort rules before
 the RTL was written (*Protocol models*, Counterexamples). The fix of case
 20 changed the floorplan, and cases 30 to 34 come from a review reading
 of the changed plan, made by a reader who was given only the requirements
-and the plan.
+and the plan. Cases 35 to 39 come from such a reading of the clock
+structure of run 41, before its runs.
 
 A finding is serious when its case breaks a requirement or a target in
 normal use, and minor otherwise. Every serious finding names a test or run
@@ -362,6 +363,52 @@ expects to fail.
      - minor
      - The plan marks that column as made with the 6 um channel.
      - none needed
+   * - 35
+     - The trunk's span from the band to the channel between the pairs
+       crosses the spine, which has no rows: 148.5 um without a buffer,
+       2.3 times the plan's own 65 um step, on the wire that clocks two
+       partitions.
+     - serious
+     - The span is one planned wire between two BUFx16f cells, held to M6
+       and M7. Its extracted delay came about 20 ps over the global
+       route's estimate at FF (run 41b), so the flow repairs hold again
+       on the extracted wires after detailed routing. A buffer site in
+       the spine is not made.
+     - run 41c (flow's timing in sta on extracted wires, sign-off's
+       slack check)
+   * - 36
+     - The lower pair's ``clk`` pins arrive about 15 ps before the upper
+       pair's, while one set of partition budgets serves both pairs.
+     - serious
+     - After the tree, the lower pair's buffer takes the size whose
+       arrival comes nearest the upper pair's (BUFx4, 1.7 ps apart on
+       estimated wires).
+     - run 41: clock tree log, flat timing across each instance
+   * - 37
+     - In shift, ``scan_clk`` reaches the core clock mux, now at the PHY's
+       pin, over about 300 um from the west edge, and the builder does
+       not buffer that net.
+     - serious
+     - The leg gets a BUFx16f every 65 um or less, from the mux back to
+       the port (four buffers on 208 um).
+     - sign-off's slew check in ``shift``, scan shift simulation
+   * - 38
+     - ``ctrl_clk`` leaves one buffer stage after the leaf that feeds it,
+       so up to about 47 ps after the mean arrival that the port budgets
+       count from.
+     - minor
+     - No change. The buffer is fed from the nearest ungated leaf. Run 41
+       puts ``ctrl_clk`` at 586 ps against a mean of 584 ps at the port
+       registers (SS, placement wires). The integration notes give the
+       figure.
+     - clock tree log of each run
+   * - 39
+     - The top's skew target of 36 ps is not 5% of the 714 ps period
+       (35.7 ps), so a tree built to it can fail sign-off's bound on port
+       registers.
+     - minor
+     - The target is 35.7 ps in the plan and in ``make targets``.
+     - ``make targets``
 
 The twelve bench runs pass, both models and all their variants behave as
 stated, and the floorplan check and the top's global route have run on

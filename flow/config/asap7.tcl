@@ -42,8 +42,10 @@ set make_tracks $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
 
-# Clock tree and hold buffers in the first flavour
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The clock trees take SLVT buffers, whose levels are about 15% faster
+# than LVT ones, up to BUFx16f at the root. The scan enable tree stays in
+# the first flavour.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set scan_buffer BUFx4_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}

@@ -49,6 +49,7 @@ set non_scan_flops {}
 
 # CLOCK TREE
 set cts_max_skew 30            ;# ps
+set clock_tree_options {-sink_clustering_size 16}  ;# registers a leaf
 
 # PORT BUFFERS
 set static_inputs {clk scan_en test_mode}  ;# no port buffer

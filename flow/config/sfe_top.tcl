@@ -107,6 +107,13 @@ set place_density 0.55
 
 # CLOCK TREE
 set cts_max_skew 30            ;# ps
+set clock_tree_options {-sink_clustering_size 16}  ;# registers a leaf
+# Trunk from the core clock mux to the partitions' clk pins
+set clock_trunk_cell BUFx16f_ASAP7_75t_SL
+set clock_trunk_step 65.0      ;# um between trunk buffers
+set clock_trunk_width *2
+set clock_trunk_spacing *2
+set clock_trunk_lower_cells {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set shift_balanced pclk        ;# tree delayed to the core tree's arrival in shift
 set shift_balance_cell BUFx4_ASAP7_75t_L
 set shift_balance_tolerance 15.0   ;# ps

@@ -31,9 +31,18 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# TREE
+# TRUNK
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $cts_max_skew
+if {[info exists clock_trunk_cell]} {
+  source flow/scripts/clock_trunk.tcl
+}
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $cts_max_skew {*}$clock_tree_options
+
+if {[info commands balance_pairs] ne ""} {
+  balance_pairs
+}
 
 # Each SRAM takes the leaf net of the ungated tree whose buffer is nearest
 # its clock pin. Leaves behind clock gates carry the root's name no more.

@@ -7,6 +7,9 @@ set_dont_use $dont_use
 
 # M6 is the specification's top signal layer for the partition.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists ::env(NET_LAYER_HOOK)]} {
+  source $::env(NET_LAYER_HOOK)
+}
 
 # GLOBAL ROUTE
 # Overflow stops the stage: detailed routing starts only from a clean route.

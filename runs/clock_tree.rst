@@ -1,0 +1,115 @@
+Clock structure (run 41)
+========================
+
+Run 40 used the tree builder's stock tree at both levels. The partition's
+registers were reached 273 to 302 ps after its ``clk`` pin, and the top's
+tree missed the plan's targets by far: 73.2 ps of skew and 652.7 ps of
+insertion (``make targets``, sign-off's parasitics). Run 41 gives the
+partition a faster tree and the top a trunk designed from the data flow
+(*Design plan*, Clock structure).
+
+Where the time went
+-------------------
+
+Both levels were read at the clock tree step, on wires estimated from the
+placement, at SS, with each register's arrival midway between early and
+late.
+
+- Partition: seven levels of LVT buffers, with 30 to 70 ps a level. The
+  first wire, from the pin at the spine corner to the first branch, took
+  70 ps. Ungated registers carried a 50 ps delay cell to match the gated
+  branches.
+- Top: the core clock mux had been placed 118 um west of the PHY's
+  ``clk_core`` pin, so the builder put two buffers ahead of it. From the
+  mux the partitions hung at level 5 of an H-tree over 8,000 sinks, with
+  86 ps slews on the long branches, and reached their ``clk`` pins 300 ps
+  (lower pair) and 346 ps (upper pair) after the PHY's pin. The top's
+  registers were balanced to the lower pair, so the upper pair's registers
+  stood 47 ps later than everything else.
+
+Partition attempts
+------------------
+
+Each row is one clock tree step on run 35's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - registers (ps after ``clk``)
+     - note
+   * - run 35's tree (LVT BUFx4 to BUFx12)
+     - 296 to 317, mean 304
+     - 1,126 buffers, 7 levels
+   * - trunk of five BUFx24 from the pin to the registers' centre, the
+       builder below it on the trunk's end and each gate's output
+     - 327 to 617, mean 413
+     - the builder balances no net against another, so gated branches
+       stand 125 to 300 ps late
+   * - the same trunk, the builder over the whole clock
+     - 357 to 384, mean 368
+     - the builder keeps the trunk and adds its own seven levels below it
+   * - LVT with leaves of 32, or BUFx16f and BUFx24 added, or gate clones
+     - 294 to 322
+     - no gain
+   * - RVT buffers
+     - 446 to 469
+     -
+   * - SLVT BUFx4 to BUFx12
+     - 269 to 292, mean 279
+     -
+   * - SLVT BUFx4 to BUFx16f, BUFx16f root, leaves of 24
+     - 247 to 270, mean 257
+     -
+   * - SLVT BUFx4 to BUFx16f, BUFx16f root, leaves of 16
+     - 236 to 261, mean 245 (SRAMs left out)
+     - kept: 1,180 buffers, 7 levels, 37.5 ps largest slew at a register
+   * - the same with a 20 or 22 ps bound on skew
+     - 282 to 318
+     - the builder pads every branch
+
+The trunk does not serve a block whose 13,458 registers and 157 clock
+gates spread over the whole core: a tree of that size needs about seven
+levels wherever it starts, and the builder balances gated branches only
+within one tree. The time per level is the lever.
+
+Top attempts
+------------
+
+Each row is one clock tree step on run 40's placement, with the partition
+views of run 35 (305 ps of insertion) unless the row says otherwise. Times
+are from the PHY's ``clk_core`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - ``clk`` pins, lower / upper pair
+     - top's registers
+   * - run 40's tree
+     - 313 / 346 ps
+     - 605 to 624 ps
+   * - SLVT buffers only
+     - 329 / 303 ps
+     - 605 to 624 ps
+   * - mux at the PHY's pin, trunk to the pairs
+     - 214 / 231 ps
+     - 536 to 563 ps: the builder buffered the trunk's nets and the PHY's
+       net to the mux again
+   * - the same, the trunk's nets and the PHY's net left to the trunk
+     - 141 / 156 ps
+     - 467 to 488 ps
+   * - the same with SLVT buffers, leaves of 16
+     - 139 / 154 ps
+     - 443 to 463 ps: skew 20 ps, insertion 463 ps with the old views
+   * - the same, the lower pair's buffer sized after the tree, the
+       ``scan_clk`` leg buffered, run 41's partition views
+     - 155 / 154 ps
+     - 388 to 400 ps, partitions' registers at about 405 ps
+
+Routed, the span from the band to the channel went to default-width M5
+in the spine for 69 um (run 41a): the upper pair's ``clk`` pins came 30 ps
+later at FF than the global route had priced them, and 231 inputs of
+``u_part2`` and ``u_part3`` missed hold at FF by up to 8.8 ps (sta). The
+trunk's nets now keep to M6 and M7 through the router's per-net layer
+setting (run 41b).
