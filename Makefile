@@ -6,6 +6,7 @@ SHELL := /bin/bash
 BUILD := build
 PART_BUILD := $(BUILD)/sfe_part
 TOP_BUILD := $(BUILD)/sfe_top
+HANDOFF := $(BUILD)/handoff
 
 RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
 RTL_FILES := $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv)))
