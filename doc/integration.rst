@@ -132,48 +132,67 @@ and places the interface team's GDS at ``u_phy``.
 Hand-off views
 --------------
 
-The Makefile is to build every view from the checkout and the installed
-tools. The PHY's views are committed with their generator, and every other
-view is built under build/ and never committed. The table gives what
-exists now.
+``make handoff`` builds every view of both levels from the level's final
+database into ``build/handoff/LEVEL/``, and ``make check-handoff`` reads
+each one back (run record *Hand-off views*). It never starts a
+layout stage: a level without a final database stops it. The PHY's views
+are committed with their generator, and nothing under ``build/`` is.
+``build/handoff/manifest.tsv`` lists every file with its size and
+sha256, the commit it was built from and whether the tree was clean, and
+for each level the sha256 of the final database and the date of its last
+stage log.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - contents
-     - state
-   * - PHY LEF and Liberty (SS, TT, FF)
-     - ``ddr5_phy`` as the block sees it (*PHY views*)
-     - committed in views/, written by ``make views`` and checked by
-       ``make check-views``
-   * - partition LEF
-     - the outline, every signal pin on the spine edge, obstructions up to
-       M6 and the supply pins on M6
-     - built by the flow from the placed partition (``make part-views``),
-       and read by the top's floorplan and placement
-   * - partition Liberty (SS, TT, FF)
-     - the partition's port timing, one corner a session, without the
-       port drivers
-     - built from the placed partition, so its arcs rest on estimated
-       wires, ideal clocks and the SRAM's typical view
+   * - GDS
+     - ``LEVEL.gds``
+     - the flow's final GDS. The top's holds the partition's under its four
+       instances, the SRAMs are empty cells and ``u_phy`` is empty.
+   * - LEF
+     - ``LEVEL.lef``
+     - the abstract: outline, pins and a blockage over every layer. The
+       partition's is the one its top is built with. The top's blockages
+       follow its L, so the notch is free, and stop short of each edge
+       along its pin band, by 0.3 um on the west edge and 0.5 um on the
+       notch edges, where the pins stand 0.2 um inside the die.
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the ports' timing, one corner a session, on extracted wires and
+       without the port drivers. Setup and hold times include the level's
+       own 5% on-chip variation and the delays leave it out, so a timer
+       that derates the instance, as our constraints do, reads the level's
+       own figures.
    * - netlists
-     - synthesized and placed netlists of both levels
-     - built, and the placed ones proved equal to the RTL. No routed
-       netlist exists yet.
-   * - SDC
-     - the constraints of both levels in the functional and shift modes
-     - committed (*Timing constraints*)
-   * - routed top, its GDS, LEF and Liberty
-     - the top with the four partition instances and the kit's cells, and
-       no layout inside ``u_phy``
-     - not built, because neither level has been routed
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - the final netlist without and with the supply connections
    * - SPEF
-     - parasitics of the top and of the partition at each corner
-     - not built
-   * - flat timing report
-     - timing across both levels with extracted parasitics
-     - not built
+     - ``LEVEL.spef``
+     - the routed level's parasitics. The kit has one set of extraction
+       rules, so the one file serves SS, TT and FF.
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as sign-off reads them on the routed
+       level, with each port budget counted from the register nearest the
+       mean clock arrival at SS and FF, in ps and fF as their
+       ``set_units`` line states
+
+The partition's Liberty is checked against the partition's own timing on
+its parasitics. The top's is not, and it needs care at the chip level:
+
+- Its arcs are related to ``ck_ref``. ``clk_core`` is made inside the PHY
+  by dividing ``ck_ref`` by two, which the view cannot show, so a timer
+  reading it checks the ``mc_``, ``res_`` and APB ports once every
+  ``ck_ref`` cycle unless the integrator gives them a multicycle path
+  of 2.
+- ``ctrl_clk`` is a clock output with no arc. The budgets under *Clock
+  for the controller* count from it, and flat timing gives its delay.
+- The kit's technology LEF has no OVERLAP layer, so the top's ``SIZE`` is
+  its bounding box. A placer that checks overlaps by ``SIZE`` takes the
+  notch as occupied.
 
 Partition abstract and budgets
 ------------------------------

@@ -1,0 +1,281 @@
+Hand-off views
+==============
+
+Both routed levels are handed to chip integration as GDS, a LEF abstract,
+Liberty at SS, TT and FF, the final netlist with and without supplies,
+SPEF and the SDC of each mode. We built them with ``make handoff`` from
+copies of the two final databases of the main build and read each one
+back with ``make check-handoff``, on commit 0252319 with a clean tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final database (sha256)
+     - cells in the DEF
+     - nets with wires
+   * - ``sfe_part``
+     - ``ce8652d554f7...``
+     - 334,747
+     - 75,307
+   * - ``sfe_top``
+     - ``3197ec726f72...``
+     - 863,508
+     - 63,637
+
+The manifest (``build/handoff/manifest.tsv``) holds the full hashes, the
+dates of both final stage logs and the size and sha256 of each of the
+20 files.
+
+Building the views
+------------------
+
+Every session reads the level's final database and runs on 4 threads.
+The partition's LEF and its three Liberty views come from the flow's own
+partition view script, and they are byte for byte the views that the top
+was built with. The netlists are the flow's ``6_final.v``. The SPEF is a
+new extraction of the saved database with the kit's one set of rules, so
+it serves all three corners. It differs from the flow's ``6_final.spef``
+(extracted in the final stage's own session) on 16 nets of the partition
+and 6 of the top, the top's scan enable tree among them, in node numbers
+and small resistances. Both files hold the same nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - sfe_part (s)
+     - sfe_top (s)
+   * - netlists and SPEF
+     - 12
+     - 11
+   * - LEF and SS Liberty
+     - 25
+     - 19
+   * - TT Liberty
+     - 32
+     - 22
+   * - FF Liberty
+     - 21
+     - 18
+   * - SDC, func
+     - 7
+     - 11
+   * - SDC, shift
+     - 8
+     - 10
+
+``make handoff`` took 212 s from an empty folder on a machine loaded with
+other jobs (136 s in an earlier run), and 14 s when nothing had changed,
+most of it hashing the databases. A level without a final database stops
+it before any session:
+
+.. code-block:: text
+
+   /tmp/emptybuild/sfe_part/6_final.odb is missing: make handoff reads the final layout and never builds it
+
+Three things that the writers put out were mended on the way:
+
+- The SDC named the SS library on all 201 ``set_driving_cell`` lines of
+  the partition. Read at FF, the file stopped at the first of them
+  (``Error 115: ... library 'asap7sc7p5t_INVBUF_RVT_SS_nldm_211120' not
+  found``). The name is dropped, so the cell is found at any corner.
+- The SDC stated no units. Its figures are ps and fF, and a
+  ``set_units -time ps -capacitance fF`` line now says so, so that a
+  reader whose first library is in ns is warned instead of reading
+  714 ns.
+- The top's abstract blocked all 20 layers over its bounding box, the
+  notch included, and over its own pins. The blockages are now cut to the
+  L and pulled back along each pin band, by 0.3 um on the west edge and
+  0.5 um on the notch edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top abstract
+     - blocked in the notch, each layer
+     - pin bands left open
+   * - as written
+     - 25,327 um2
+     - none
+   * - as handed off
+     - 0
+     - M4 west edge, M4 and M6 notch west edge, M5 notch north edge
+
+Read-back checks
+----------------
+
+Each view is read back once in a fresh session: the netlists in OpenROAD
+against the kit's LEF and Liberty, the SDC and the timing in OpenSTA, and
+LEF, DEF, SPEF and GDS in Python with KLayout's module. A check that
+cannot read its input fails. ``make check-handoff`` took 1,121 s, of
+which the partition's Liberty took 627 s and the netlists 246 s. 15 of
+its 18 checks pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sfe_part
+     - sfe_top
+   * - LEF: pins, directions and layers against the netlist's ports and
+       the DEF's pins, outline against the DEF's die, GDS top cell
+     - pass, 347 signal pins on M5, supplies on M6, 165.24 x 148.5 um
+     - pass, 1,195 signal pins on M4, M5 and M6, supplies on M9,
+       356.4 x 507.6 um with 6 corners, no GDS shape in the notch
+   * - netlists: both link, same instances, supplies in one only
+     - pass, 334,747 instances, 669,488 supply pins connected
+     - pass, 863,508 instances, 1,727,012 supply pins connected
+   * - SPEF: every net with wires, design name
+     - pass, 75,307 of 75,307
+     - pass, 63,637 of 63,637, and 2 port nets without wires
+       (``apb_paddr[1:0]``, unread)
+   * - SDC, func and shift, each at SS and FF
+     - pass, no message, ``clk_core`` 714 ps, ``scan_clk`` 10,000 ps
+     - pass, no message, ``ck_ref``, ``clk_core``, ``pclk``,
+       ``ctrl_clk`` in func, ``ck_ref``, ``scan_clk``, ``ctrl_clk`` in
+       shift
+   * - Liberty against the routed layout, SS, TT, FF
+     - **fail** at one arc of 1,264, see below
+     - not checked
+   * - manifest: every file listed with its size and sha256
+     - pass, 20 files
+     -
+
+The linker drops the supply connections of the SRAMs (6 in the
+partition, 4 at the top), whose Liberty has no supply pins. The netlist
+check counts them and requires every other supply pin to be connected.
+
+Liberty against the layout
+--------------------------
+
+The partition's view is read as the top reads it: as the one cell of a
+wrapper netlist, in OpenSTA, under the partition's own constraints
+without the port drivers. The routed partition is timed in another
+session on its SPEF under the same constraints. In both, the port
+budgets and the uncertainty are replaced by zero delays from ``clk``, so
+that each slack reads as the arc itself, at 0 ps port slews and the
+constraints' 5 fF load, as the view was written. For every ``row_``,
+``cfg_``, ``out_ready`` and ``rst_n`` input we take the setup and hold
+time for each edge, and for every ``out_`` and ``row_free`` output the
+longest and shortest clock-to-output. The tolerance is 5 ps. It lies
+below the 8 ps hold uncertainty that the top counts on, and a share of
+the arc would allow 20 ps on a 400 ps clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+     - clock to output, longest (ps)
+     - clock to output, shortest (ps)
+   * - SS
+     - -0.02 to +0.11
+     - -0.23 to +10.81
+     - -0.15 to +0.45
+     - -0.96 to -0.11
+   * - TT
+     - -0.01 to +0.09
+     - -0.04 to +7.01
+     - -0.05 to +0.27
+     - -0.63 to -0.09
+   * - FF
+     - -0.02 to +0.04
+     - -0.06 to +5.58
+     - -0.13 to +0.20
+     - -0.44 to +0.01
+
+The figures are view less layout. One arc is out at every corner:
+
+.. code-block:: text
+
+   out_ready hold fall: view 206.90 ps, layout 196.09 ps, +10.81 ps, pessimistic
+   check sfe_part/liberty_ss: FAIL, 1 faults, 1264 arcs at 316 ports within 5 ps, worst +10.81 ps (out_ready hold fall)
+
+Both timers take the same worst hold path from a falling ``out_ready``,
+through two AO32 gates, and differ only at those gates: 17.3 ps each in
+the layout tool's timer, which wrote the view, and 22.4 ps in OpenSTA.
+That timer by default takes inputs of a gate that carry one signal as
+switching together, where OpenSTA takes one input at a time. With that
+turned off, the layout tool read the path at 196.11 ps, as OpenSTA does,
+against 206.90 ps with it on, as the view has it. The view therefore asks
+10.8 ps more hold of the top than the partition needs. That costs the top
+margin and hides no miss. The check stays as it is, and this arc stands
+as a miss until the views are written with that timing off or the top's
+reading of the view is settled.
+
+Outside that arc the view matches the layout within 1 ps, the smaller
+differences coming from the view's table steps at 5 fF. The view's
+delays leave out the partition's 5% on-chip variation and its setup and
+hold times include it. Read under the top's derate, as here, they give
+the partition's own figures.
+
+Planted faults
+--------------
+
+``make check-handoff-fails`` plants each fault in a scratch copy of a
+view and needs the view's check to fail on it, with the words given. It
+took 295 s, and every case failed as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault planted
+     - line that failed
+   * - ``row_valid`` setup table 20 ps later (SS Liberty)
+     - ``row_valid setup rise: view -53.63 ps, layout -73.70 ps, +20.07 ps, pessimistic``
+   * - ``out_valid`` clock-to-output arcs taken out
+     - ``out_valid clock_to_output_max rise: 439.87 ps on the layout, no arc in the view``
+   * - ``row_valid`` moved to M4 in the LEF
+     - ``pin row_valid on ['M4'] in the LEF and ['M5'] in the DEF``
+   * - LEF ``SIZE`` 0.054 um wider
+     - ``LEF SIZE 165.294 x 148.5 differs from the die 165.24 x 148.5``
+   * - top's M5 blocked over the whole bounding box again
+     - ``M5 blocked outside the die, 25327.21 um2 from (213840,0;356400,177660)``
+   * - a 1 um square 0.26 um east of the partition's die in its GDS
+     - ``GDS top cell spans (0,0;166.5,148.5), LEF SIZE 165.24 x 148.5``
+   * - a 1 um square in the top's notch in its GDS
+     - ``GDS has 1 shapes outside the die polygon``
+   * - last cell left out of the netlist with supplies
+     - ``334747 instances in the netlist, 334746 with supplies``
+   * - netlist with supplies handed off as the one without
+     - ``the netlist without supplies connects 669488 supply pins``
+   * - first ``*D_NET`` taken out of the SPEF
+     - ``routed net _000001_ has no *D_NET``
+   * - SPEF ``*DESIGN`` renamed
+     - ``SPEF design sfe_other, netlist module sfe_part, DEF design sfe_part``
+   * - SPEF missing
+     - ``check sfe_part/spef: FAIL, cannot run: ... absent.spef is missing or empty``
+   * - a delay on a port that does not exist (func SDC)
+     - ``message on reading: Warning 366: sfe_part_func.sdc line 1053, port 'no_such_port' not found.``
+   * - ``create_clock`` taken out
+     - ``clock clk_core is not defined``
+   * - ``set_units`` taken out
+     - ``the file does not state its units with set_units before its constraints``
+   * - one hash in the manifest changed
+     - ``sfe_part/sfe_part.gds differs from its listed size or sha256``
+
+The cases reuse the clean sessions' arcs and logs, so ``make
+check-handoff`` runs first. The first run of the SDC clock case did not
+find its line because the check printed only 20 of its 636 faults; every
+fault now goes into the log.
+
+Not checked, or open
+--------------------
+
+- ``out_ready`` hold falling, 10.8 ps pessimistic at SS, as above.
+- The top's Liberty is not compared with the top's layout. Its arcs are
+  related to ``ck_ref``, since ``clk_core`` is divided from it inside the
+  PHY, and ``ctrl_clk`` has no arc (*Integration notes*, Hand-off views).
+- The kit's technology LEF has no OVERLAP layer, so the top's L shows
+  only in its blockages. Its ``SIZE`` is the bounding box.
+- The Liberty check compares each arc at one point of its table, the
+  slews and load that the view was written with, not the whole table.
+- The SDC check reads each file without a message and checks its clocks.
+  It does not compare the constraints with those of the source file
+  command by command.
+- Every FF session of the flow reads two versions of the kit's SIMPLE
+  RVT FF library, since the corner's file pattern matches both. The later
+  one gives the delays. The hand-off views were made as the flow makes
+  them, and this was left as it is.
