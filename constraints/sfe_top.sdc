@@ -77,9 +77,56 @@ if {![info exists ::port_drivers] || $::port_drivers} {
 # PORT LOADS
 set_load 5 [all_outputs]
 
+# BUDGET REFERENCE
+# Port budgets count from the register nearest the mean clock arrival at
+# the top's own registers, where ctrl_clk is balanced. A flat timing
+# session of both levels names the partitions' registers in
+# port_reference_skip, since their later arrivals would move the mean.
+proc port_edge {clock} {
+    if {![info exists ::port_reference_skip]} {
+        return [at_mean_arrival $clock]
+    }
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+            continue
+        }
+        set skip 0
+        foreach pattern $::port_reference_skip {
+            if {[string match $pattern $name]} {
+                set skip 1
+                break
+            }
+        }
+        if {!$skip} {
+            dict set arrivals $name [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        }
+    }
+    if {![dict size $arrivals]} {
+        error "port_edge: no register of $clock outside $::port_reference_skip"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set aim [expr {$mean + ([info exists ::port_reference_offset] ? $::port_reference_offset : 0.0)}]
+    set nearest ""
+    set gap 1e30
+    dict for {name arrival} $arrivals {
+        if {abs($arrival - $aim) < $gap} {
+            set gap [expr {abs($arrival - $aim)}]
+            set nearest $name
+        }
+    }
+    set ::port_reference_chosen($clock) [list $nearest [dict get $arrivals $nearest] $mean [dict size $arrivals]]
+    return [list -clock $clock -reference_pin [get_pins $nearest]]
+}
+
 if {$timing_mode eq "func"} {
     # DFI PASS-THROUGH
-    set core_edge [at_mean_arrival clk_core]
+    set core_edge [port_edge clk_core]
     set mc_inputs [get_ports mc_* -filter "direction == input"]
     set mc_outputs [get_ports mc_* -filter "direction == output"]
     set_input_delay {*}$core_edge -max 320 $mc_inputs
@@ -103,7 +150,7 @@ if {$timing_mode eq "func"} {
     set_max_delay -ignore_clock_latency 5000 -to [get_ports scan_out*]
 
     # APB
-    set apb_edge [at_mean_arrival pclk]
+    set apb_edge [port_edge pclk]
     set apb_inputs [get_ports apb_* -filter "direction == input"]
     set apb_outputs [get_ports apb_* -filter "direction == output"]
     set_input_delay {*}$apb_edge -max 2500 $apb_inputs
@@ -133,7 +180,7 @@ if {$timing_mode eq "func"} {
     # clear the chains' flops. It drives and samples every other data port
     # on scan_clk and takes 4 ns of the period at each.
     set_case_analysis 1 [get_ports {rst_n presetn}]
-    set scan_edge [at_mean_arrival scan_clk]
+    set scan_edge [port_edge scan_clk]
     set shift_inputs [get_ports {mc_* res_* apb_* scan_in*} -filter "direction == input"]
     set shift_outputs [get_ports {mc_* res_* apb_* scan_out*} -filter "direction == output"]
     set_input_delay {*}$scan_edge -max 4000 $shift_inputs

@@ -22,6 +22,16 @@ after clock tree synthesis with ``clock_tree_built`` set. OpenSTA cannot
 replace an input delay that has a reference pin, so a session sources the
 file at most once with the tree built.
 
+The top's file goes through its own ``port_edge``, which calls
+``at_mean_arrival`` unless ``port_reference_skip`` is set. The flat timing
+session of both levels sets it to the four partition instances. There
+every partition register is a register of the design, and the mean over
+all of them came 11.7 ps later than the top's own on run 40, which moved
+every port budget of the top by that much. With the variable set,
+``port_edge`` takes the register nearest the mean of the top's registers
+alone, the mean at which ``ctrl_clk`` is balanced and which the top's own
+session, where the partitions are macros, takes too.
+
 Clocks
 ------
 
@@ -291,7 +301,12 @@ earliest at FF gives -min, rounded outwards to the picosecond.
      - **419**
      - **66**
 
-The scan ports keep the same bound as at the top in ``func`` (5000 ps).
+The scan ports keep the same bound as at the top in ``func`` (5000 ps),
+and their hold stays checked. The timing views are written in ``func``
+and serve the top in both modes, so a hold exception here would leave the
+views' ``scan_in`` pins without a hold arc, and the top's shift paths into
+the partitions' chains without a hold check. Flat timing of run 40 found
+two such paths 1.9 and 0.35 ps short at FF, which the top passed.
 In ``shift`` every partition port gets 5000 ps on its far side, the
 tester's 4 ns at the top's port and up to 1 ns of wire across the die. Hold
 does not depend on the period, so ``shift`` keeps the -min figures of

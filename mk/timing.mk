@@ -46,14 +46,25 @@ ifeq ($(FLAT_TOP_STAGE),4_place)
 	@$(call estimate_top_wires,$(FLAT_TOP_DIR)/4_place.def,$(FLAT_PART_DIR)/views/sfe_part.lef,$(FLAT_TOP_SPEF))
 endif
 
-# Every session runs, and the summary fails on any session that stopped or
-# failed a check, and on negative slack.
+# Every session runs, two at a time, and the summary fails on any session
+# that stopped or failed a check, and on negative slack.
+FLAT_SESSION_PAIRS := "func_ss shift_ss" "func_ff shift_ff"
+
 flat-timing: flat-timing-inputs
 	@status=0; \
-	for session in $(FLAT_SESSIONS); do \
-	  start=$$(date +%s); \
-	  $(call flat_timing_session,$${session%_*},$${session#*_},$(FLAT_OUT)/$$session,$(FLAT_SDC),$(FLAT_TOP_SPEF),$(FLAT_PART_SPEF)) || status=1; \
-	  echo "$$session $$(( $$(date +%s) - start )) s"; \
+	for pair in $(FLAT_SESSION_PAIRS); do \
+	  pids=""; \
+	  for session in $$pair; do \
+	    ( start=$$(date +%s); \
+	      $(call flat_timing_session,$${session%_*},$${session#*_},$(FLAT_OUT)/$$session,$(FLAT_SDC),$(FLAT_TOP_SPEF),$(FLAT_PART_SPEF)); \
+	      code=$$?; \
+	      echo "$$session $$(( $$(date +%s) - start )) s"; \
+	      exit $$code ) & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do \
+	    wait $$pid || status=1; \
+	  done; \
 	done; \
 	tclsh checks/timing/summary.tcl $(FLAT_BUILD)/summary.txt $(addprefix $(FLAT_OUT)/,$(FLAT_SESSIONS)) || status=1; \
 	exit $$status
@@ -95,6 +106,18 @@ flat-timing-fails: flat-timing-inputs
 	    echo "  failed for another reason: $$(grep '^FAIL' $(FLAT_BAD)/short_period/summary.txt)"; \
 	    status=1; \
 	  fi; \
+	fi; \
+	echo "port budget reference moved 20 ps late"; \
+	( export FLAT_REFERENCE_OFFSET=20; \
+	  $(call flat_timing_session,func,ss,$(FLAT_BAD)/late_reference/func_ss,$(FLAT_SDC),$(FLAT_TOP_SPEF),$(FLAT_PART_SPEF)) ); \
+	if tclsh checks/timing/summary.tcl $(FLAT_BAD)/late_reference/summary.txt $(FLAT_BAD)/late_reference/func_ss > /dev/null; then \
+	  echo "  the check passed"; \
+	  status=1; \
+	elif grep -q '^FAIL func_ss: setup WNS -' $(FLAT_BAD)/late_reference/summary.txt; then \
+	  echo "  failed: $$(grep '^FAIL func_ss: setup WNS' $(FLAT_BAD)/late_reference/summary.txt), $$(grep '^reference_clk_core' $(FLAT_BAD)/late_reference/func_ss/result.txt)"; \
+	else \
+	  echo "  failed for another reason: $$(grep '^FAIL' $(FLAT_BAD)/late_reference/summary.txt)"; \
+	  status=1; \
 	fi; \
 	echo "partition side of $(FLAT_DROPPED_NET) left out of the parasitics"; \
 	if ! tclsh checks/timing/drop_net.tcl '$(FLAT_DROPPED_NET)' $(FLAT_PART_SPEF) $(FLAT_BAD)/dropped_net.spef; then \

@@ -303,8 +303,25 @@ set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built $::env(CLOCK_TREE)
 record clock_tree $::clock_tree_built
+
+# The port budgets count from the top's own registers, as in the top's
+# session, where the partitions are macros and stay out of the mean.
+set ::port_reference_skip [lmap instance $partitions {string cat $instance /*}]
+if {[info exists ::env(FLAT_REFERENCE_OFFSET)]} {
+  set ::port_reference_offset $::env(FLAT_REFERENCE_OFFSET)
+  record reference_offset_ps $::port_reference_offset
+}
 if {[catch {source [require $::env(TOP_SDC)]} message]} {
   stop "constraints: $message"
+}
+if {$::clock_tree_built} {
+  if {![array exists ::port_reference_chosen] || ![array size ::port_reference_chosen]} {
+    stop "the constraints chose no port budget reference"
+  }
+  foreach clock [lsort [array names ::port_reference_chosen]] {
+    lassign $::port_reference_chosen($clock) pin arrival mean count
+    record reference_$clock "$pin [format %.1f $arrival] ps, mean [format %.1f $mean] ps over $count registers"
+  }
 }
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -381,6 +398,46 @@ foreach side $sides {
   }
   record crossing_${check}_violations $violations
   record crossing_${check}_tns [format %.1f $total]
+
+  # Worst path across each partition's boundary, and at the ports
+  foreach instance $partitions {
+    set pins {}
+    foreach pin [get_pins $instance/*] {
+      if {[get_property $pin direction] in {input output} && [get_property $pin lib_pin_name] ne "clk"} {
+        lappend pins $pin
+      }
+    }
+    set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      stop "no $check path crosses $instance"
+    }
+    record crossing_${check}_wns_$instance [format %.1f [get_property [lindex $paths 0] slack]]
+    report_checks -through $pins -path_delay $side -group_path_count 1 -sort_by_slack {*}$report_options > $out_dir/crossing_${check}_$instance.rpt
+  }
+  set inputs [get_ports -filter "direction == input"]
+  set outputs [get_ports -filter "direction == output"]
+  report_checks -from $inputs -path_delay $side -group_path_count 5 -sort_by_slack {*}$report_options > $out_dir/inputs_${check}.rpt
+  report_checks -to $outputs -path_delay $side -group_path_count 5 -sort_by_slack {*}$report_options > $out_dir/outputs_${check}.rpt
+}
+
+# ONE REPORT FOR THE SESSION
+set report [open $out_dir/report.txt w]
+puts $report "Flat timing, mode $mode, corner $corner, slack in ps\n"
+close $report
+exec cat $out_dir/result.txt >> $out_dir/report.txt
+foreach side $sides {
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  set parts [list ${check}_worst.rpt crossing_${check}_worst.rpt]
+  foreach instance $partitions {
+    lappend parts crossing_${check}_$instance.rpt
+  }
+  lappend parts inputs_${check}.rpt outputs_${check}.rpt ${check}_violators.rpt
+  foreach part $parts {
+    set report [open $out_dir/report.txt a]
+    puts $report "\n==== [string toupper $check]: [file rootname $part]\n"
+    close $report
+    exec cat $out_dir/$part >> $out_dir/report.txt
+  }
 }
 
 record run_s [expr {[clock seconds] - $start}]
