@@ -113,3 +113,42 @@ later at FF than the global route had priced them, and 231 inputs of
 ``u_part2`` and ``u_part3`` missed hold at FF by up to 8.8 ps (sta). The
 trunk's nets now keep to M6 and M7 through the router's per-net layer
 setting (run 41b).
+
+Results
+-------
+
+Partition, run 41, read by ``make targets`` on sign-off's layout and
+parasitics at SS:
+
+.. code-block:: text
+
+   sfe_part: clk_core source at 0.0 ps, 13458 registers from 219.1 to 243.6 ps, mean 230.6
+   target clock_part: PASS, sfe_part clk_core at SS: skew 24.4 ps (at most 30), insertion 243.6 ps, mean 230.6 (at most 300), over 13458 sinks
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - run 35
+     - run 41
+   * - skew, insertion at SS (sign-off's parasitics)
+     - 29.0 ps, 302.4 ps
+     - 24.4 ps, 243.6 ps
+   * - clock buffers, levels
+     - 1,126, 7
+     - 1,180, 7
+   * - hold buffers put in by the flow
+     - 7,650
+     - 7,299
+   * - sign-off's slack, setup / hold
+     - +23.5 / +3.8 ps
+     - +12.5 / +10.2 ps
+   * - sign-off's power at TT (workload)
+     - 49.88 mW
+     - 50.25 mW, of which 5.67 mW in the clock buffers
+   * - sign-off's drop, VDD / VSS
+     - 0.31% / 0.33%
+     - 0.36% / 0.37%
+
+Run 35's sign-off folder was not kept, so its clock buffers' share of the
+power is not known.

@@ -487,6 +487,46 @@ and macros, taps included, fillers left out.
      - 0
      - 118,465
      - the ECO stage on sign-off's parasitics of run 40, not kept: the router's timer read ``mc_rst_n`` to ``u_dfi_mux.raw_valid[0]`` at -14.2 ps (sta: +8.9, sign-off passes), and the shift-mode hold repair at its 30 ps margin added 2,413 buffers and resized 4,204 cells; the stage now repairs only what sign-off's timing fails, and with sign-off's slack passing it leaves runs 35 and 40 as they are
+   * - 41
+     - sfe_part
+     - final
+     - +13.0 (sta: +14.2)
+     - 0
+     - +20.0 / +12.4 (sta: +20.0 / +12.4)
+     - none
+     - 0
+     - 15,611
+     - SLVT clock buffers up to BUFx16f, leaves of 16: registers 236 to 261 ps after ``clk`` at the tree step, against 296 to 317; hold kept from ``scan_in`` in ``func``, so the views carry its hold arcs (``clock_tree.rst``)
+   * - 41a
+     - sfe_top
+     - final
+     - (sta: -0.0)
+     - (sta: 0)
+     - (sta: +40.1 / -8.8)
+     - none
+     - 0
+     - 117,166
+     - core clock mux at the PHY's pin, trunk to the pairs, SLVT tree with leaves of 16: the trunk's span to the channel routed on default-width M5 in the spine, the upper pair's ``clk`` pins 30 ps later at FF than the global route priced them, 231 inputs of ``u_part2`` and ``u_part3`` short of hold (``clock_tree.rst``)
+   * - 41b
+     - sfe_top
+     - final
+     - +11.2 (sta: +29.3)
+     - 0
+     - +35.1 / -7.0 (sta: +34.4 / -7.2)
+     - none
+     - 0
+     - 117,637
+     - the trunk's nets held to M6 and M7: the span on M7, still about 20 ps over the estimate at FF, 105 inputs of the upper pair short of hold
+   * - 41c
+     - sfe_top
+     - final
+     - +10.7 (sta: +29.3)
+     - 0
+     - +41.4 / +2.5 (sta: +56.1 / +2.2)
+     - none
+     - 0
+     - 117,698
+     - hold repaired once more on the extracted wires after detailed routing (784 buffers, 139 endpoints), only the new cells placed and routed; 23,940 hold buffers in all against 24,848 in run 40
 
 Stage times
 -----------

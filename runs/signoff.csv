@@ -1,18 +1,18 @@
 name,figure,value
 sfe_part,bench_scan_bits_per_cycle,252.6
-sfe_part,cell_area_um2,11351
+sfe_part,cell_area_um2,11313.7
 sfe_part,core_area_um2,23865.1
 sfe_part,die_area_um2,24538.1
-sfe_part,excepted_endpoints,42
-sfe_part,exceptions,5
-sfe_part,hold_slack_ns,0.003832
+sfe_part,excepted_endpoints,28
+sfe_part,exceptions,4
+sfe_part,hold_slack_ns,0.010181
 sfe_part,max_delays_ns,5
 sfe_part,period_ns,0.714
-sfe_part,power_mw,49.875
-sfe_part,setup_slack_ns,0.023484
+sfe_part,power_mw,50.2499
+sfe_part,setup_slack_ns,0.012549
 sfe_part,synth_cells,60881
 sfe_part,timed_endpoints,55261
-sfe_part,wire_length_um,546377
+sfe_part,wire_length_um,548174
 sfe_top,bench_scan_bits_per_cycle,252.6
 sfe_top,cell_area_um2,7779.49
 sfe_top,core_area_um2,123573
