@@ -115,7 +115,10 @@ set clock_trunk_width *2
 set clock_trunk_spacing *2
 set clock_trunk_lower_cells {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set shift_balanced pclk        ;# tree delayed to the core tree's arrival in shift
-set shift_balance_cell BUFx4_ASAP7_75t_L
+# The delay cells take the trees' SLVT flavour, so that both trees scale
+# alike between the corners. With LVT cells, sign-off read the APB tree's
+# hold into the core tree in shift 23 ps worse at FF than at SS (run 41c).
+set shift_balance_cell BUFx4_ASAP7_75t_SL
 set shift_balance_tolerance 15.0   ;# ps
 set shift_balance_most 40
 
@@ -135,6 +138,12 @@ set shift_hold_skip {mc_* res_ready}
 # The flow's extraction reads shift hold at FF about 15 ps better than
 # sign-off's (run 32: +0.9 against -14.4 ps).
 set shift_hold_margin 30       ;# ps
+set eco_shift_hold_margin 8    ;# ps, on sign-off's own parasitics
+# Hold again after detailed routing, on the flow's extracted wires, which
+# read hold at FF 10 ps (run 41c, function mode) to 15 ps (run 32, shift)
+# better than sign-off's
+set routed_hold_margin 12      ;# ps
+set routed_shift_hold_margin 20   ;# ps
 
 # SETUP REPAIR
 # A little in hand at global route: the routed top of run 35 ended at

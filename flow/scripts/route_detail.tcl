@@ -33,10 +33,11 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 # At the top the clock trunk's span from the band to the channel crosses
 # the spine, which has no row for a buffer. The global route priced that
 # wire about 20 ps short at FF (run 41b), so the upper pair's inputs came
-# out of detailed routing short of hold. Hold is repaired once more on the
-# extracted wires, and only the new cells are placed and routed.
+# out of detailed routing short of hold. Where the level sets
+# routed_hold_margin, hold is repaired once more on the extracted wires,
+# in both modes, and only the new cells are placed and routed.
 extract_wires 5_route
-if {[sta::worst_slack -min] < 0} {
+if {[info exists routed_hold_margin]} {
   set block [ord::get_db_block]
   set kept {}
   foreach inst [$block getInsts] {
@@ -45,7 +46,13 @@ if {[sta::worst_slack -min] < 0} {
     }
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin 2
+  free_scan_enable
+  repair_timing -hold -hold_margin $routed_hold_margin
+  if {[info exists shift_hold_repair] && $shift_hold_repair} {
+    set ::shift_hold_margin $routed_shift_hold_margin
+    repair_shift_hold
+  }
+  repair_timing -setup -setup_margin $setup_margin
   set locked {}
   dict for {name master} $kept {
     set inst [$block findInst $name]
