@@ -31,6 +31,18 @@ if {![regexp {"slack":\s*\{\s*"status":\s*"([a-z]+)"} $report_text -> slack_verd
 }
 puts "eco: sign-off's slack check says $slack_verdict"
 
+# Each repair runs only where sign-off's items of its kind fail.
+set failing {}
+foreach {whole check mode corner status} [regexp -all -inline {"name":\s*"(?:output_)?(setup|hold)/(func|shift)/(SS|TT|FF)",\s*"status":\s*"([a-z]+)"} $report_text] {
+  if {$status ne "pass"} {
+    dict set failing $check/$mode 1
+  }
+}
+if {$slack_verdict ne "pass" && ![dict size $failing]} {
+  error "sign-off's slack check fails, but no setup or hold item of it was read"
+}
+puts "eco: failing in sign-off: [dict keys $failing]"
+
 # ECO
 # Only where setup or hold fail: new and resized cells are placed between
 # the fixed ones, and only their nets are routed again.
@@ -46,10 +58,17 @@ if {$slack_verdict ne "pass"} {
     }
   }
   global_route -start_incremental
-  repair_timing -setup
-  repair_timing -hold -hold_margin 4
+  if {[dict exists $failing setup/func] || [dict exists $failing setup/shift]} {
+    repair_timing -setup
+  }
+  if {[dict exists $failing hold/func]} {
+    repair_timing -hold -hold_margin 4
+  }
 
-  if {$shift_repair} {
+  # On sign-off's own parasitics the gap between the flow's extraction and
+  # sign-off's, which the stages' shift margin allows for, is not there.
+  if {$shift_repair && [dict exists $failing hold/shift]} {
+    set ::shift_hold_margin $eco_shift_hold_margin
     repair_shift_hold
     repair_timing -setup
   }
