@@ -4,6 +4,53 @@ Sign-off excerpts
 Short excerpts of the sign-off command's reports behind the figures in the
 README. The partition's whole run is in ``part_signoff.rst``.
 
+Partition, signed off on run 41
+-------------------------------
+
+``signoff run signoff/sfe_part.toml --record -j 6`` on run 41 (the
+SLVT tree, and hold kept from ``scan_in``) took 66 minutes beside the
+top's flow and flat timing, and gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1174 s
+   PASS  power        3 of 3 items passed, 3129 s
+   PASS  ir           2 of 2 items passed, 3358 s
+   PASS  mutants      2 of 2 items passed, 3937 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... die_area_um2=24538 ... power_mw=50.25 period_ns=0.714 setup_slack_ns=0.012549 hold_slack_ns=0.010181 ...
+   SIGNOFF PASS sfe_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The drop is 0.360% on VDD and 0.365% on VSS (at most 0.5), and the
+mutant draw catches 29 of 30 and 16 of 20.
+
+Top, run 41c (not kept)
+-----------------------
+
+The whole run on run 41c was stopped after its slack check had failed,
+with DRC, IR, mutants and levels still to come:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 39 items passed, 979 s
+         fail hold/func/FF: -0.008311 ns (at least 0), u_spine.u_pair1.row_data[95]$_DFFE_PP_/QN to u_part2/row_data[95]; 32 of 17673 endpoints miss, by 0.1357 ns in all
+         fail hold/shift/SS: -0.039884 ns (at least 0), u_apb.held_wdata[0]$_DFFE_PP_/QN to u_apb.access_wdata[0]$_DFFE_PP_/D; 3 of 17732 endpoints miss, by 0.1117 ns in all
+         fail hold/shift/TT: -0.05076 ns (at least 0), ...; 3 of 17732 endpoints miss, by 0.1474 ns in all
+         fail hold/shift/FF: -0.062913 ns (at least 0), ...; 35 of 17732 endpoints miss, by 0.3205 ns in all
+
+Every other check that ran passed (lock, size, structure, design,
+crossings, equiv, rtl, bench, grid, parasitics, electrical, placement,
+corners, coverage, gatesim, lvs, macros, routing, clocks, exceptions,
+constrained, sdc, power). The flow's own timing of the same layout read
+function-mode hold at FF at +2.2 ps, 10.5 ps better than sign-off, and
+never times shift after routing. Flat timing of run 41c (``make
+flat-timing``) gave the same shift misses (-34.4 ps at SS, -58.3 ps at
+FF, three endpoints from ``u_apb.held_wdata`` to ``u_apb.access_wdata``)
+and passed in function mode: setup +15.3 ps at SS, hold +2.2 ps at FF,
+crossings +34.2 ps and +2.2 ps. Run 42 repairs hold after detailed
+routing in both modes with margins for that gap, and gives the APB
+tree's delay cells the core tree's SLVT flavour.
+
 CI at commit 32d65cb
 --------------------
 
