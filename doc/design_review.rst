@@ -397,11 +397,11 @@ expects to fail.
        so up to about 47 ps after the mean arrival that the port budgets
        count from.
      - minor
-     - No change. The buffer is fed from the nearest ungated leaf. Run 41
-       puts ``ctrl_clk`` at 586 ps against a mean of 584 ps at the port
-       registers (SS, placement wires). The integration notes give the
-       figure.
-     - clock tree log of each run
+     - Not fixed. On the routed top of run 42 ``ctrl_clk`` leaves 31.5 ps
+       after the mean at SS. The integration notes give the figure and
+       the share of the controller's budget that it takes. Feeding the
+       buffer from a level above the leaves is open.
+     - ``ctrl_clk`` against the mean in sta on the routed top
    * - 39
      - The top's skew target of 36 ps is not 5% of the 714 ps period
        (35.7 ps), so a tree built to it can fail sign-off's bound on port

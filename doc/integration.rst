@@ -53,9 +53,15 @@ because our outputs are held only to change no earlier than the edge.
   set against the mean register arrival. The top's placement timing run
   times them on the placed top, and sign-off checks that the port
   registers lie within its spread limit of the mean.
-- How far the ``ctrl_clk`` pin sits from the mean arrival is to be measured
-  after the top's clock tree is built, which has not been done yet. It
-  will be recorded with that run.
+- On the routed top of run 42 the ``ctrl_clk`` pin sits 31.5 ps after the
+  mean arrival at the top's registers, at SS on extracted wires (rising
+  edge 536.5 to 617.3 ps early to late from ``ck_ref``, against a mean of
+  545.4 ps over 8,047 registers). Its buffer hangs on an ungated leaf of
+  the tree, so it leaves one stage after the registers of that leaf. Until
+  it is moved up the tree, the controller must take those 31.5 ps from its
+  share: its launch into ``mc_`` and ``res_ready`` comes that much later
+  against our registers, and its capture of our outputs that much later
+  too.
 - In shift mode ``ctrl_clk`` carries ``scan_clk``. The ``mc_`` and ``res_``
   budgets apply only in the functional mode.
 - APB is timed on ``pclk``, asynchronous to ``clk_core``, with 2.5 ns each
