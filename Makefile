@@ -72,7 +72,11 @@ PICTURE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t
 runs/%_place.png: $(BUILD)/%/4_place.odb flow/scripts/picture.py
 	python3 flow/scripts/picture.py $(BUILD)/$*/4_place.def $@ 480 $(PICTURE_LEFS)
 
-pictures: runs/sfe_part_place.png runs/sfe_top_place.png
+pictures: runs/sfe_part_place.png runs/sfe_top_place.png runs/sfe_top_clock.png
+
+runs/sfe_top_clock.png: $(BUILD)/sfe_top/6_final.odb flow/scripts/clock_picture.py
+	python3 flow/scripts/clock_picture.py $(BUILD)/sfe_top/6_final.def $@ 480 $(PHY_LEF) $(PART_VIEWS)/sfe_part.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
 early-part: $(PART_BUILD)/4_place.odb
 	signoff run signoff/sfe_part.toml --early $(PART_BUILD)/4_place.def

@@ -152,3 +152,12 @@ parasitics at SS:
 
 Run 35's sign-off folder was not kept, so its clock buffers' share of the
 power is not known.
+
+.. image:: sfe_top_clock.png
+   :width: 300
+   :alt: clock structure of the routed top, run 42
+
+The routed top of run 42 (``make pictures``): the trunk in red from the
+core clock mux at the PHY's pin up the spine to the two pairs' ``clk``
+pins, the buffered ``scan_clk`` leg from the west edge in orange, and the
+builder's tree buffers as grey dots in the band and the channel.
