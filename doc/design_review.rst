@@ -374,8 +374,8 @@ expects to fail.
        route's estimate at FF (run 41b), so the flow repairs hold again
        on the extracted wires after detailed routing. A buffer site in
        the spine is not made.
-     - run 41c (flow's timing in sta on extracted wires, sign-off's
-       slack check)
+     - run 42: sign-off's slack check passes in both modes at every
+       corner
    * - 36
      - The lower pair's ``clk`` pins arrive about 15 ps before the upper
        pair's, while one set of partition budgets serves both pairs.
@@ -383,7 +383,8 @@ expects to fail.
      - After the tree, the lower pair's buffer takes the size whose
        arrival comes nearest the upper pair's (BUFx4, 1.7 ps apart on
        estimated wires).
-     - run 41: clock tree log, flat timing across each instance
+     - run 42: flat timing across each instance (setup +16.8 to +71.9
+       ps, hold +20.5 ps at FF)
    * - 37
      - In shift, ``scan_clk`` reaches the core clock mux, now at the PHY's
        pin, over about 300 um from the west edge, and the builder does
@@ -391,7 +392,8 @@ expects to fail.
      - serious
      - The leg gets a BUFx16f every 65 um or less, from the mux back to
        the port (four buffers on 208 um).
-     - sign-off's slew check in ``shift``, scan shift simulation
+     - run 42: sign-off's electrical and clocks checks, scan shift
+       simulation
    * - 38
      - ``ctrl_clk`` leaves one buffer stage after the leaf that feeds it,
        so up to about 47 ps after the mean arrival that the port budgets
@@ -412,9 +414,8 @@ expects to fail.
 
 The twelve bench runs pass, both models and all their variants behave as
 stated, and the floorplan check and the top's global route have run on
-the placed design. On run 40 the scan shift simulation passes (cases 10
-and 31), and the top's sign-off passes hold at the fast corner (case 9).
-Flat timing across both levels has run on run 40 (cases 15 and 21):
-every ``row_`` and ``cfg_`` path across the partition edge meets setup
-and hold, and two scan paths from the spine into ``u_part2`` miss hold
-at FF by up to 1.9 ps, which ``signoff/pending`` lists.
+the placed design. On run 42 the scan shift simulation passes (cases 10
+and 31), and the top's sign-off passes hold at the fast corner in both
+modes (case 9). Flat timing across both levels passes on run 42 (cases
+15, 21 and 36): every path across the partition edge meets setup and
+hold, the scan paths into ``u_part2`` among them.

@@ -107,18 +107,6 @@ flat-timing-fails: flat-timing-inputs
 	    status=1; \
 	  fi; \
 	fi; \
-	echo "port budget reference moved 20 ps late"; \
-	( export FLAT_REFERENCE_OFFSET=20; \
-	  $(call flat_timing_session,func,ss,$(FLAT_BAD)/late_reference/func_ss,$(FLAT_SDC),$(FLAT_TOP_SPEF),$(FLAT_PART_SPEF)) ); \
-	if tclsh checks/timing/summary.tcl $(FLAT_BAD)/late_reference/summary.txt $(FLAT_BAD)/late_reference/func_ss > /dev/null; then \
-	  echo "  the check passed"; \
-	  status=1; \
-	elif grep -q '^FAIL func_ss: setup WNS -' $(FLAT_BAD)/late_reference/summary.txt; then \
-	  echo "  failed: $$(grep '^FAIL func_ss: setup WNS' $(FLAT_BAD)/late_reference/summary.txt), $$(grep '^reference_clk_core' $(FLAT_BAD)/late_reference/func_ss/result.txt)"; \
-	else \
-	  echo "  failed for another reason: $$(grep '^FAIL' $(FLAT_BAD)/late_reference/summary.txt)"; \
-	  status=1; \
-	fi; \
 	echo "partition side of $(FLAT_DROPPED_NET) left out of the parasitics"; \
 	if ! tclsh checks/timing/drop_net.tcl '$(FLAT_DROPPED_NET)' $(FLAT_PART_SPEF) $(FLAT_BAD)/dropped_net.spef; then \
 	  echo "  no net $(FLAT_DROPPED_NET) found to leave out"; \

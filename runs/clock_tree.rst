@@ -153,6 +153,52 @@ parasitics at SS:
 Run 35's sign-off folder was not kept, so its clock buffers' share of the
 power is not known.
 
+Top, run 42, read by ``make targets`` on sign-off's layout and parasitics
+at SS (times from the PHY's ``clk_core`` pin):
+
+.. code-block:: text
+
+   sfe_top: clk_core source at 177.7 ps, 8045 registers from 357.2 to 400.6 ps, mean 367.6
+     u_part0/clk at 157.8 ps, view insertion 248.1 ps, flops at 406.0 ps
+     u_part2/clk at 180.4 ps, view insertion 244.5 ps, flops at 424.9 ps
+   target clock_top: FAIL, sfe_top clk_core at SS: skew 67.6 ps (at most 35.7), insertion 424.9 ps, mean 367.6 (at most 500), over 8049 sinks with 4 partitions
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - run 40
+     - run 42
+   * - skew, insertion at SS (sign-off's parasitics)
+     - 73.2 ps, 652.7 ps
+     - 67.6 ps, 424.9 ps
+   * - ``clk`` pins, lower / upper pair
+     - 299.7 / 346.3 ps
+     - 157.8 / 180.4 ps
+   * - hold buffers put in by the flow
+     - 24,848
+     - 27,567 (4,481 of them after detailed routing)
+   * - sign-off's slack
+     - passes
+     - passes, both modes, every corner
+   * - sign-off's port-register skew
+     - 9.7 ps
+     - passes (within 35.7 ps)
+   * - flat timing
+     - -2.8 ps setup, -1.9 ps hold
+     - passes: +10.9 ps setup, +12.4 ps hold at FF
+   * - sign-off's drop, VSS
+     - 0.97%
+     - 1.54% at one clock buffer, fails
+
+Insertion is met, skew is not. The builder balanced the top's registers
+against the partitions on placement estimates: routed and extracted, its
+own tree came about 25 ps earlier than at the tree step (mean 394 ps on
+estimated wires, 368 ps extracted) and the trunk's span to the channel
+about 20 ps later, so the upper pair's registers stand 19 ps after the
+lower pair's, which the pairs' sizing had put level. The next attempt
+balances both on the extracted wires after routing.
+
 .. image:: sfe_top_clock.png
    :width: 300
    :alt: clock structure of the routed top, run 42

@@ -527,6 +527,16 @@ and macros, taps included, fillers left out.
      - 0
      - 117,698
      - hold repaired once more on the extracted wires after detailed routing (784 buffers, 139 endpoints), only the new cells placed and routed; 23,940 hold buffers in all against 24,848 in run 40
+   * - 42
+     - sfe_top
+     - final
+     - +6.1 (sta: +10.9)
+     - 0
+     - +44.9 / +16.6 (sta: +69.7 / +20.5)
+     - none
+     - 0
+     - 118,002
+     - hold repaired after detailed routing in both modes with margins of 12 and 20 ps for the flow's extraction against sign-off's (4,111 and 370 buffers), the APB tree's shift balance in SLVT cells (17 of them); whole sign-off: every check passes but static drop, VSS 1.54% at one clock buffer; flat timing passes in both modes (``clock_tree.rst``, ``signoff_excerpts.rst``)
 
 Stage times
 -----------

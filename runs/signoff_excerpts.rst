@@ -4,6 +4,89 @@ Sign-off excerpts
 Short excerpts of the sign-off command's reports behind the figures in the
 README. The partition's whole run is in ``part_signoff.rst``.
 
+Top, run 42
+-----------
+
+``signoff run signoff/sfe_top.toml --record -j 8`` on run 42 took 83
+minutes beside the flat timing sessions and the CI script, and failed on
+the static drop alone:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 922 s
+   PASS  clocks       13 of 13 items passed, 1846 s
+   FAIL  ir           1 of 2 items passed, 1941 s
+         fail drop/VSS: 1.5403 % (at most 1.5), 10.8 mV at clkbuf_8_1_0_ctrl_clk (151.794, 159.3)
+   PASS  drc          3 of 3 items passed, 4940 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... die_area_um2=1.8091e+05 ... power_mw=323.51 period_ns=0.357 setup_slack_ns=0.012332 hold_slack_ns=0.009479 ...
+   SIGNOFF FAIL sfe_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+VDD passes at 1.419%, at the same buffer. Port-register skew at SS is
+17.3 ps (0 of 987 over 35.7), and the mutant draw catches 29 of 30 and
+19 of 20. The drop stands at one BUFx16f SLVT clock buffer at the end of
+a row in the 6 um of rows between ``u_rbuf0``'s and ``u_rbuf1``'s halos,
+about 5 um from the nearest M5 strap pair; ten nodes there read over
+1.4%, and every other node of the die less (``signoff/pending``).
+
+CI at commit 63135e7
+--------------------
+
+``bash .ci/run`` on a clean clone of 63135e7, with an empty HOME, passed
+in 36 minutes beside the top's sign-off. The flow step rebuilt run 42's
+top exactly:
+
+.. code-block:: text
+
+         sfe_top: WNS 10.9 ps, hold 20.5 ps
+   pass  sfe_top setup and hold slack after routing
+   pass  partition netlist equal to its RTL (build/ci/eqcheck_part.log)
+   pass  top netlist equal to its RTL (build/ci/eqcheck_top.log)
+   19 passed, 0 failed
+   == ci-signoff-top: pass in 1203 s
+   == ci-signoff-part: pass in 819 s
+   6 passed, 0 failed
+
+Flat timing of run 42
+---------------------
+
+``make flat-timing`` on run 42's top and run 41's partition, in sta, two
+sessions at a time beside the top's sign-off, 44 minutes in all:
+
+.. code-block:: text
+
+   level          mode   corner   setup WNS   hold WNS  crossing setup WNS  crossing hold WNS
+   flat-6_final   func   ss            10.9       20.0                16.8               69.8
+   flat-6_final   func   ff               -       12.4                   -               20.5
+   flat-6_final   shift  ss          5053.8       20.0              5053.8               69.8
+   flat-6_final   shift  ff               -       12.4                   -               20.5
+   flat timing: PASS
+
+The port budgets count from the top's own registers there:
+
+.. code-block:: text
+
+   reference_clk_core u_dfi_mux.mc_rddata[285]$_DFF_P_/CLK 545.1 ps, mean 545.1 ps over 8047 registers
+
+Each session's ``report.txt`` gives the worst path across each partition
+(setup at SS from +16.8 ps into ``u_part3`` to +71.9 ps into
+``u_part1``), the port paths and every violating endpoint (none).
+
+With the reference moved late by hand (``FLAT_REFERENCE_OFFSET``, the
+register nearest the mean plus the offset), the function-mode SS session
+followed it but did not fail: the top's registers span only 28 ps after
+the mean, and the worst input port path (``res_ready``) had 30.7 ps.
+
+.. code-block:: text
+
+   offset   reference register          worst input port slack   verdict
+   0        mean + 0.0 ps               +30.7 ps                 pass
+   20 ps    mean + 16.3 ps              +12.7 ps                 pass
+   40 ps    mean + 27.9 ps (the latest)  +1.7 ps                 pass
+
+So on run 42 no late reference makes this check fail. It is seen to fail
+on the other planted faults of ``make flat-timing-fails`` (run 40).
+
 Partition, signed off on run 41
 -------------------------------
 
