@@ -401,26 +401,6 @@ module sfe_tb;
   endtask
 
   // PROGRAM
-  function automatic image_t make_image(int count, int length, logic [3:0] enables);
-    image_t image;
-    image = '0;
-    image[8'h90] = {11'd0, 12'(length - 1), 5'(count), enables};
-    return image;
-  endfunction
-
-  function automatic void set_column(ref image_t image, input int c, input int offset, input int width, input int op,
-                                     input bit projected, input logic [63:0] a, input logic [63:0] b = '0);
-    image[8*c] = {10'd0, projected, 3'(op), 6'(width - 1), 12'(offset)};
-    image[8*c+1] = a[31:0];
-    image[8*c+2] = a[63:32];
-    image[8*c+3] = b[31:0];
-    image[8*c+4] = b[63:32];
-  endfunction
-
-  function automatic void set_literal(ref image_t image, input int term, input int c, input int literal);
-    image[8'h80 + term][2*c +: 2] = 2'(literal);
-  endfunction
-
   // Writes the words that the program uses where they differ from what the
   // engine holds, and the control word last. Words of columns past the count
   // are left as they are. A load that must be refused writes every word.

@@ -45,6 +45,27 @@ package tb_ref_pkg;
     $error("%s", message);
   endfunction
 
+  // PROGRAM IMAGES
+  function automatic image_t make_image(int count, int length, logic [3:0] enables);
+    image_t image;
+    image = '0;
+    image[8'h90] = {11'd0, 12'(length - 1), 5'(count), enables};
+    return image;
+  endfunction
+
+  function automatic void set_column(ref image_t image, input int c, input int offset, input int width, input int op,
+                                     input bit projected, input logic [63:0] a, input logic [63:0] b = '0);
+    image[8*c] = {10'd0, projected, 3'(op), 6'(width - 1), 12'(offset)};
+    image[8*c+1] = a[31:0];
+    image[8*c+2] = a[63:32];
+    image[8*c+3] = b[31:0];
+    image[8*c+4] = b[63:32];
+  endfunction
+
+  function automatic void set_literal(ref image_t image, input int term, input int c, input int literal);
+    image[8'h80 + term][2*c +: 2] = 2'(literal);
+  endfunction
+
   // PROGRAM FIELDS
   function automatic int column_offset(image_t image, int c);
     return int'(image[8*c][11:0]);
@@ -162,19 +183,16 @@ package tb_ref_pkg;
     end
   endfunction
 
-  // Expected packet of one row, with the header's buffer and partition bits at 0.
-  function automatic void expected_packet(image_t image, int desc_id, int sub, int bg, int ba, int row,
-                                          output logic [127:0] words [$], output int corrected, output int uncorrectable);
-    row_bits_t bits;
+  // Packet that a partition sends for one row of corrected bits. Its header
+  // holds only the staging buffer, which the caller fills in.
+  function automatic void filter_row(image_t image, row_bits_t bits, output logic [127:0] words [$]);
     stream_t stream;
     int records;
     int passed;
     int count;
     int length;
     logic [127:0] payload [$];
-    logic [127:0] header;
     logic [127:0] trailer;
-    bits = row_bits(sub, bg, ba, row, corrected, uncorrectable);
     length = record_length(image);
     count = column_count(image);
     records = ROW_BITS / length;
@@ -216,19 +234,29 @@ package tb_ref_pkg;
       end
     end
     if (stream.fill > 0) payload.push_back(stream.current);
-    header = '0;
-    header[11:4] = 8'(desc_id);
-    header[12] = sub[0];
-    header[17:13] = {bg[2:0], ba[1:0]};
-    header[33:18] = 16'(row);
     trailer = '0;
     trailer[15:0] = 16'(records);
     trailer[31:16] = 16'(passed);
     trailer[55:32] = 24'(stream.length);
     words.delete();
-    words.push_back(header);
+    words.push_back('0);
     foreach (payload[i]) words.push_back(payload[i]);
     words.push_back(trailer);
+  endfunction
+
+  // Expected packet of one row, with the header's buffer and partition bits at 0.
+  function automatic void expected_packet(image_t image, int desc_id, int sub, int bg, int ba, int row,
+                                          output logic [127:0] words [$], output int corrected, output int uncorrectable);
+    row_bits_t bits;
+    logic [127:0] header;
+    bits = row_bits(sub, bg, ba, row, corrected, uncorrectable);
+    filter_row(image, bits, words);
+    header = '0;
+    header[11:4] = 8'(desc_id);
+    header[12] = sub[0];
+    header[17:13] = {bg[2:0], ba[1:0]};
+    header[33:18] = 16'(row);
+    words[0] = header;
   endfunction
 
   // SCOREBOARD
