@@ -221,8 +221,16 @@ be written only after the top has seen its ``row_free`` pulse, or after
 reset, when both buffers are free. Words of a row may arrive in any order
 and with gaps. The word with ``row_last`` set is written like the others,
 and it must be the row's last word to arrive. The filter then reads the
-buffer from word 0 to word 255. Rows are filtered in the order in which
-their ``row_last`` words arrived.
+buffer from word 0 to word 255, so a word that the row did not write is
+read with the buffer's earlier content, which resets and test mode leave as
+it was. Rows are filtered in the order in which their ``row_last`` words
+arrived.
+
+While ``out_ready`` is low the partition goes on filtering into its result
+buffer and stalls only once that is full. Starting with no packet held, it
+completes the next rows with their ``row_free`` pulses, at least up to five
+of them and as far as their packets hold 256 words in all. Packets then
+leave whole and in order once ``out_ready`` rises.
 
 Clocks and modes
 ----------------

@@ -17,6 +17,17 @@ lef = "views/ddr5_phy.lef"
 model = ["tb/ddr5_phy_model.sv"]
 lib = { slow = "views/ddr5_phy_ss.lib", typical = "views/ddr5_phy_tt.lib", fast = "views/ddr5_phy_ff.lib" }
 
+# PARTITION BENCH
+# The partition at its own ports, where out_ready can stay low while rows keep
+# coming, so that trailers wait in u_result. The top's bench cannot do this,
+# because the top gives a partition no new row until its last packet's header
+# has reached the merge.
+[[extra_bench]]
+top = "sfe_part_tb"
+files = ["tb/tb_phy_pkg.sv", "tb/tb_ref_pkg.sv", "tb/sfe_part_tb.sv"]
+plusargs = ["+test=overflow", "+test=stalls", "+test=test_mode"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfe_part.sdc"]

@@ -1,0 +1,558 @@
+// Self-checking testbench of one filter partition at its own ports.
+module sfe_part_tb;
+
+  import tb_ref_pkg::*;
+
+  // PORTS
+  logic         clk;
+  logic         rst_n;
+  logic         scan_en;
+  logic         test_mode;
+  logic [13:0]  scan_in;
+  wire  [13:0]  scan_out;
+  logic         row_valid;
+  logic         row_buf;
+  logic [7:0]   row_addr;
+  logic         row_last;
+  logic [127:0] row_data;
+  wire  [1:0]   row_free;
+  logic         cfg_valid;
+  logic [9:0]   cfg_addr;
+  logic [31:0]  cfg_wdata;
+  wire          out_valid;
+  wire          out_last;
+  wire  [127:0] out_data;
+  logic         out_ready;
+
+  // DESIGN
+  sfe_part dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .row_valid (row_valid),
+    .row_buf   (row_buf),
+    .row_addr  (row_addr),
+    .row_last  (row_last),
+    .row_data  (row_data),
+    .row_free  (row_free),
+    .cfg_valid (cfg_valid),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .out_valid (out_valid),
+    .out_last  (out_last),
+    .out_data  (out_data),
+    .out_ready (out_ready)
+  );
+
+  // BENCH STATE
+  string   test_name;
+  int      seed;
+  realtime period;
+  longint  cycle;
+  longint  watchdog_cycles;
+  bit      checks_on;
+  image_t  program_image;     // program as the partition holds it
+  int      next_row;          // source of row contents
+
+  // Each buffer as the bench has written it. A word keeps its value through
+  // resets and test mode, as the memory does.
+  row_bits_t buffer_bits [2];
+  bit        buffer_free [2];
+
+  // Filter order: buffers whose row_free is due, and the expected packets.
+  int           free_due [$];
+  int           packet_length [$];
+  logic [127:0] packet_words [$];
+  logic [127:0] received [$];
+
+  int      rows_queued;
+  int      rows_freed;
+  int      packets_seen;
+  longint  words_out;
+  longint  last_event;        // cycle of the last row_free or word taken
+
+  // CLOCK
+  initial begin
+    realtime high;
+    if (!$value$plusargs("period_ns=%f", period)) period = 0.714;
+    // Half periods of whole picoseconds that add up to the period exactly.
+    high = $floor(period * 500.0) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #((period - high) * 1ns);
+      clk = 1'b1;
+      #(high * 1ns);
+      clk = 1'b0;
+    end
+  end
+
+  // ROW PORT
+  // One entry a cycle: {valid, buffer, address, last, data}.
+  logic [138:0] port_queue [$];
+
+  always @(negedge clk) begin
+    if (port_queue.size() > 0) begin
+      {row_valid, row_buf, row_addr, row_last, row_data} = port_queue.pop_front();
+    end else begin
+      row_valid = 1'b0;
+    end
+  end
+
+  // RESULT PORT
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_BURSTS = 3;
+
+  int ready_mode;
+  int ready_percent;
+  int burst_on;
+  int burst_off;
+  int burst_count;
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      READY_ALWAYS: out_ready = 1'b1;
+      READY_RANDOM: out_ready = $urandom_range(99) < ready_percent;
+      READY_BURSTS: begin
+        burst_count = (burst_count + 1) % (burst_on + burst_off);
+        out_ready = burst_count < burst_on;
+      end
+      default: out_ready = 1'b0;
+    endcase
+  end
+
+  // MONITOR
+  always @(posedge clk) begin
+    cycle++;
+    if (checks_on) begin
+      if ($isunknown({out_valid, row_free})) begin
+        fail($sformatf("bench at %0t: out_valid %b row_free %b unknown", $realtime, out_valid, row_free));
+      end else begin
+        if (row_free != 2'b00) take_row_free();
+        if (out_valid && out_ready === 1'b1) begin
+          if ($isunknown(out_last)) fail($sformatf("bench at %0t: out_last unknown", $realtime));
+          received.push_back(out_data);
+          words_out++;
+          last_event = cycle;
+          if (out_last) take_packet();
+        end
+      end
+    end
+  end
+
+  function automatic void take_row_free();
+    int buffer;
+    last_event = cycle;
+    buffer = row_free[1] ? 1 : 0;
+    if (row_free == 2'b11) begin
+      fail($sformatf("bench at %0t: row_free %b names both buffers", $realtime, row_free));
+    end else if (free_due.size() == 0) begin
+      fail($sformatf("bench at %0t: row_free[%0d] with no row in the filter", $realtime, buffer));
+    end else if (free_due[0] != buffer) begin
+      fail($sformatf("bench at %0t: row_free[%0d], the row of buffer %0d is first", $realtime, buffer, free_due[0]));
+    end else begin
+      void'(free_due.pop_front());
+      buffer_free[buffer] = 1'b1;
+      rows_freed++;
+    end
+  endfunction
+
+  function automatic void take_packet();
+    int length;
+    packets_seen++;
+    if (packet_length.size() == 0) begin
+      fail($sformatf("bench at %0t: packet of %0d words with no row sent", $realtime, received.size()));
+      received.delete();
+      return;
+    end
+    length = packet_length.pop_front();
+    if (received.size() != length) begin
+      fail($sformatf("bench at %0t: packet %0d has %0d words, expected %0d", $realtime, packets_seen, received.size(), length));
+    end else begin
+      foreach (received[i]) begin
+        if (received[i] !== packet_words[i]) begin
+          fail($sformatf("bench at %0t: packet %0d word %0d of %0d\n    got      %032h\n    expected %032h", $realtime,
+                         packets_seen, i, length, received[i], packet_words[i]));
+          break;
+        end
+      end
+    end
+    repeat (length) void'(packet_words.pop_front());
+    received.delete();
+  endfunction
+
+  // RESET
+  // Held for 32 cycles, as the top's core reset. Rows and packets in flight
+  // are lost, both buffers are free and the program is cleared.
+  task automatic reset_partition();
+    @(negedge clk);
+    rst_n = 1'b0;
+    checks_on = 1'b0;
+    port_queue.delete();
+    cfg_valid = 1'b0;
+    repeat (32) @(negedge clk);
+    rst_n = 1'b1;
+    free_due.delete();
+    packet_length.delete();
+    packet_words.delete();
+    received.delete();
+    buffer_free[0] = 1'b1;
+    buffer_free[1] = 1'b1;
+    program_image = '0;
+    repeat (2) @(negedge clk);
+    checks_on = 1'b1;
+  endtask
+
+  // PROGRAM
+  // Written only while no row is in the partition, with the control word last.
+  task automatic load_program(image_t image);
+    int count;
+    if (!program_valid(image)) fail("bench: program is not valid");
+    count = column_count(image);
+    for (int c = 0; c < count; c++) begin
+      for (int k = 0; k < 5; k++) write_word(10'(8 * c + k), image[8*c+k]);
+    end
+    for (int t = 0; t < 4; t++) write_word(10'(8'h80 + t), image[8'h80 + t]);
+    write_word(10'h090, image[8'h90]);
+    @(negedge clk);
+    cfg_valid = 1'b0;
+    program_image = image;
+  endtask
+
+  task automatic write_word(logic [9:0] address, logic [31:0] data);
+    @(negedge clk);
+    cfg_valid = 1'b1;
+    cfg_addr = address;
+    cfg_wdata = data;
+  endtask
+
+  // Few records and a narrow projection: packets of three to five words.
+  function automatic image_t short_program();
+    image_t image;
+    image = make_image(2, 4096, 4'b0001);
+    set_column(image, 0, 8 * $urandom_range(100), 16, 2, 1'b1, 64'h8000);
+    set_column(image, 1, 2000 + $urandom_range(1000), 40, 3, 1'b1, 64'h0);
+    set_literal(image, 0, 0, 1);
+    return image;
+  endfunction
+
+  // Half of 64 records pass with a 32-bit field: about eleven words.
+  function automatic image_t middle_program();
+    image_t image;
+    image = make_image(1, 512, 4'b0001);
+    set_column(image, 0, $urandom_range(400), 32, 2, 1'b1, 64'h8000_0000);
+    set_literal(image, 0, 0, 1);
+    return image;
+  endfunction
+
+  // Every record passes with all of its 64 bits: 262 words.
+  function automatic image_t full_program();
+    image_t image;
+    image = make_image(1, 64, 4'b0001);
+    set_column(image, 0, 0, 64, 3, 1'b1, 64'h0);
+    set_literal(image, 0, 0, 1);
+    return image;
+  endfunction
+
+  // Two or three columns of random place, width and operation.
+  function automatic image_t random_program();
+    image_t image;
+    int length;
+    int count;
+    int column_end;
+    length = 8 * $urandom_range(8, 256);
+    count = $urandom_range(2, 3);
+    image = make_image(count, length, 4'($urandom_range(1, 15)));
+    column_end = 0;
+    for (int c = 0; c < count; c++) begin
+      int width;
+      int limit;
+      limit = column_end + 1 + $urandom_range(length - column_end - count + c);
+      width = $urandom_range(1, limit - column_end < 64 ? limit - column_end : 64);
+      column_end = limit;
+      set_column(image, c, limit - width, width, $urandom_range(5), 1'($urandom_range(1)),
+                 {$urandom(), $urandom()} >> (64 - width + 1), {$urandom(), $urandom()} >> (64 - width));
+      for (int t = 0; t < 4; t++) set_literal(image, t, c, $urandom_range(3));
+    end
+    if (!program_valid(image)) image = middle_program();
+    return image;
+  endfunction
+
+  // ROWS
+  function automatic row_bits_t new_row();
+    int corrected;
+    int uncorrectable;
+    next_row++;
+    return row_bits(next_row % 2, next_row % 8, next_row % 4, 16'h3000 + next_row, corrected, uncorrectable);
+  endfunction
+
+  // Words of a row in random order with the row_last word last. Words that
+  // are left out keep the buffer's earlier content.
+  function automatic void row_words(int buffer, row_bits_t bits, int words, int gap_percent, ref logic [138:0] entries [$]);
+    int order [$];
+    for (int w = 0; w < 256; w++) order.push_back(w);
+    order.shuffle();
+    entries.delete();
+    for (int i = 0; i < words; i++) begin
+      while ($urandom_range(99) < gap_percent) entries.push_back('0);
+      entries.push_back({1'b1, 1'(buffer), 8'(order[i]), i == words - 1, bits[128*order[i] +: 128]});
+      buffer_bits[buffer][128*order[i] +: 128] = bits[128*order[i] +: 128];
+    end
+  endfunction
+
+  function automatic void expect_row(int buffer);
+    logic [127:0] words [$];
+    filter_row(program_image, buffer_bits[buffer], words);
+    words[0][0] = 1'(buffer);
+    free_due.push_back(buffer);
+    packet_length.push_back(words.size());
+    foreach (words[i]) packet_words.push_back(words[i]);
+    rows_queued++;
+  endfunction
+
+  // Queues one row for a free buffer, or two rows whose words interleave when
+  // both buffers are free.
+  function automatic int queue_rows(int most, int gap_percent, int words = 256);
+    logic [138:0] first [$];
+    logic [138:0] second [$];
+    if (buffer_free[0] && buffer_free[1] && most > 1 && $urandom_range(1)) begin
+      buffer_free[0] = 1'b0;
+      buffer_free[1] = 1'b0;
+      row_words(0, new_row(), words, gap_percent, first);
+      row_words(1, new_row(), words, gap_percent, second);
+      while (first.size() > 0 || second.size() > 0) begin
+        if (second.size() == 0 || (first.size() > 0 && $urandom_range(1))) begin
+          if (first.size() == 1) expect_row(0);
+          port_queue.push_back(first.pop_front());
+        end else begin
+          if (second.size() == 1) expect_row(1);
+          port_queue.push_back(second.pop_front());
+        end
+      end
+      return 2;
+    end
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (buffer_free[buffer]) begin
+        buffer_free[buffer] = 1'b0;
+        row_words(buffer, new_row(), words, gap_percent, first);
+        foreach (first[i]) port_queue.push_back(first[i]);
+        expect_row(buffer);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Sends rows as buffers come free.
+  task automatic feed(int rows, int gap_percent);
+    int sent;
+    sent = 0;
+    while (sent < rows) begin
+      while (!buffer_free[0] && !buffer_free[1]) @(posedge clk);
+      sent += queue_rows(rows - sent, gap_percent);
+    end
+  endtask
+
+  // WAITS
+  task automatic wait_quiet(int cycles);
+    while (port_queue.size() > 0 || cycle - last_event < cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_drained();
+    while (port_queue.size() > 0 || free_due.size() > 0 || packet_length.size() > 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+  endtask
+
+  // RUNS
+  // out_ready held low while rows keep coming: the partition fills its
+  // overflow buffer and stalls, and every packet leaves whole and in order
+  // once out_ready rises. From an empty output it must free at least the first
+  // five rows whose packets hold 256 words or fewer in all.
+  bit feeding;
+
+  task automatic run_overflow();
+    image_t programs [4];
+    int rows [4] = '{14, 10, 5, 14};
+    programs[0] = short_program();
+    programs[1] = middle_program();
+    programs[2] = full_program();
+    programs[3] = short_program();
+    foreach (programs[p]) begin
+      int freed_before;
+      int bound;
+      int total;
+      load_program(programs[p]);
+      ready_mode = READY_LOW;
+      freed_before = rows_freed;
+      last_event = cycle;
+      feeding = 1'b1;
+      fork
+        begin
+          feed(rows[p], (p == 3) ? 40 : 5);
+          feeding = 1'b0;
+        end
+      join_none
+      wait_quiet(1500);
+
+      // rows freed while out_ready was low
+      bound = 0;
+      total = 0;
+      while (bound < 5 && bound < packet_length.size() && total + packet_length[bound] <= 256) begin
+        total += packet_length[bound];
+        bound++;
+      end
+      $display("bench: program %0d, %0d rows freed with out_ready low, at least %0d due (%0d words)", p,
+               rows_freed - freed_before, bound, total);
+      if (rows_freed - freed_before < bound) begin
+        fail($sformatf("bench: %0d rows freed with out_ready low, expected at least %0d", rows_freed - freed_before, bound));
+      end
+
+      // long stalls while the rest arrives
+      burst_on = 1 + $urandom_range(60);
+      burst_off = 200 + $urandom_range(400);
+      burst_count = 0;
+      ready_mode = READY_BURSTS;
+      while (feeding) @(posedge clk);
+      wait_drained();
+      ready_mode = READY_ALWAYS;
+    end
+  endtask
+
+  // Random stalls of every length, rows that interleave and arrive with gaps,
+  // and random programs.
+  task automatic run_stalls();
+    for (int p = 0; p < 6; p++) begin
+      load_program((p == 0) ? full_program() : random_program());
+      case (p % 3)
+        0: begin
+          ready_percent = 20 + $urandom_range(60);
+          ready_mode = READY_RANDOM;
+        end
+        1: begin
+          burst_on = 1 + $urandom_range(20);
+          burst_off = 1 + $urandom_range(80);
+          burst_count = 0;
+          ready_mode = READY_BURSTS;
+        end
+        default: ready_mode = READY_ALWAYS;
+      endcase
+      feed(3 + $urandom_range(3), $urandom_range(50));
+      wait_drained();
+      ready_mode = READY_ALWAYS;
+    end
+  endtask
+
+  // Shift mode with the row port toggling: the staging memories must keep
+  // their words, which rows that write only a few words then show.
+  task automatic run_test_mode();
+    load_program(middle_program());
+    ready_mode = READY_ALWAYS;
+    feed(2, 0);
+    wait_drained();
+
+    // shift, with every port toggling
+    @(negedge clk);
+    checks_on = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    ready_percent = 50;
+    ready_mode = READY_RANDOM;
+    for (int i = 0; i < 600; i++) begin
+      port_queue.push_back({1'b1, 1'($urandom_range(1)), 8'($urandom_range(255)), 1'b0, {$urandom(), $urandom(), $urandom(), $urandom()}});
+    end
+    while (port_queue.size() > 0) begin
+      @(negedge clk);
+      cfg_valid = 1'($urandom_range(1));
+      cfg_addr = 10'($urandom());
+      cfg_wdata = $urandom();
+      scan_in = 14'($urandom());
+    end
+    @(negedge clk);
+    cfg_valid = 1'b0;
+    scan_in = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    ready_mode = READY_ALWAYS;
+    reset_partition();
+
+    // rows that write a few words over each buffer's content from before the shift
+    load_program(middle_program());
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      logic [138:0] entries [$];
+      buffer_free[buffer] = 1'b0;
+      row_words(buffer, new_row(), 1 + 2 * buffer, 10, entries);
+      foreach (entries[i]) port_queue.push_back(entries[i]);
+      expect_row(buffer);
+    end
+    wait_drained();
+
+    // and whole rows again
+    load_program(random_program());
+    feed(3, 10);
+    wait_drained();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint start;
+    forever begin
+      start = cycle;
+      #(1000.0 * 1ns);
+      if (cycle == start || cycle > watchdog_cycles) begin
+        fail($sformatf("bench: watchdog after %0d cycles of run %s, %0d rows freed, %0d packets", cycle, test_name,
+                       rows_freed, packets_seen));
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $finish;
+      end
+    end
+  end
+
+  // TOP SEQUENCE
+  initial begin
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cfg_valid = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    checks_on = 1'b0;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 50;
+    burst_on = 1;
+    burst_off = 1;
+    burst_count = 0;
+    cycle = 0;
+    next_row = 0;
+    rows_queued = 0;
+    rows_freed = 0;
+    packets_seen = 0;
+    words_out = 0;
+    last_event = 0;
+    clear_scoreboard();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "overflow";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    watchdog_cycles = 60000;
+    reset_partition();
+    case (test_name)
+      "overflow": run_overflow();
+      "stalls": run_stalls();
+      "test_mode": run_test_mode();
+      default: fail($sformatf("bench: no run named %s", test_name));
+    endcase
+    if (free_due.size() != 0 || packet_length.size() != 0) begin
+      fail($sformatf("bench: %0d rows not freed and %0d packets not seen", free_due.size(), packet_length.size()));
+    end
+    $display("bench: %0d rows, %0d freed, %0d packets, %0d words out, %0d cycles", rows_queued, rows_freed, packets_seen,
+             words_out, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
