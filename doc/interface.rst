@@ -245,6 +245,19 @@ pulse to the DRAM. While the chains shift, ``rst_n`` and
 ``presetn`` must be held high, because the reset synchronizers are
 bypassed in test mode and a reset would clear the chains' registers.
 
+Shift defines no register function. Every register can hold chain data,
+so no port carries a defined value other than ``ctrl_clk``, the held DFI
+pins above and the timing of the APB outputs, which change only at rising
+edges of ``scan_clk``. After a shift all three resets are applied before
+function mode is used again. Until ``mc_rst_n`` has acted, the PHY's
+command pins can carry chain data, so the DRAM is initialized again after
+a scan test.
+
+While ``test_mode`` is 1 the partitions never enable their staging and
+result memories, whatever the registers in front of them hold, so a shift
+neither writes nor reads them. No reset clears them either, and a staging
+buffer keeps the words that it held before the scan test.
+
 In function mode each ``scan_out`` port shows the last register of its chain,
 which may hold no reset value, so it can be unknown after reset and carries
 no meaning outside shift.

@@ -282,7 +282,10 @@ module ddr5_phy (
     if (!checks_on) begin
       clear_state();
     end else if (shift_mode) begin
-      if (sampled.cs_n !== 4'b1111) violation($sformatf("cycle %0d (%0t): chip select %b at the PHY in test mode", now, $realtime, sampled.cs_n));
+      if (sampled.cs_n !== 4'b1111 || sampled.wrdata_en !== 4'b0000 || sampled.reset_n !== 1'b1) begin
+        violation($sformatf("cycle %0d (%0t): chip select %b, write data enable %b, DRAM reset %b at the PHY in test mode", now,
+                            $realtime, sampled.cs_n, sampled.wrdata_en, sampled.reset_n));
+      end
     end else begin
       command(0, dfi_address_a_p0, dfi_address_a_p1, dfi_cs_n_a_p0, dfi_cs_n_a_p1);
       command(1, dfi_address_b_p0, dfi_address_b_p1, dfi_cs_n_b_p0, dfi_cs_n_b_p1);

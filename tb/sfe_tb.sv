@@ -203,13 +203,23 @@ module sfe_tb;
     end
   end
 
-  initial begin
-    scan_clk = 1'b0;
-    forever begin
-      #(5.0 * 1ns);
-      scan_clk = ~scan_clk;
-    end
-  end
+  // scan_clk runs only in the run that starts it, so that the other runs spend
+  // no simulator time steps on it. It rises at 5 ns and then every 10 ns.
+  initial scan_clk = 1'b0;
+
+  task automatic start_scan_clock();
+    fork
+      begin
+        #((10.0 - scan_phase()) * 1ns);
+        forever begin
+          #(5.0 * 1ns);
+          scan_clk = 1'b1;
+          #(5.0 * 1ns);
+          scan_clk = 1'b0;
+        end
+      end
+    join_none
+  endtask
 
   // APB MONITOR
   // The reset reaches the APB registers through the synchronizer's two
@@ -620,9 +630,9 @@ module sfe_tb;
     end
   end
 
-  task automatic apb_access_scan(input bit write, input logic [11:0] address, input logic [31:0] wdata, output logic [31:0] rdata,
-                                 output bit error);
-    int waits;
+  // Drives an access on scan_clk for a few cycles. Shift mode defines no
+  // register function, so only the timing of the outputs is judged.
+  task automatic apb_access_scan(input bit write, input logic [11:0] address, input logic [31:0] wdata);
     @(posedge scan_clk);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
@@ -631,34 +641,47 @@ module sfe_tb;
     apb_pwdata <= wdata;
     @(posedge scan_clk);
     apb_penable <= 1'b1;
-    waits = 0;
-    forever begin
-      @(posedge scan_clk);
-      if (apb_pready === 1'b1) break;
-      waits++;
-      if (waits > 100) begin
-        fail($sformatf("APB at %0t: access to %h on scan_clk never ends", $realtime, address));
-        break;
-      end
-    end
-    rdata = apb_prdata;
-    error = apb_pslverr;
+    repeat (8) @(posedge scan_clk);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
   endtask
 
-  // Switches while every clock is low, so that neither clock mux makes a short pulse.
+  // Shift mode is entered and left while every clock is low, so that neither
+  // clock mux makes a short pulse. In shift every register may hold chain data,
+  // so outputs other than the clocks, the DFI gating and the APB timing are not
+  // judged. The bench waits on no ck_ref edge, because a wait on that clock in
+  // this process makes the simulator evaluate the design at each of its edges.
+  realtime test_mode_start;   // a falling edge of clk_core
+
   task automatic enter_test_mode();
     forever begin
       @(negedge ctrl_clk);
       if (scan_clk === 1'b0 && pclk === 1'b0) break;
     end
+    test_mode_start = $realtime;
+    check_outputs = 1'b0;
     test_mode = 1'b1;
+    scan_en = 1'b1;
     tb_phy_pkg::shift_mode = 1'b1;
     @(posedge scan_clk);
     scan_rises = 0;
     ctrl_rises = 0;
     shift_checks = 1'b1;
+  endtask
+
+  // clk_core, now hidden behind the clock mux, is low in the first half of
+  // each of its 714 ps periods counted from the switch into test mode.
+  task automatic leave_test_mode();
+    longint offset;
+    shift_checks = 1'b0;
+    forever begin
+      #(0.05 * 1ns);
+      offset = longint'(($realtime - test_mode_start) * 1000.0) % 714;
+      if (offset > 50 && offset < 300 && scan_clk === 1'b0 && pclk === 1'b0) break;
+    end
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    tb_phy_pkg::shift_mode = 1'b0;
   endtask
 
   // Common start of every run.

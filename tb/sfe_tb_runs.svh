@@ -437,22 +437,17 @@
     if (grants < 1 || releases < 1) fail("bench: no hand-over during the pass-through run");
   endtask
 
-  // Test mode: the core, ctrl_clk and the APB logic run on scan_clk, and the
-  // controller's commands never reach the DRAM.
+  // Shift mode: the core, ctrl_clk and the APB logic run on scan_clk, and the
+  // controller's commands, write strobes and DRAM resets never reach the PHY.
+  // Every reset follows, and the pass-through works again after it.
   task automatic run_test_mode();
-    logic [31:0] data;
-    bit error;
     longint commands;
+    start_scan_clock();
     enter_test_mode();
     traffic = 1'b1;
-    apb_access_scan(1'b0, ID, 32'h0, data, error);
-    if (error !== 1'b0 || data !== {24'h5FE000, 8'(lanes)}) fail($sformatf("APB at %0t: ID reads %h pslverr %b in test mode", $realtime, data, error));
-    apb_access_scan(1'b1, T_RRD_S, 32'd5, data, error);
-    if (error !== 1'b0) fail($sformatf("APB at %0t: write in test mode gives pslverr", $realtime));
-    apb_access_scan(1'b0, T_RRD_S, 32'h0, data, error);
-    if (error !== 1'b0 || data[9:0] !== 10'd5) fail($sformatf("APB at %0t: T_RRD_S reads %h pslverr %b in test mode", $realtime, data, error));
-    apb_access_scan(1'b0, 12'h018, 32'h0, data, error);
-    if (error !== 1'b0 || data !== 32'h0) fail($sformatf("APB at %0t: reserved word reads %h pslverr %b in test mode", $realtime, data, error));
+    apb_access_scan(1'b0, ID, 32'h0);
+    apb_access_scan(1'b1, T_RRD_S, 32'd5);
+    apb_access_scan(1'b0, T_RRD_S, 32'h0);
     commands = shift_commands;
     repeat (80) @(posedge scan_clk);
     traffic = 1'b0;
@@ -460,6 +455,16 @@
     if (shift_commands == commands) fail("bench: the controller drove no command in test mode");
     if (ctrl_rises != scan_rises || scan_rises < 80) fail($sformatf("bench: %0d ctrl_clk and %0d scan_clk rising edges in test mode", ctrl_rises, scan_rises));
     $display("bench: test mode, %0d scan_clk cycles, %0d commands held off the DRAM", scan_rises, shift_commands);
+    leave_test_mode();
+
+    power_on();
+    first_access_after_reset("test mode");
+    controller_reset_wait();
+    commands = passthrough_commands;
+    traffic = 1'b1;
+    core_cycles(200);
+    traffic = 1'b0;
+    if (passthrough_commands - commands < 150) fail($sformatf("bench: only %0d pass-through cycles compared after test mode", passthrough_commands - commands));
   endtask
 
   // HAND-OVER

@@ -338,7 +338,8 @@ module tb_controller (
     bench_cycle = cycle;
     driving_reset = 1'b0;
     edge_time[cycle] = now;
-    req = mc_scan_req;
+    // In shift the request carries chain data, so the controller keeps the DFI.
+    req = tb_phy_pkg::shift_mode ? 1'b0 : mc_scan_req;
     rddata = {mc_dfi_rddata_b_p1, mc_dfi_rddata_b_p0, mc_dfi_rddata_a_p1, mc_dfi_rddata_a_p0};
     valid = {mc_dfi_rddata_valid_b_p1, mc_dfi_rddata_valid_b_p0, mc_dfi_rddata_valid_a_p1, mc_dfi_rddata_valid_a_p0};
 
