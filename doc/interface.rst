@@ -669,6 +669,11 @@ with bit 0 set and all others 0, and the top fills in the rest.
 
 On ``res_``, each lane carries whole packets, one after another, from one
 partition at a time, and each lane carries at most 128 bits a cycle. A
-scan whose results exceed that rate fills the overflow buffers and then
-slows the scan. The workload's program keeps the payload below 128 bits a
-cycle for each lane.
+lane stays with its packet until the last word, so a packet that its
+partition is still filtering leaves at that filter's rate. At full
+selectivity the bench measured 90.2 bits a cycle in each lane over its
+packets (``FIGURE result_bits_per_lane_cycle``): 127 bits a cycle for a
+packet held in ``u_result`` and 65 for one cut through from its filter. A
+scan whose results exceed what the lanes carry fills the overflow buffers
+and then slows the scan. The workload's program keeps the payload below
+128 bits a cycle for each lane.

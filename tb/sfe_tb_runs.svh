@@ -66,6 +66,10 @@
   task automatic run_full_select();
     image_t image;
     descriptor_t d;
+    int words;
+    int cycles;
+    int phase_start [2];
+    longint start;
     watchdog_cycles = 30000;
     start_run();
     set_grant_delay(8);
@@ -73,18 +77,43 @@
     set_column(image, 0, 0, 64, 3, 1'b1, 64'h0);
     set_literal(image, 0, 0, 1);
     load_program(image);
-    ready_mode = READY_LOW;
-    d = make_descriptor(5'b00000, 5'b00101, 5'b01010, 5'b01111, 4, 16'h0300, 2, 3);
+
+    // Result rate with res_ready high throughout: four packets of 262 words
+    // meet two lanes, so two of them wait in u_result and drain from it.
+    ready_mode = READY_ALWAYS;
+    clear_rate();
+    rate_on = 1'b1;
+    d = make_descriptor(5'b00000, 5'b00101, 5'b01010, 5'b01111, 4, 16'h0300, 1, 3);
     push_descriptor(d);
+    start = bench_cycle;
+    wait_scan_done(12000);
+    rate_on = 1'b0;
+    $display("bench: 8 rows of full selectivity done %0d cycles after the push", bench_cycle - start);
+    words = 0;
+    cycles = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      words += int'(rate_words[lane]);
+      cycles += int'(rate_cycles[lane]);
+      $display("bench: lane %0d, %0d packets, %0d words in %0d cycles from first to last word, slowest packet %0d cycles",
+               lane, rate_packets[lane], rate_words[lane], rate_cycles[lane], rate_slowest[lane]);
+    end
+    $display("FIGURE result_bits_per_lane_cycle %0.1f", (cycles > 0) ? 128.0 * real'(words) / real'(cycles) : 0.0);
+
     // every partition, u_result and both u_rbuf fill while res_ready stays low
+    phase_start[0] = lane_packets[0];
+    phase_start[1] = lane_packets[1];
+    ready_mode = READY_LOW;
+    d = make_descriptor(5'b00000, 5'b00101, 5'b01010, 5'b01111, 4, 16'h0301, 1, 3);
+    push_descriptor(d);
     core_cycles(3000);
-    if (lane_packets[0] + lane_packets[1] != 0) fail("bench: packets complete while res_ready was low");
+    if (lane_packets[0] + lane_packets[1] != phase_start[0] + phase_start[1]) fail("bench: packets complete while res_ready was low");
     burst_on = 300;
     burst_off = 100;
     ready_mode = READY_BURSTS;
     wait_scan_done(25000);
-    if (lane_packets[0] == 0 || lane_packets[1] == 0) begin
-      fail($sformatf("bench: full selectivity used one lane only, %0d and %0d packets", lane_packets[0], lane_packets[1]));
+    if (lane_packets[0] == phase_start[0] || lane_packets[1] == phase_start[1]) begin
+      fail($sformatf("bench: full selectivity used one lane only, %0d and %0d packets", lane_packets[0] - phase_start[0],
+                     lane_packets[1] - phase_start[1]));
     end
     ready_mode = READY_ALWAYS;
     check_reg(ROWS_READ, 16);

@@ -61,6 +61,14 @@ package tb_bench_pkg;
   longint lane_busy_cycles [2];
   int     sink_partial [2];         // words of packets not yet complete
 
+  // RESULT RATE
+  // Cycles from each packet's first word to its last, counted while rate_on is set.
+  bit     rate_on       = 1'b0;
+  longint rate_words [2];
+  longint rate_cycles [2];
+  int     rate_packets [2];
+  int     rate_slowest [2];         // most cycles that one packet took
+
   // RESET STATE SEEN BY THE BENCH
   bit     check_outputs   = 1'b0;   // outputs are judged once every reset has acted
 
@@ -94,6 +102,16 @@ package tb_bench_pkg;
     lane_busy_cycles[1] = 0;
     sink_partial[0] = 0;
     sink_partial[1] = 0;
+    clear_rate();
+  endfunction
+
+  function automatic void clear_rate();
+    for (int lane = 0; lane < 2; lane++) begin
+      rate_words[lane] = 0;
+      rate_cycles[lane] = 0;
+      rate_packets[lane] = 0;
+      rate_slowest[lane] = 0;
+    end
   endfunction
 
 endpackage

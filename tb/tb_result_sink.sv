@@ -14,6 +14,7 @@ module tb_result_sink (
   logic [127:0] lane_words [2][$];
   int           reset_low_cycles;
   int           pattern_count;
+  longint       packet_start [2];
 
   initial begin
     res_ready = 1'b0;
@@ -78,6 +79,17 @@ module tb_result_sink (
               if ($isunknown(res_last[lane])) tb_ref_pkg::fail($sformatf("sink at %0t: res_last[%0d] unknown", $realtime, lane));
               lane_words[lane].push_back(res_data[128*lane +: 128]);
               result_words[lane]++;
+              if (lane_words[lane].size() == 1) packet_start[lane] = bench_cycle;
+              if (res_last[lane] && rate_on) begin
+                int cycles;
+                cycles = int'(bench_cycle - packet_start[lane]) + 1;
+                rate_words[lane] += lane_words[lane].size();
+                rate_cycles[lane] += cycles;
+                rate_packets[lane]++;
+                if (cycles > rate_slowest[lane]) rate_slowest[lane] = cycles;
+                $display("bench: lane %0d packet of %0d words in %0d cycles, cycle %0d", lane, lane_words[lane].size(), cycles,
+                         bench_cycle);
+              end
               if (res_last[lane]) begin
                 if (lane_words[lane].size() < 2) begin
                   tb_ref_pkg::fail($sformatf("sink lane %0d at %0t: packet of one word", lane, $realtime));
