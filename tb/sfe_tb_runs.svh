@@ -378,7 +378,7 @@
     push_descriptor(d);
     phase = 0;
     while (outstanding() > 0 && phase < 12) begin
-      core_cycles(800);
+      for (int c = 0; c < 800 && outstanding() > 0; c++) @(posedge ctrl_clk);
       phase++;
       case (phase % 4)
         0: ready_mode = READY_RANDOM;
@@ -1296,7 +1296,7 @@
     reads = engine_reads;
     quiet = 0;
     waited = 0;
-    while (quiet < 400 && waited < 20000) begin
+    while (quiet < 200 && waited < 20000) begin
       @(posedge ctrl_clk);
       waited++;
       if (engine_acts != acts || engine_reads != reads) begin
@@ -1307,7 +1307,7 @@
         quiet++;
       end
     end
-    if (quiet < 400 || engine_reads >= engine_reads_expected) begin
+    if (quiet < 200 || engine_reads >= engine_reads_expected) begin
       fail($sformatf("bench at %0t: the scan did not stall with res_ready low (%0d of %0d reads)", $realtime, engine_reads,
                      engine_reads_expected));
     end

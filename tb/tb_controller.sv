@@ -522,12 +522,12 @@ module tb_controller (
   end
 
   // RESET AFTER AN ENGINE RD, OR AT A PHY CYCLE
-  // Runs just after each edge, once the PHY model has taken that edge's RD, so
-  // that mc_rst_n can be sampled low as early as the edge after the RD. It
-  // waits only while a reset is armed, because a wake-up in every cycle costs
-  // the simulator a time step.
+  // Runs at the falling edge after each rising one, once the PHY model has
+  // taken that edge's RD, so that mc_rst_n can be sampled low as early as the
+  // edge after the RD. The falling edge is a time step that the simulator
+  // spends anyway, where a short delay would add one.
   always @(posedge ctrl_clk) begin
-    if (read_reset_target >= 0 || cycle_reset_at >= 0) #(0.001ns);
+    if (read_reset_target >= 0 || cycle_reset_at >= 0) @(negedge ctrl_clk);
     if (read_reset_target >= 0 && engine_reads >= read_reset_target && reset_left == 0) begin
       if (read_reset_cycle < 0) read_reset_cycle = tb_phy_pkg::cycle;
       if (tb_phy_pkg::cycle - read_reset_cycle + 1 >= read_reset_delay) begin
