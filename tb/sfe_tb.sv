@@ -50,8 +50,8 @@ module sfe_tb;
   logic         rst_n;
   logic         presetn;
   wire          mc_rst_n;
-  logic         test_mode;
-  logic         scan_en;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
   logic [65:0]  scan_in;
   wire  [65:0]  scan_out;
   wire          ctrl_clk;
@@ -203,23 +203,42 @@ module sfe_tb;
     end
   end
 
-  // scan_clk runs only in the run that starts it, so that the other runs spend
-  // no simulator time steps on it. It rises at 5 ns and then every 10 ns.
+  // SCAN CLOCK AND MODE SWITCH
+  // scan_clk counts ck_ref rising edges, 14 to each half period (9.996 ns), and
+  // runs only in the run that turns it on. test_mode and scan_en change at the
+  // ck_ref rising edge that takes clk_core low, while scan_clk and pclk are
+  // low, so that neither clock mux makes a short pulse. Only this process
+  // writes these pins, and only a clock edge wakes it: a clock tree input
+  // written after a delay makes the simulator evaluate every clock gate at
+  // each of its time steps.
+  bit      scan_clock_on = 1'b0;
+  bit      shift_request = 1'b0;
+  bit      core_phase = 1'b0;      // the PHY's clk_core
+  int      scan_count = 0;
+  realtime scan_edge_at = 0.0;     // last edge of scan_clk
+  realtime scan_rise_at = 0.0;
+
   initial scan_clk = 1'b0;
 
-  task automatic start_scan_clock();
-    fork
-      begin
-        #((10.0 - scan_phase()) * 1ns);
-        forever begin
-          #(5.0 * 1ns);
-          scan_clk = 1'b1;
-          #(5.0 * 1ns);
-          scan_clk = 1'b0;
-        end
+  always @(posedge ck_ref) begin
+    logic scan_next;
+    scan_next = scan_clk;
+    if (scan_clock_on) begin
+      scan_count = (scan_count == 13) ? 0 : scan_count + 1;
+      if (scan_count == 0) begin
+        scan_next = ~scan_clk;
+        scan_edge_at = $realtime;
+        if (scan_next) scan_rise_at = $realtime;
       end
-    join_none
-  endtask
+    end
+    if (core_phase && test_mode !== shift_request && scan_clk === 1'b0 && scan_next === 1'b0 && pclk === 1'b0) begin
+      test_mode <= shift_request;
+      scan_en <= shift_request;
+      tb_phy_pkg::shift_mode <= shift_request;
+    end
+    scan_clk <= scan_next;
+    core_phase <= ~core_phase;
+  end
 
   // APB MONITOR
   // The reset reaches the APB registers through the synchronizer's two
@@ -380,8 +399,6 @@ module sfe_tb;
     skip = $test$plusargs("skip_resets");
     rst_n = skip;
     presetn = skip;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
     scan_in = '0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -602,20 +619,15 @@ module sfe_tb;
   endtask
 
   // TEST MODE
-  // scan_clk rises at 5 ns and then every 10 ns, and falls in between.
   bit     shift_checks;
   longint scan_rises;
   longint ctrl_rises;
-
-  function automatic real scan_phase();
-    return $realtime - 10.0 * $floor($realtime / 10.0);
-  endfunction
 
   always @(posedge scan_clk) if (shift_checks) scan_rises++;
 
   always @(ctrl_clk) begin
     if (shift_checks) begin
-      if (ctrl_clk !== scan_clk || (scan_phase() > 0.5 && (scan_phase() < 5.0 || scan_phase() > 5.5))) begin
+      if (ctrl_clk !== scan_clk || $realtime - scan_edge_at > 0.5) begin
         fail($sformatf("bench at %0t: ctrl_clk %b does not follow scan_clk %b in test mode", $realtime, ctrl_clk, scan_clk));
       end
       if (ctrl_clk === 1'b1) ctrl_rises++;
@@ -624,9 +636,9 @@ module sfe_tb;
 
   // The APB logic runs on scan_clk, so its outputs change only at its rising edges.
   always @(apb_pready or apb_pslverr or apb_prdata) begin
-    if (shift_checks && (scan_phase() < 5.0 || scan_phase() > 5.5)) begin
+    if (shift_checks && $realtime - scan_rise_at > 0.5) begin
       fail($sformatf("APB at %0t: pready %b pslverr %b prdata %h change %0.3f ns after a scan_clk rising edge", $realtime,
-                     apb_pready, apb_pslverr, apb_prdata, scan_phase() < 5.0 ? scan_phase() + 5.0 : scan_phase() - 5.0));
+                     apb_pready, apb_pslverr, apb_prdata, $realtime - scan_rise_at));
     end
   end
 
@@ -646,42 +658,22 @@ module sfe_tb;
     apb_penable <= 1'b0;
   endtask
 
-  // Shift mode is entered and left while every clock is low, so that neither
-  // clock mux makes a short pulse. In shift every register may hold chain data,
-  // so outputs other than the clocks, the DFI gating and the APB timing are not
-  // judged. The bench waits on no ck_ref edge, because a wait on that clock in
-  // this process makes the simulator evaluate the design at each of its edges.
-  realtime test_mode_start;   // a falling edge of clk_core
-
+  // In shift every register may hold chain data, so outputs other than the
+  // clocks, the DFI gating and the APB timing are not judged.
   task automatic enter_test_mode();
-    forever begin
-      @(negedge ctrl_clk);
-      if (scan_clk === 1'b0 && pclk === 1'b0) break;
-    end
-    test_mode_start = $realtime;
     check_outputs = 1'b0;
-    test_mode = 1'b1;
-    scan_en = 1'b1;
-    tb_phy_pkg::shift_mode = 1'b1;
+    shift_request = 1'b1;
+    while (test_mode !== 1'b1) @(posedge ctrl_clk);
     @(posedge scan_clk);
     scan_rises = 0;
     ctrl_rises = 0;
     shift_checks = 1'b1;
   endtask
 
-  // clk_core, now hidden behind the clock mux, is low in the first half of
-  // each of its 714 ps periods counted from the switch into test mode.
   task automatic leave_test_mode();
-    longint offset;
     shift_checks = 1'b0;
-    forever begin
-      #(0.05 * 1ns);
-      offset = longint'(($realtime - test_mode_start) * 1000.0) % 714;
-      if (offset > 50 && offset < 300 && scan_clk === 1'b0 && pclk === 1'b0) break;
-    end
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    tb_phy_pkg::shift_mode = 1'b0;
+    shift_request = 1'b0;
+    while (test_mode !== 1'b0) @(posedge ctrl_clk);
   endtask
 
   // Common start of every run.
@@ -896,8 +888,6 @@ module sfe_tb;
   initial begin
     rst_n = 1'b0;
     presetn = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
     scan_in = '0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;

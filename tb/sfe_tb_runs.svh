@@ -471,7 +471,7 @@
   // Every reset follows, and the pass-through works again after it.
   task automatic run_test_mode();
     longint commands;
-    start_scan_clock();
+    scan_clock_on = 1'b1;
     enter_test_mode();
     traffic = 1'b1;
     apb_access_scan(1'b0, ID, 32'h0);
