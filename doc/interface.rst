@@ -228,8 +228,8 @@ arrived.
 
 While ``out_ready`` is low the partition goes on filtering into its result
 buffer and stalls only once that is full. Starting with no packet held, it
-completes the next rows with their ``row_free`` pulses, at least up to five
-of them and as far as their packets hold 256 words in all. Packets then
+completes at least as many of the next rows as fit into 256 words of
+packets, up to five, and gives their ``row_free`` pulses. Packets then
 leave whole and in order once ``out_ready`` rises.
 
 Clocks and modes

@@ -370,8 +370,8 @@ module sfe_part_tb;
   // RUNS
   // out_ready held low while rows keep coming: the partition fills its
   // overflow buffer and stalls, and every packet leaves whole and in order
-  // once out_ready rises. From an empty output it must free at least the first
-  // five rows whose packets hold 256 words or fewer in all.
+  // once out_ready rises. From an empty output it must complete as many of
+  // the next rows as fit into 256 words of packets, up to five.
   bit feeding;
 
   task automatic run_overflow();
