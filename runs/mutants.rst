@@ -178,6 +178,16 @@ defined. The partition bench's ``test_mode`` run uses shift mode as well.
 ``scan_clk`` now has a period of 9.996 ns, 28 ``ck_ref`` periods (Bench
 time, below).
 
+Both shift checks fail on a bad input. In scratch copies of the RTL,
+without the test-mode gating of ``dfi_wrdata_en`` and ``dfi_reset_n`` in
+``sfe_dfi_mux.sv``, and with a core clock mux that ignores ``test_mode``,
+the run stops with:
+
+.. code-block:: text
+
+   PHY model: cycle 5082 (3994295): chip select 1111, write data enable 0011, DRAM reset 1 at the PHY in test mode
+   bench at 3604808: ctrl_clk 0 does not follow scan_clk 1 in test mode
+
 Result rate
 -----------
 
