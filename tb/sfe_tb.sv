@@ -235,6 +235,9 @@ module sfe_tb;
       test_mode <= shift_request;
       scan_en <= shift_request;
       tb_phy_pkg::shift_mode <= shift_request;
+      // On a netlist the pass-through registers still hold chain data after
+      // shift, so the PHY model judges no command until the resets have acted.
+      if (!shift_request) tb_phy_pkg::checks_on <= 1'b0;
     end
     scan_clk <= scan_next;
     core_phase <= ~core_phase;

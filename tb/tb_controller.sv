@@ -338,8 +338,9 @@ module tb_controller (
     bench_cycle = cycle;
     driving_reset = 1'b0;
     edge_time[cycle] = now;
-    // In shift the request carries chain data, so the controller keeps the DFI.
-    req = tb_phy_pkg::shift_mode ? 1'b0 : mc_scan_req;
+    // In shift, and until the resets after it have acted, the request can
+    // carry chain data, so the controller keeps the DFI.
+    req = (tb_phy_pkg::shift_mode || !check_outputs) ? 1'b0 : mc_scan_req;
     rddata = {mc_dfi_rddata_b_p1, mc_dfi_rddata_b_p0, mc_dfi_rddata_a_p1, mc_dfi_rddata_a_p0};
     valid = {mc_dfi_rddata_valid_b_p1, mc_dfi_rddata_valid_b_p0, mc_dfi_rddata_valid_a_p1, mc_dfi_rddata_valid_a_p0};
 
