@@ -394,9 +394,11 @@ item's 39.2 s at about 28.6 s on the same machine. The seconds are the runs'
 own walltimes in two sign-off bench items, before in the first of this
 work and after in ``signoff run signoff/sfe_top.toml --only bench --out
 build/signoff-bench -j 4`` at the end, with a load average of 19 on the
-shared machine. Sign-off's ``rtl_simulation_s`` read 24.4 s there, 27.0 s
-in the first bench item with the new clock process (load average about
-11), and 30.5 and 33.1 s in the two verification runs below. ``fields`` (5.6 s) and ``reset_mc`` (6.0 s) remain the longest
+shared machine. Sign-off's ``rtl_simulation_s`` read 24.4 s there, and
+between 27.0 and 33.1 s in four other bench items with the same bench, as
+the machine's load changed. Run back to back, four at a time as sign-off
+runs them, the old and the new binaries took 33.3 and 26.4 s, and then
+35.6 and 26.2 s (load average about 3). ``fields`` (5.6 s) and ``reset_mc`` (6.0 s) remain the longest
 runs, for the reasons above.
 
 Findings on the way
