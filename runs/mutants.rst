@@ -10,20 +10,20 @@ and 19 of 20, with 28 and 97 surviving.
 
 .. code-block:: text
 
-   signoff run signoff/sfe_part.toml --only bench,coverage,mutants -j 4    (1051 s)
-   PASS  bench        15 of 15 items passed, 323 s
-   PASS  coverage     3 of 3 items passed, 325 s
-   PASS  mutants      2 of 2 items passed, 1049 s
+   signoff run signoff/sfe_part.toml --only bench,coverage,mutants -j 4    (851 s)
+   PASS  bench        15 of 15 items passed, 221 s
+   PASS  coverage     3 of 3 items passed, 257 s
+   PASS  mutants      2 of 2 items passed, 849 s
            note: survivor 17 (all): rtl/sfe_compact.sv:544: 'is_head || is_flush' stuck at 0 ...
            note: survivor 90 (control): rtl/sfe_lane.sv:59: reset_n stuck at 1 in 's4_active <= 1'b0;' ...
    101,control,caught,sfe_part_tb.test=overflow,...
    105,control,caught,sfe_part_tb.test=test_mode,...
    109,control,caught,sfe_part_tb.test=overflow,...
 
-   signoff run signoff/sfe_top.toml --only bench,coverage,mutants -j 4     (1159 s)
-   PASS  bench        17 of 17 items passed, 280 s
-   PASS  coverage     3 of 3 items passed, 293 s
-   PASS  mutants      2 of 2 items passed, 1156 s
+   signoff run signoff/sfe_top.toml --only bench,coverage,mutants -j 4     (1095 s)
+   PASS  bench        17 of 17 items passed, 212 s
+   PASS  coverage     3 of 3 items passed, 220 s
+   PASS  mutants      2 of 2 items passed, 1090 s
            note: survivor 28 (all): rtl/sfe_columns.sv:131: u_part2.u_columns.cfg_valid_q inverted ...
            note: survivor 97 (control): rtl/sfe_stage.sv:95: '!read_addr[8]' stuck at 1 ...
 
@@ -395,8 +395,8 @@ own walltimes in two sign-off bench items, before in the first of this
 work and after in ``signoff run signoff/sfe_top.toml --only bench --out
 build/signoff-bench -j 4`` at the end, with a load average of 19 on the
 shared machine. Sign-off's ``rtl_simulation_s`` read 24.4 s there, and
-between 27.0 and 33.1 s in four other bench items with the same bench, as
-the machine's load changed. Run back to back, four at a time as sign-off
+between 21.8 and 33.1 s in six other bench items of the last three
+commits, as the machine's load changed. Run back to back, four at a time as sign-off
 runs them, the old and the new binaries took 33.3 and 26.4 s, and then
 35.6 and 26.2 s (load average about 3). ``fields`` (5.6 s) and ``reset_mc`` (6.0 s) remain the longest
 runs, for the reasons above.
