@@ -221,8 +221,16 @@ be written only after the top has seen its ``row_free`` pulse, or after
 reset, when both buffers are free. Words of a row may arrive in any order
 and with gaps. The word with ``row_last`` set is written like the others,
 and it must be the row's last word to arrive. The filter then reads the
-buffer from word 0 to word 255. Rows are filtered in the order in which
-their ``row_last`` words arrived.
+buffer from word 0 to word 255, so a word that the row did not write is
+read with the buffer's earlier content, which resets and test mode leave as
+it was. Rows are filtered in the order in which their ``row_last`` words
+arrived.
+
+While ``out_ready`` is low the partition goes on filtering into its result
+buffer and stalls only once that is full. Starting with no packet held, it
+completes at least as many of the next rows as fit into 256 words of
+packets, up to five, and gives their ``row_free`` pulses. Packets then
+leave whole and in order once ``out_ready`` rises.
 
 Clocks and modes
 ----------------
@@ -236,6 +244,19 @@ held low, so scan shift never sends a command, a write strobe or a reset
 pulse to the DRAM. While the chains shift, ``rst_n`` and
 ``presetn`` must be held high, because the reset synchronizers are
 bypassed in test mode and a reset would clear the chains' registers.
+
+Shift defines no register function. Every register can hold chain data,
+so no port carries a defined value other than ``ctrl_clk``, the held DFI
+pins above and the timing of the APB outputs, which change only at rising
+edges of ``scan_clk``. After a shift all three resets are applied before
+function mode is used again. Until ``mc_rst_n`` has acted, the PHY's
+command pins can carry chain data, so the DRAM is initialized again after
+a scan test.
+
+While ``test_mode`` is 1 the partitions never enable their staging and
+result memories, whatever the registers in front of them hold, so a shift
+neither writes nor reads them. No reset clears them either, and a staging
+buffer keeps the words that it held before the scan test.
 
 In function mode each ``scan_out`` port shows the last register of its chain,
 which may hold no reset value, so it can be unknown after reset and carries
@@ -648,6 +669,11 @@ with bit 0 set and all others 0, and the top fills in the rest.
 
 On ``res_``, each lane carries whole packets, one after another, from one
 partition at a time, and each lane carries at most 128 bits a cycle. A
-scan whose results exceed that rate fills the overflow buffers and then
-slows the scan. The workload's program keeps the payload below 128 bits a
-cycle for each lane.
+lane stays with its packet until the last word, so a packet that its
+partition is still filtering leaves at that filter's rate. At full
+selectivity the bench measured 90.2 bits a cycle in each lane over its
+packets (``FIGURE result_bits_per_lane_cycle``): 127 bits a cycle for a
+packet held in ``u_result`` and 65 for one cut through from its filter. A
+scan whose results exceed what the lanes carry fills the overflow buffers
+and then slows the scan. The workload's program keeps the payload below
+128 bits a cycle for each lane.

@@ -50,8 +50,8 @@ module sfe_tb;
   logic         rst_n;
   logic         presetn;
   wire          mc_rst_n;
-  logic         test_mode;
-  logic         scan_en;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
   logic [65:0]  scan_in;
   wire  [65:0]  scan_out;
   wire          ctrl_clk;
@@ -203,12 +203,44 @@ module sfe_tb;
     end
   end
 
-  initial begin
-    scan_clk = 1'b0;
-    forever begin
-      #(5.0 * 1ns);
-      scan_clk = ~scan_clk;
+  // SCAN CLOCK AND MODE SWITCH
+  // scan_clk counts ck_ref rising edges, 14 to each half period (9.996 ns), and
+  // runs only in the run that turns it on. test_mode and scan_en change at the
+  // ck_ref rising edge that takes clk_core low, while scan_clk and pclk are
+  // low, so that neither clock mux makes a short pulse. Only this process
+  // writes these pins, and only a clock edge wakes it: a clock tree input
+  // written after a delay makes the simulator evaluate every clock gate at
+  // each of its time steps.
+  bit      scan_clock_on = 1'b0;
+  bit      shift_request = 1'b0;
+  bit      core_phase = 1'b0;      // the PHY's clk_core
+  int      scan_count = 0;
+  realtime scan_edge_at = 0.0;     // last edge of scan_clk
+  realtime scan_rise_at = 0.0;
+
+  initial scan_clk = 1'b0;
+
+  always @(posedge ck_ref) begin
+    logic scan_next;
+    scan_next = scan_clk;
+    if (scan_clock_on) begin
+      scan_count = (scan_count == 13) ? 0 : scan_count + 1;
+      if (scan_count == 0) begin
+        scan_next = ~scan_clk;
+        scan_edge_at = $realtime;
+        if (scan_next) scan_rise_at = $realtime;
+      end
     end
+    if (core_phase && test_mode !== shift_request && scan_clk === 1'b0 && scan_next === 1'b0 && pclk === 1'b0) begin
+      test_mode <= shift_request;
+      scan_en <= shift_request;
+      tb_phy_pkg::shift_mode <= shift_request;
+      // On a netlist the pass-through registers still hold chain data after
+      // shift, so the PHY model judges no command until the resets have acted.
+      if (!shift_request) tb_phy_pkg::checks_on <= 1'b0;
+    end
+    scan_clk <= scan_next;
+    core_phase <= ~core_phase;
   end
 
   // APB MONITOR
@@ -370,8 +402,6 @@ module sfe_tb;
     skip = $test$plusargs("skip_resets");
     rst_n = skip;
     presetn = skip;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
     scan_in = '0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -401,26 +431,6 @@ module sfe_tb;
   endtask
 
   // PROGRAM
-  function automatic image_t make_image(int count, int length, logic [3:0] enables);
-    image_t image;
-    image = '0;
-    image[8'h90] = {11'd0, 12'(length - 1), 5'(count), enables};
-    return image;
-  endfunction
-
-  function automatic void set_column(ref image_t image, input int c, input int offset, input int width, input int op,
-                                     input bit projected, input logic [63:0] a, input logic [63:0] b = '0);
-    image[8*c] = {10'd0, projected, 3'(op), 6'(width - 1), 12'(offset)};
-    image[8*c+1] = a[31:0];
-    image[8*c+2] = a[63:32];
-    image[8*c+3] = b[31:0];
-    image[8*c+4] = b[63:32];
-  endfunction
-
-  function automatic void set_literal(ref image_t image, input int term, input int c, input int literal);
-    image[8'h80 + term][2*c +: 2] = 2'(literal);
-  endfunction
-
   // Writes the words that the program uses where they differ from what the
   // engine holds, and the control word last. Words of columns past the count
   // are left as they are. A load that must be refused writes every word.
@@ -612,20 +622,15 @@ module sfe_tb;
   endtask
 
   // TEST MODE
-  // scan_clk rises at 5 ns and then every 10 ns, and falls in between.
   bit     shift_checks;
   longint scan_rises;
   longint ctrl_rises;
-
-  function automatic real scan_phase();
-    return $realtime - 10.0 * $floor($realtime / 10.0);
-  endfunction
 
   always @(posedge scan_clk) if (shift_checks) scan_rises++;
 
   always @(ctrl_clk) begin
     if (shift_checks) begin
-      if (ctrl_clk !== scan_clk || (scan_phase() > 0.5 && (scan_phase() < 5.0 || scan_phase() > 5.5))) begin
+      if (ctrl_clk !== scan_clk || $realtime - scan_edge_at > 0.5) begin
         fail($sformatf("bench at %0t: ctrl_clk %b does not follow scan_clk %b in test mode", $realtime, ctrl_clk, scan_clk));
       end
       if (ctrl_clk === 1'b1) ctrl_rises++;
@@ -634,15 +639,15 @@ module sfe_tb;
 
   // The APB logic runs on scan_clk, so its outputs change only at its rising edges.
   always @(apb_pready or apb_pslverr or apb_prdata) begin
-    if (shift_checks && (scan_phase() < 5.0 || scan_phase() > 5.5)) begin
+    if (shift_checks && $realtime - scan_rise_at > 0.5) begin
       fail($sformatf("APB at %0t: pready %b pslverr %b prdata %h change %0.3f ns after a scan_clk rising edge", $realtime,
-                     apb_pready, apb_pslverr, apb_prdata, scan_phase() < 5.0 ? scan_phase() + 5.0 : scan_phase() - 5.0));
+                     apb_pready, apb_pslverr, apb_prdata, $realtime - scan_rise_at));
     end
   end
 
-  task automatic apb_access_scan(input bit write, input logic [11:0] address, input logic [31:0] wdata, output logic [31:0] rdata,
-                                 output bit error);
-    int waits;
+  // Drives an access on scan_clk for a few cycles. Shift mode defines no
+  // register function, so only the timing of the outputs is judged.
+  task automatic apb_access_scan(input bit write, input logic [11:0] address, input logic [31:0] wdata);
     @(posedge scan_clk);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
@@ -651,34 +656,27 @@ module sfe_tb;
     apb_pwdata <= wdata;
     @(posedge scan_clk);
     apb_penable <= 1'b1;
-    waits = 0;
-    forever begin
-      @(posedge scan_clk);
-      if (apb_pready === 1'b1) break;
-      waits++;
-      if (waits > 100) begin
-        fail($sformatf("APB at %0t: access to %h on scan_clk never ends", $realtime, address));
-        break;
-      end
-    end
-    rdata = apb_prdata;
-    error = apb_pslverr;
+    repeat (8) @(posedge scan_clk);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
   endtask
 
-  // Switches while every clock is low, so that neither clock mux makes a short pulse.
+  // In shift every register may hold chain data, so outputs other than the
+  // clocks, the DFI gating and the APB timing are not judged.
   task automatic enter_test_mode();
-    forever begin
-      @(negedge ctrl_clk);
-      if (scan_clk === 1'b0 && pclk === 1'b0) break;
-    end
-    test_mode = 1'b1;
-    tb_phy_pkg::shift_mode = 1'b1;
+    check_outputs = 1'b0;
+    shift_request = 1'b1;
+    while (test_mode !== 1'b1) @(posedge ctrl_clk);
     @(posedge scan_clk);
     scan_rises = 0;
     ctrl_rises = 0;
     shift_checks = 1'b1;
+  endtask
+
+  task automatic leave_test_mode();
+    shift_checks = 1'b0;
+    shift_request = 1'b0;
+    while (test_mode !== 1'b0) @(posedge ctrl_clk);
   endtask
 
   // Common start of every run.
@@ -893,8 +891,6 @@ module sfe_tb;
   initial begin
     rst_n = 1'b0;
     presetn = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
     scan_in = '0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;

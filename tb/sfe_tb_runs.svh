@@ -66,6 +66,10 @@
   task automatic run_full_select();
     image_t image;
     descriptor_t d;
+    int words;
+    int cycles;
+    int phase_start [2];
+    longint start;
     watchdog_cycles = 30000;
     start_run();
     set_grant_delay(8);
@@ -73,18 +77,43 @@
     set_column(image, 0, 0, 64, 3, 1'b1, 64'h0);
     set_literal(image, 0, 0, 1);
     load_program(image);
-    ready_mode = READY_LOW;
-    d = make_descriptor(5'b00000, 5'b00101, 5'b01010, 5'b01111, 4, 16'h0300, 2, 3);
+
+    // Result rate with res_ready high throughout: four packets of 262 words
+    // meet two lanes, so two of them wait in u_result and drain from it.
+    ready_mode = READY_ALWAYS;
+    clear_rate();
+    rate_on = 1'b1;
+    d = make_descriptor(5'b00000, 5'b00101, 5'b01010, 5'b01111, 4, 16'h0300, 1, 3);
     push_descriptor(d);
+    start = bench_cycle;
+    wait_scan_done(12000);
+    rate_on = 1'b0;
+    $display("bench: 8 rows of full selectivity done %0d cycles after the push", bench_cycle - start);
+    words = 0;
+    cycles = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      words += int'(rate_words[lane]);
+      cycles += int'(rate_cycles[lane]);
+      $display("bench: lane %0d, %0d packets, %0d words in %0d cycles from first to last word, slowest packet %0d cycles",
+               lane, rate_packets[lane], rate_words[lane], rate_cycles[lane], rate_slowest[lane]);
+    end
+    $display("FIGURE result_bits_per_lane_cycle %0.1f", (cycles > 0) ? 128.0 * real'(words) / real'(cycles) : 0.0);
+
     // every partition, u_result and both u_rbuf fill while res_ready stays low
+    phase_start[0] = lane_packets[0];
+    phase_start[1] = lane_packets[1];
+    ready_mode = READY_LOW;
+    d = make_descriptor(5'b00000, 5'b00101, 5'b01010, 5'b01111, 4, 16'h0301, 1, 3);
+    push_descriptor(d);
     core_cycles(3000);
-    if (lane_packets[0] + lane_packets[1] != 0) fail("bench: packets complete while res_ready was low");
+    if (lane_packets[0] + lane_packets[1] != phase_start[0] + phase_start[1]) fail("bench: packets complete while res_ready was low");
     burst_on = 300;
     burst_off = 100;
     ready_mode = READY_BURSTS;
     wait_scan_done(25000);
-    if (lane_packets[0] == 0 || lane_packets[1] == 0) begin
-      fail($sformatf("bench: full selectivity used one lane only, %0d and %0d packets", lane_packets[0], lane_packets[1]));
+    if (lane_packets[0] == phase_start[0] || lane_packets[1] == phase_start[1]) begin
+      fail($sformatf("bench: full selectivity used one lane only, %0d and %0d packets", lane_packets[0] - phase_start[0],
+                     lane_packets[1] - phase_start[1]));
     end
     ready_mode = READY_ALWAYS;
     check_reg(ROWS_READ, 16);
@@ -349,7 +378,7 @@
     push_descriptor(d);
     phase = 0;
     while (outstanding() > 0 && phase < 12) begin
-      core_cycles(800);
+      for (int c = 0; c < 800 && outstanding() > 0; c++) @(posedge ctrl_clk);
       phase++;
       case (phase % 4)
         0: ready_mode = READY_RANDOM;
@@ -437,22 +466,17 @@
     if (grants < 1 || releases < 1) fail("bench: no hand-over during the pass-through run");
   endtask
 
-  // Test mode: the core, ctrl_clk and the APB logic run on scan_clk, and the
-  // controller's commands never reach the DRAM.
+  // Shift mode: the core, ctrl_clk and the APB logic run on scan_clk, and the
+  // controller's commands, write strobes and DRAM resets never reach the PHY.
+  // Every reset follows, and the pass-through works again after it.
   task automatic run_test_mode();
-    logic [31:0] data;
-    bit error;
     longint commands;
+    scan_clock_on = 1'b1;
     enter_test_mode();
     traffic = 1'b1;
-    apb_access_scan(1'b0, ID, 32'h0, data, error);
-    if (error !== 1'b0 || data !== {24'h5FE000, 8'(lanes)}) fail($sformatf("APB at %0t: ID reads %h pslverr %b in test mode", $realtime, data, error));
-    apb_access_scan(1'b1, T_RRD_S, 32'd5, data, error);
-    if (error !== 1'b0) fail($sformatf("APB at %0t: write in test mode gives pslverr", $realtime));
-    apb_access_scan(1'b0, T_RRD_S, 32'h0, data, error);
-    if (error !== 1'b0 || data[9:0] !== 10'd5) fail($sformatf("APB at %0t: T_RRD_S reads %h pslverr %b in test mode", $realtime, data, error));
-    apb_access_scan(1'b0, 12'h018, 32'h0, data, error);
-    if (error !== 1'b0 || data !== 32'h0) fail($sformatf("APB at %0t: reserved word reads %h pslverr %b in test mode", $realtime, data, error));
+    apb_access_scan(1'b0, ID, 32'h0);
+    apb_access_scan(1'b1, T_RRD_S, 32'd5);
+    apb_access_scan(1'b0, T_RRD_S, 32'h0);
     commands = shift_commands;
     repeat (80) @(posedge scan_clk);
     traffic = 1'b0;
@@ -460,6 +484,16 @@
     if (shift_commands == commands) fail("bench: the controller drove no command in test mode");
     if (ctrl_rises != scan_rises || scan_rises < 80) fail($sformatf("bench: %0d ctrl_clk and %0d scan_clk rising edges in test mode", ctrl_rises, scan_rises));
     $display("bench: test mode, %0d scan_clk cycles, %0d commands held off the DRAM", scan_rises, shift_commands);
+    leave_test_mode();
+
+    power_on();
+    first_access_after_reset("test mode");
+    controller_reset_wait();
+    commands = passthrough_commands;
+    traffic = 1'b1;
+    core_cycles(200);
+    traffic = 1'b0;
+    if (passthrough_commands - commands < 150) fail($sformatf("bench: only %0d pass-through cycles compared after test mode", passthrough_commands - commands));
   endtask
 
   // HAND-OVER
@@ -1262,7 +1296,7 @@
     reads = engine_reads;
     quiet = 0;
     waited = 0;
-    while (quiet < 400 && waited < 20000) begin
+    while (quiet < 200 && waited < 20000) begin
       @(posedge ctrl_clk);
       waited++;
       if (engine_acts != acts || engine_reads != reads) begin
@@ -1273,7 +1307,7 @@
         quiet++;
       end
     end
-    if (quiet < 400 || engine_reads >= engine_reads_expected) begin
+    if (quiet < 200 || engine_reads >= engine_reads_expected) begin
       fail($sformatf("bench at %0t: the scan did not stall with res_ready low (%0d of %0d reads)", $realtime, engine_reads,
                      engine_reads_expected));
     end

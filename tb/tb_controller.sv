@@ -338,7 +338,9 @@ module tb_controller (
     bench_cycle = cycle;
     driving_reset = 1'b0;
     edge_time[cycle] = now;
-    req = mc_scan_req;
+    // In shift, and until the resets after it have acted, the request can
+    // carry chain data, so the controller keeps the DFI.
+    req = (tb_phy_pkg::shift_mode || !check_outputs) ? 1'b0 : mc_scan_req;
     rddata = {mc_dfi_rddata_b_p1, mc_dfi_rddata_b_p0, mc_dfi_rddata_a_p1, mc_dfi_rddata_a_p0};
     valid = {mc_dfi_rddata_valid_b_p1, mc_dfi_rddata_valid_b_p0, mc_dfi_rddata_valid_a_p1, mc_dfi_rddata_valid_a_p0};
 
@@ -521,12 +523,12 @@ module tb_controller (
   end
 
   // RESET AFTER AN ENGINE RD, OR AT A PHY CYCLE
-  // Runs just after each edge, once the PHY model has taken that edge's RD, so
-  // that mc_rst_n can be sampled low as early as the edge after the RD. It
-  // waits only while a reset is armed, because a wake-up in every cycle costs
-  // the simulator a time step.
+  // Runs at the falling edge after each rising one, once the PHY model has
+  // taken that edge's RD, so that mc_rst_n can be sampled low as early as the
+  // edge after the RD. The falling edge is a time step that the simulator
+  // spends anyway, where a short delay would add one.
   always @(posedge ctrl_clk) begin
-    if (read_reset_target >= 0 || cycle_reset_at >= 0) #(0.001ns);
+    if (read_reset_target >= 0 || cycle_reset_at >= 0) @(negedge ctrl_clk);
     if (read_reset_target >= 0 && engine_reads >= read_reset_target && reset_left == 0) begin
       if (read_reset_cycle < 0) read_reset_cycle = tb_phy_pkg::cycle;
       if (tb_phy_pkg::cycle - read_reset_cycle + 1 >= read_reset_delay) begin
