@@ -29,6 +29,21 @@ a row in the 6 um of rows between ``u_rbuf0``'s and ``u_rbuf1``'s halos,
 about 5 um from the nearest M5 strap pair; ten nodes there read over
 1.4%, and every other node of the die less (``signoff/pending``).
 
+CI at commit 7af3753
+--------------------
+
+``bash .ci/run`` on a clean clone of 7af3753 (after the bench's merge),
+with an empty HOME, passed in 25 minutes on a quiet machine. The flow
+step rebuilt run 42 exactly again:
+
+.. code-block:: text
+
+         sfe_top: WNS 10.9 ps, hold 20.5 ps
+   == ci-signoff-top: pass in 815 s
+   == ci-signoff-part: pass in 651 s
+   19 passed, 0 failed
+   6 passed, 0 failed
+
 CI at commit 63135e7
 --------------------
 
