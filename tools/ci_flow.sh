@@ -145,7 +145,7 @@ check_unconstrained() {
     return 0
   fi
   DESIGN=$level BUILD_DIR=$root/$level SDC=${CI_SDC_DIR:-constraints}/$level.sdc THREADS=8 CORNER=ss \
-    PHY_LEF=views/ddr5_phy.lef PHY_LIB=views/ddr5_phy_ss.lib PART_VIEWS=build/sfe_part/views SIGNOFF_MODE=shift \
+    PHY_LEF=views/ddr5_phy.lef PHY_LIB=views/ddr5_phy_ss.lib PART_VIEWS=views SIGNOFF_MODE=shift \
     laypnr -exit flow/scripts/check_setup.tcl > "$log_dir/${level}_check_setup.log" 2>&1 || { echo "      $level: shift-mode check did not run"; return 1; }
   # Clock outputs that the configuration names carry no timed data.
   local clock_outputs

@@ -88,19 +88,19 @@ $(PART_BUILD)/4_place.odb: $(PART_BUILD)/4_place.sha256
 # Views of the routed partition, on propagated clocks and extracted wires,
 # for the top. The LEF and the SS view come from one session, and each other
 # corner's view from a session with that corner alone.
-$(PART_VIEWS)/sfe_part.lef: $(PART_BUILD)/6_final.odb flow/scripts/part_views.tcl
+$(PART_VIEWS_BUILT)/sfe_part.lef: $(PART_BUILD)/6_final.odb flow/scripts/part_views.tcl
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
 	VIEWS_FROM=6_final DESIGN=sfe_part BUILD_DIR=$(PART_BUILD) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) \
-	THREADS=$(LAYOUT_THREADS) CORNER=ss PART_VIEWS=$(PART_VIEWS) \
+	THREADS=$(LAYOUT_THREADS) CORNER=ss PART_VIEWS=$(PART_VIEWS_BUILT) \
 	$(PNR) -exit flow/scripts/part_views.tcl > $(PART_BUILD)/part_views_ss.log 2>&1 \
 	  || { tail -20 $(PART_BUILD)/part_views_ss.log; exit 1; }; \
 	echo "part_views ss $$(( $$(date +%s) - start )) s" >> $(PART_BUILD)/stage_times.txt
 
-$(PART_VIEWS)/sfe_part_%.lib: $(PART_VIEWS)/sfe_part.lef
+$(PART_VIEWS_BUILT)/sfe_part_%.lib: $(PART_VIEWS_BUILT)/sfe_part.lef
 	@start=$$(date +%s); \
 	VIEWS_FROM=6_final DESIGN=sfe_part BUILD_DIR=$(PART_BUILD) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) \
-	THREADS=$(LAYOUT_THREADS) CORNER=$* PART_VIEWS=$(PART_VIEWS) \
+	THREADS=$(LAYOUT_THREADS) CORNER=$* PART_VIEWS=$(PART_VIEWS_BUILT) \
 	$(PNR) -exit flow/scripts/part_views.tcl > $(PART_BUILD)/part_views_$*.log 2>&1 \
 	  || { tail -20 $(PART_BUILD)/part_views_$*.log; exit 1; }; \
 	echo "part_views $* $$(( $$(date +%s) - start )) s" >> $(PART_BUILD)/stage_times.txt
@@ -108,9 +108,9 @@ $(PART_VIEWS)/sfe_part_%.lib: $(PART_VIEWS)/sfe_part.lef
 part-floorplan: $(PART_BUILD)/2_floorplan.odb
 part-pdn: $(PART_BUILD)/3_pdn.odb
 part-place: $(PART_BUILD)/4_place.odb
-part-views: $(PART_VIEWS)/sfe_part.lef $(PART_VIEWS)/sfe_part_tt.lib $(PART_VIEWS)/sfe_part_ff.lib
+part-views: $(PART_VIEWS_BUILT)/sfe_part.lef $(PART_VIEWS_BUILT)/sfe_part_tt.lib $(PART_VIEWS_BUILT)/sfe_part_ff.lib
 
-$(TOP_BUILD)/2_floorplan.sha256: $(TOP_NETLIST) $(PART_VIEWS)/sfe_part.lef FORCE
+$(TOP_BUILD)/2_floorplan.sha256: $(TOP_NETLIST) FORCE
 	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(PHY_LEF) $(PART_VIEWS)/sfe_part.lef $(FLOW_CONFIG) flow/config/sfe_top.tcl flow/scripts/floorplan_top.tcl flow/scripts/scan_swap.tcl,)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.sha256
@@ -122,8 +122,8 @@ $(TOP_BUILD)/3_pdn.sha256: $(TOP_BUILD)/2_floorplan.odb FORCE
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.sha256
 	$(call place_and_route,sfe_top,$(@D),pdn_top,$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_BUILD)/4_place.sha256: $(TOP_BUILD)/3_pdn.odb $(PART_VIEWS)/sfe_part_tt.lib $(PART_VIEWS)/sfe_part_ff.lib FORCE
-	$(call content_stamp,$(TOP_BUILD)/3_pdn.def $(TOP_SDC) $(PART_VIEWS)/sfe_part_ss.lib $(PART_CHAINS) $(FLOW_CONFIG) flow/config/sfe_top.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl tools/place_reports.tcl,)
+$(TOP_BUILD)/4_place.sha256: $(TOP_BUILD)/3_pdn.odb FORCE
+	$(call content_stamp,$(TOP_BUILD)/3_pdn.def $(TOP_SDC) $(addprefix $(PART_VIEWS)/sfe_part_,ss.lib tt.lib ff.lib) $(PART_CHAINS) $(FLOW_CONFIG) flow/config/sfe_top.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl tools/place_reports.tcl,)
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.sha256
 	$(call place_and_route,sfe_top,$(@D),place,$(TOP_NETLIST),$(TOP_SDC))
