@@ -23,7 +23,11 @@ TOP_SDC := $(firstword $(wildcard constraints/sfe_top.sdc) $(TOP_BUILD)/clock_on
 PHY_LEF := views/ddr5_phy.lef
 PHY_LIB := views/ddr5_phy_ss.lib
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-PART_VIEWS := $(PART_BUILD)/views
+# The top is built and signed off with the committed partition abstract.
+# make part-abstract copies in the views just written from the routed
+# partition, and the top's sign-off compares the two.
+PART_VIEWS := views
+PART_VIEWS_BUILT := $(PART_BUILD)/views
 PART_CHAINS := $(PART_BUILD)/reports/scan_chains.txt
 
 FLOW_CONFIG := flow/config/asap7.tcl flow/scripts/load.tcl
@@ -56,7 +60,10 @@ flow: part-place top-place
 # CHECKS AND PICTURES
 LAYOUT_VIEWS := PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) PART_VIEWS=$(PART_VIEWS) PART_CHAINS=$(PART_CHAINS)
 
-.PHONY: check-floorplan pictures early-part early-top
+.PHONY: check-floorplan pictures early-part early-top part-abstract
+part-abstract: part-views
+	cp $(addprefix $(PART_VIEWS_BUILT)/,sfe_part.lef sfe_part_ss.lib sfe_part_tt.lib sfe_part_ff.lib) $(PART_VIEWS)/
+
 check-floorplan:
 	@status=0; \
 	for level in sfe_part sfe_top; do \

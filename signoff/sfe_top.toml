@@ -18,9 +18,19 @@ lib = { slow = "views/ddr5_phy_ss.lib", typical = "views/ddr5_phy_tt.lib", fast 
 
 [[macro]]
 name = "sfe_part"
-lef = "build/sfe_part/views/sfe_part.lef"
+lef = "views/sfe_part.lef"
 gds = "build/sfe_part/6_final.gds"
-lib = { slow = "build/sfe_part/views/sfe_part_ss.lib", typical = "build/sfe_part/views/sfe_part_tt.lib", fast = "build/sfe_part/views/sfe_part_ff.lib" }
+lib = { slow = "views/sfe_part_ss.lib", typical = "views/sfe_part_tt.lib", fast = "views/sfe_part_ff.lib" }
+
+# The committed abstract against the one just written from the routed
+# partition
+[[rebuilt]]
+committed = "views/sfe_part.lef"
+built = "build/sfe_part/views/sfe_part.lef"
+
+[[rebuilt]]
+committed = "views/sfe_part_*.lib"
+built = "build/sfe_part/views/sfe_part_*.lib"
 
 [[mode]]
 name = "func"

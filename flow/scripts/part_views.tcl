@@ -22,9 +22,27 @@ if {$views_from eq "4_place"} {
 set views_dir $::env(PART_VIEWS)
 file mkdir $views_dir
 
+# The writer's own first line names it and its build, and would change with
+# every version, so each view gets the project's header in its place.
+proc replace_header {path header} {
+  set view_file [open $path]
+  set lines [split [read $view_file] \n]
+  close $view_file
+  if {![string match "*generated-by*" [lindex $lines 0]]} {
+    error "$path: no generator line to replace"
+  }
+  set lines [lreplace $lines 0 0 $header]
+  set view_file [open $path w]
+  puts -nonewline $view_file [join [lsearch -all -inline -not -glob $lines "*Early times stand in*"] \n]
+  close $view_file
+}
+set lib_header "/* Timing view of sfe_part written by flow/scripts/part_views.tcl. Early (hold) times stand in the timing groups that carry an sdf_cond. */"
+set lef_header "# Abstract of sfe_part written by flow/scripts/part_views.tcl"
+
 # Timing views other than SS need only their own corner's session.
 if {$corner ne "ss"} {
   write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+  replace_header $views_dir/${design}_$corner.lib $lib_header
   exit
 }
 
@@ -70,4 +88,6 @@ foreach layer $pin_layers {
 set lef_file [open $views_dir/$design.lef w]
 puts -nonewline $lef_file $lef
 close $lef_file
+replace_header $views_dir/$design.lef $lef_header
 write_timing_model -library_name ${design}_ss $views_dir/${design}_ss.lib
+replace_header $views_dir/${design}_ss.lib $lib_header
