@@ -267,9 +267,10 @@ Partition port budgets
 Every ``row_``, ``cfg_`` and ``out_`` port of ``sfe_part``, its
 ``out_ready`` and its ``rst_n`` meet a register of the pair's spine
 registers at the top (*Design plan*, Spine). We measured the budgets on
-the placed top of run 17, one corner a session, with the partition's
+the placed top of run 24, one corner a session, with the partition's
 timing views of the same corner, through every partition pin
-(*Partition port budgets from the placed top*). An input's figure is its
+(*Partition port budgets from the placed top* gives the method, *Top
+routing* the figures). An input's figure is its
 data arrival at the pin. An output's figure is the output delay that the
 top's path behind the pin asks for. For -max that is the period less the
 required time at the pin, and for -min the required time with its sign
@@ -279,34 +280,35 @@ earliest at FF gives -min, rounded outwards to the picosecond.
 .. list-table::
    :header-rows: 1
 
-   * - ports (measured on the top's run 17)
+   * - ports (measured on the top's run 24)
      - -max (SS)
      - -min (FF)
    * - ``row_`` inputs
-     - **225**
-     - **43**
+     - **269**
+     - **37**
    * - ``cfg_`` inputs
-     - **469**
-     - **78**
+     - **529**
+     - **50**
    * - ``rst_n``
-     - **247**
-     - **69**
+     - **253**
+     - **53**
    * - ``out_ready``
-     - **247**
-     - **67**
+     - **255**
+     - **40**
    * - ``out_`` outputs
-     - **552**
-     - **9**
+     - **489**
+     - **4**
    * - ``row_free`` outputs
-     - **419**
-     - **66**
+     - **350**
+     - **52**
 
 The scan ports keep the same bound as at the top in ``func`` (5000 ps),
 and their hold stays checked. The timing views are written in ``func``
 and serve the top in both modes, so a hold exception here would leave the
 views' ``scan_in`` pins without a hold arc, and the top's shift paths into
 the partitions' chains without a hold check. Flat timing of run 40 found
-two such paths 1.9 and 0.35 ps short at FF, which the top passed.
+two such paths 1.9 and 0.35 ps short at FF, which the top passed. Flat
+timing of run 42 passes them.
 In ``shift`` every partition port gets 5000 ps on its far side, the
 tester's 4 ns at the top's port and up to 1 ns of wire across the die. Hold
 does not depend on the period, so ``shift`` keeps the -min figures of
@@ -316,7 +318,7 @@ The figures go into the file's ``input_latest``, ``input_earliest``,
 ``output_required`` and ``output_hold``, and into the partition's
 ``[[timing.port]]`` entries. They leave out the 30 ps that the first
 estimates held for the clocks of the two levels, because both levels had
-ideal clocks in run 17.
+ideal clocks in run 24.
 
 The first estimates, taken from the floorplan with the spine's registers
 at each pair's pins, were 160 ps for inputs and 80 ps for outputs at
@@ -325,17 +327,18 @@ figures came out two to five times larger, because the placer put the
 spine's registers at the foot of the spine, and one register drove the
 reset of all four partitions. Each pair now has its own spine registers
 and partition reset register, but in the full 10 um spine the placer
-still keeps them off the pins (*Design review*, cases 20 and 21). The
-measured -max figures are therefore 1.4 to 7 times the estimates, and the
--min figures are all later than the estimates, which eases hold inside the
-partition. With them the partition met setup at placement by 11.5 ps in
-run 18 and 15.4 ps in run 19.
+still kept them off the pins (*Design review*, cases 20 and 21). The
+-max figures of run 24 are 1.6 to 6.1 times the estimates, and the -min
+figures are all later than the estimates, which eases hold inside the
+partition. With them the routed partition of run 41 passes sign-off's
+setup by 12.5 ps.
 
 The budgets describe this placement, not a limit that the top is held
 to, since the top is timed against the partition's Liberty, whose arcs
 count only the partition's side. Flat timing across both levels is the
-check that holds both sides, and it has not been run. The figures will
-be measured again once the spine is fixed.
+check that holds both sides, and it passes on run 42 (+16.8 ps setup
+across the partition edge at SS, +20.5 ps hold at FF). The figures have
+not been measured again on the routed top.
 
 ``out_ready`` is the one input that the partition uses before a
 register. It shifts the output queue in its own cycle, so its budget must
@@ -343,9 +346,9 @@ leave room for that fan-out inside the partition.
 
 After the partition's trial clock tree (run 20) the worst path ran from
 ``cfg_valid``, at its 469 ps budget, into the enable of a clock gate whose
-clock arrives 140 ps before the registers' mean. A later ``cfg_`` budget
-or a register in front of that enable would clear it. Neither has been
-tried (*Partition clock tree (trial)*).
+clock arrives 140 ps before the registers' mean (*Partition clock tree
+(trial)*). Since run 24 the port's registers load in every cycle without
+a clock gate (*Top routing*).
 
 What was run
 ------------
@@ -366,14 +369,17 @@ What was run
   constraint that matches nothing, and no endpoint is unconstrained in
   both modes. The partition's early sign-off failed its sdc check alone,
   because its configuration still held the estimated port budgets. It has
-  taken the measured ones since, and the check has not been run again.
+  taken the measured ones since, and sign-off's sdc check passes on
+  run 41.
   The top's early run stopped on two lists of open items before any
   check. The run before, on the same layout, passed lock, placement,
   exceptions, constrained and sdc.
 - The partition's trial clock tree (run 20) read the file again with
   ``clock_tree_built`` set.
-- Not run yet: a whole sign-off run at either level, the top after a clock
-  tree, and flat timing across both levels.
+- Sign-off's whole run reads both files in both modes at SS, TT and FF:
+  the partition passes on run 41, and the top on run 42 passes every
+  timing, sdc, constrained and exceptions check. Flat timing across both
+  levels passes on run 42.
 
 Sign-off configuration
 ----------------------
@@ -385,5 +391,5 @@ port budgets, the port driver and load, the crossings of the Exceptions
 table with their reasons, and the scan ports that the layout flow puts
 in. The partition's configuration also carries the measured port budgets
 of the table above. The register names of the crossings are those of the
-synthesized netlist, and sign-off's draft of unlisted crossings confirms
-them on the first whole run.
+synthesized netlist, and sign-off finds no unlisted crossing on runs 41
+and 42.
