@@ -1,17 +1,21 @@
 Interface
 =========
 
-This note gives everything that can be seen at the ports of ``sfe_top`` and
-``sfe_part``: ports, clocks, resets, registers, the predicate program, the
-DFI command and data format and the result packets. A testbench can be
-written from it alone. Times are in ``clk_core`` cycles (714 ps) unless
-stated otherwise.
+``sfe_top`` takes scan descriptors and predicate programs over APB, reads
+DRAM rows through the PHY while it owns the DFI, and sends one result
+packet for each filtered row on the ``res_`` stream. Whenever it does not
+own the DFI, the controller's traffic passes through it. ``sfe_part`` is
+the hardened filter partition, placed four times inside it. What follows
+is seen at their ports, and a testbench can be written from it alone.
+Times are in ``clk_core`` cycles (714 ps) unless stated otherwise.
 
 Top ports
 ---------
 
 All ``mc_`` and ``res_`` ports are timed against ``clk_core``, which the
-controller receives as ``ctrl_clk``.
+controller receives as ``ctrl_clk``. Their budgets count from the mean
+clock arrival at the top's registers, and *Integration notes*, Clock for
+the controller, gives how far ``ctrl_clk`` leaves after it.
 
 .. list-table::
    :header-rows: 1
