@@ -180,10 +180,12 @@ pitch), fed at a bump array of 14 um pads with VDD and VSS alternating in
 both directions: 93 VDD and 92 VSS bumps, on a 30 um grid over the die
 and a 20 um grid of their own over the PHY, none over the PLL corner or
 the notch. Each pad is centred on the nearest M9 strap of its net and
-feeds every strap of that net below it at four points. Those points are
-the sources that sign-off uses, and ``make bumps`` writes them into
-``signoff/sfe_top.bumps.toml`` from the top's power grid. The chip's bump map
-must put a bump of the same net over each of them.
+feeds every strap of that net below it at four points, 1,116 points on
+VDD and 1,104 on VSS. Those points are the sources that sign-off uses,
+and ``make bumps`` writes them into ``signoff/sfe_top.bumps.toml`` from the
+top's power grid. The committed file equals the generator's output on the
+grid of run 42. The chip's bump map must put a pad of the same net over
+each of them.
 
 Sign-off measures the static drop at the typical corner (0.7 V) on the
 activity of the bench run ``workload``, with 6 mW for each SRAM and the
@@ -370,7 +372,7 @@ drives the top's ``scan_out[14p + j]``.
 
    * - top chains
      - flops a chain
-     - clock
+     - clock in function mode
    * - 0 to 55, through the partitions (j = 0 to 12)
      - 38 of the top's, then 962 of the partition's: 1,000
      - ``clk_core``
