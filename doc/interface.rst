@@ -313,8 +313,10 @@ transfer:
 
 - ``rst_n`` low: ``res_lane_valid``, ``res_valid`` and ``res_last`` are 0,
   ``mc_scan_req`` is driven by the recovery only, and every APB access to
-  a core register ends at once with ``apb_pslverr`` = 1 and
-  ``apb_prdata`` = 0. ``ID`` reads the same way.
+  a core register ends after three wait states with ``apb_pslverr`` = 1
+  and ``apb_prdata`` = 0. ``ID`` reads the same way. The wait states
+  cover the synchronizer, so that an access that starts just after
+  ``rst_n`` rises is served.
 - ``presetn`` low: ``apb_pready`` and ``apb_pslverr`` are 0 and no access
   is accepted.
 - ``mc_rst_n`` low: the PHY's command pins carry deselect, ``mc_scan_req``
