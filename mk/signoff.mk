@@ -177,6 +177,8 @@ bumps-unchanged: $(TOP_BUILD)/3_pdn.odb
 # after it.
 SIGNOFF_BUILD := $(BUILD)/signoff_steps
 SIGNOFF_CORES ?= 8
+# --release for the release run, which also holds the release bars
+SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_BUILD_STEPS := part-synth part-place part-cts part-route part-final part-views-routed \
   top-synth top-place bumps-unchanged top-cts top-route top-final
 SIGNOFF_STEPS := signoff-clean $(SIGNOFF_BUILD_STEPS) signoff-part signoff-top part-eco top-eco eco-unchanged \
@@ -221,10 +223,10 @@ signoff-clean:
 	rm -rf $(PART_BUILD) $(TOP_BUILD) $(TARGETS_SO_PART) $(TARGETS_SO_TOP)
 
 signoff-part:
-	signoff run signoff/sfe_part.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/sfe_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS)
 
 signoff-top:
-	signoff run signoff/sfe_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/sfe_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS)
 
 # An ECO that repaired anything changed a database that sign-off has
 # already judged, so the run is not a sign-off until it is judged again.

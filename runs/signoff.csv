@@ -14,16 +14,16 @@ sfe_part,synth_cells,60881
 sfe_part,timed_endpoints,55261
 sfe_part,wire_length_um,548174
 sfe_top,bench_scan_bits_per_cycle,252.6
-sfe_top,cell_area_um2,8102.92
+sfe_top,cell_area_um2,8379.13
 sfe_top,core_area_um2,123573
 sfe_top,die_area_um2,180909
 sfe_top,excepted_endpoints,374
 sfe_top,exceptions,15
-sfe_top,hold_slack_ns,0.009479
+sfe_top,hold_slack_ns,0.006452
 sfe_top,max_delays_ns,5.714
 sfe_top,period_ns,0.357
-sfe_top,power_mw,323.513
-sfe_top,setup_slack_ns,0.012332
+sfe_top,power_mw,324.219
+sfe_top,setup_slack_ns,0.008163
 sfe_top,synth_cells,29079
 sfe_top,timed_endpoints,36853
-sfe_top,wire_length_um,589177
+sfe_top,wire_length_um,599657

@@ -37,6 +37,28 @@ add_pdn_stripe -grid core -layer M6 {*}$m6_strap
 add_pdn_stripe -grid core -layer M7 {*}$m7_strap
 add_pdn_stripe -grid core -layer M8 {*}$m8_strap
 add_pdn_stripe -grid core -layer M9 {*}$m9_strap
+
+# RESULT BUFFER CHANNEL
+# The rows in the pin channel between the two result buffers stop 0.08 um
+# short of the next M5 pair, so their east ends hung on 5 um of M2 rail and
+# a clock buffer there dropped 1.54% on VSS (run 42). One more M5 pair
+# stands in the middle of the channel.
+set rbuf_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master && [string match *u_rbuf* [$inst getName]]} {
+    lappend rbuf_edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+if {[llength $rbuf_edges] != 4} {
+  error "expected two result buffers, found [expr {[llength $rbuf_edges] / 2}]"
+}
+set rbuf_edges [lsort -integer $rbuf_edges]
+set channel_middle [expr {([lindex $rbuf_edges 1] + [lindex $rbuf_edges 2]) / 2.0 / $dbu}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set pair_width [expr {2 * [dict get $m5_strap -width] + [dict get $m5_strap -spacing]}]
+add_pdn_stripe -grid core -layer M5 {*}[dict replace $m5_strap \
+  -offset [format %.3f [expr {$channel_middle - $core_left - $pair_width / 2.0}]]] -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
