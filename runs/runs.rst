@@ -537,6 +537,16 @@ and macros, taps included, fillers left out.
      - 0
      - 118,002
      - hold repaired after detailed routing in both modes with margins of 12 and 20 ps for the flow's extraction against sign-off's (4,111 and 370 buffers), the APB tree's shift balance in SLVT cells (17 of them); whole sign-off: every check passes but static drop, VSS 1.54% at one clock buffer; flat timing passes in both modes (``clock_tree.rst``, ``signoff_excerpts.rst``)
+   * - 43
+     - sfe_top
+     - final
+     - +2.9 (sta: +12.0)
+     - 0
+     - +57.6 / +16.1 (sta: +68.0 / +22.1)
+     - none
+     - 0
+     - 118,278
+     - an M5 pair in the middle of the result buffers' pin channel, whose rows ended 0.08 um short of the next pair (4,168 and 346 hold buffers after routing); sign-off's layout, timing, power and drop checks: VDD 1.27%, VSS 1.09% (was 1.54%), setup +8.2 ps, hold +6.5 ps; the drop row left pending (``signoff_excerpts.rst``)
 
 Stage times
 -----------

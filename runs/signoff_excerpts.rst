@@ -4,6 +4,41 @@ Sign-off excerpts
 Short excerpts of the sign-off command's reports behind the figures in the
 README. The partition's whole run is in ``part_signoff.rst``.
 
+Top, run 43, drop and timing
+----------------------------
+
+Run 42 dropped 1.54% on VSS at one BUFx16f clock buffer at the east end
+of a row in the pin channel between ``u_rbuf0`` and ``u_rbuf1``. The
+channel's rows run from x = 146.56 to 152.50 um, and the core grid's M5
+pairs stand at 147.18 and 152.58 um, so the second pair missed every row
+by 0.08 um and the rows' east ends hung on 4.6 um of M2 rail. Along that
+row the drop rose from 3.5 mV at the strap to 10.8 mV at the buffer. A
+third pair now stands in the middle of the channel (x = 149.38 um).
+
+``signoff run signoff/sfe_top.toml --only placement,routing,power,ir,slack,rebuilt --record -j 8``
+on run 43 (the flow of commit fc4f8fc) took 25 minutes, the checks side
+by side:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  slack        39 of 39 items passed, 592 s
+   PASS  power        4 of 4 items passed, 766 s
+   PASS  routing      6 of 6 items passed, 1345 s
+   FAIL  ir           2 of 3 items passed, 1496 s
+         fail pending/drop/VSS: nothing fails under the pending row sfe_top:ir:drop/VSS: remove the row
+   drop/VDD   1.2746 % (at most 1.5), 8.92 mV at u_part1 (265.836, 264.837)
+   drop/VSS   1.0921 % (at most 1.5), 7.64 mV at clkbuf_12_28__f_ctrl_clk (209.898, 132.3)
+   setup/func/SS 0.008163 ns, u_part3/out_valid to u_spine.u_pair1.out_data[232]$_DFFE_PP_/D
+   hold/func/FF 0.006452 ns, u_spine.u_pair1.row_data[213]$_DFFE_PP_/QN to u_part3/row_data[85]
+   power total 324.2 mW on the run test=workload, mode func, corner TT
+
+The row was removed. Setup and hold came 4.1 ps and 3.0 ps closer to
+zero than on run 42, since the placement moved with the grid. ``make
+targets`` on this folder: the top's tree has 59.0 ps of skew and 461.7 ps
+of insertion, IR over both levels 1.63% on VDD and 1.16% on VSS, PHY pins
+pass. The other checks were not run here; ``make signoff`` runs them all.
+
 Top, run 42
 -----------
 
