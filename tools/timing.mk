@@ -27,3 +27,16 @@ mkdir -p $(dir $(3)); \
 THREADS=$(FLAT_THREADS) TOP_DEF=$(1) PART_LEF=$(2) PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) TOP_SPEF=$(3) \
 laypnr -exit checks/timing/estimate_top.tcl > $(3:.spef=.log) 2>&1 || { tail -20 $(3:.spef=.log); exit 1; }
 endef
+
+# PORT BUDGET SESSION
+# One level, mode and corner a session. The script writes result.txt into
+# the folder and exits non-zero when it cannot finish.
+# $(1) level (partition or top), $(2) mode, $(3) corner, $(4) folder,
+# $(5) netlist, $(6) parasitics, $(7) constraints
+define port_budget_session
+rm -rf $(4); \
+mkdir -p $(4); \
+BUDGET_LEVEL=$(1) BUDGET_MODE=$(2) BUDGET_CORNER=$(3) BUDGET_OUT=$(4) NETLIST=$(5) SPEF=$(6) SDC=$(7) \
+PHY_LIB=$(PHY_LIB) PART_LIB=$(BUDGET_PART_VIEWS)/sfe_part_$(3).lib FLAT_LIB_DIR=$(FLAT_LIB_DIR) \
+timeout 1800 $(TIMER) -threads $(BUDGET_THREADS) -exit flow/scripts/port_budgets.tcl > $(4)/session.log 2>&1
+endef
