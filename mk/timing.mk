@@ -121,3 +121,98 @@ flat-timing-fails: flat-timing-inputs
 	  status=1; \
 	fi; \
 	exit $$status
+
+# PARTITION PORT BUDGETS
+# The partition's budgets against what the routed top asks of them, in each
+# mode at SS (-max) and FF (-min). A session of the partition gives its
+# budgets and the register they count from, and a session of the top, with
+# the partition's views, gives the figures at the four instances' pins.
+# Both read sign-off's netlists and parasitics, so sign-off must have run on
+# the same routed levels. BUDGET_TOP_DIR and BUDGET_PART_DIR point at other
+# copies of the two build folders, BUDGET_*_SIGNOFF at other sign-off runs.
+BUDGET_BUILD := $(BUILD)/budgets
+BUDGET_TOP_DIR ?= $(TOP_BUILD)
+BUDGET_PART_DIR ?= $(PART_BUILD)
+BUDGET_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
+BUDGET_PART_SIGNOFF ?= $(PART_SIGNOFF)
+BUDGET_PART_VIEWS ?= $(BUDGET_PART_DIR)/views
+BUDGET_THREADS := 4
+BUDGET_SESSIONS := func_ss func_ff shift_ss shift_ff
+BUDGET_TABLE := $(BUDGET_BUILD)/part_budgets.txt
+
+# Both sessions of the shell's $$session, side by side. $(1) output folder,
+# $(2) partition constraints
+define budget_pair
+mode=$${session%_*}; \
+corner=$${session#*_}; \
+spef=$$(echo $$corner | tr a-z A-Z).spef; \
+( $(call port_budget_session,partition,$$mode,$$corner,$(1)/partition_$$session,$(BUDGET_PART_SIGNOFF)/layout/final.v,$(BUDGET_PART_SIGNOFF)/parasitics/$$spef,$(2)) ) & \
+part_pid=$$!; \
+( $(call port_budget_session,top,$$mode,$$corner,$(1)/top_$$session,$(BUDGET_TOP_SIGNOFF)/layout/final.v,$(BUDGET_TOP_SIGNOFF)/parasitics/$$spef,$(TOP_SDC)) ) & \
+top_pid=$$!; \
+wait $$part_pid; \
+wait $$top_pid
+endef
+
+.PHONY: part-budgets part-budgets-fails
+
+part-budgets: $(FLAT_SEQ_LIBS)
+	@cmp -s $(BUDGET_TOP_SIGNOFF)/layout/final.def $(BUDGET_TOP_DIR)/6_final.def \
+	  || { echo "$(BUDGET_TOP_SIGNOFF) is not a sign-off run of $(BUDGET_TOP_DIR)/6_final.def"; exit 1; }
+	@cmp -s $(BUDGET_PART_SIGNOFF)/layout/final.def $(BUDGET_PART_DIR)/6_final.def \
+	  || { echo "$(BUDGET_PART_SIGNOFF) is not a sign-off run of $(BUDGET_PART_DIR)/6_final.def"; exit 1; }
+	@mkdir -p $(BUDGET_BUILD)
+	@for session in $(BUDGET_SESSIONS); do \
+	  start=$$(date +%s); \
+	  $(call budget_pair,$(BUDGET_BUILD),$(PART_SDC)); \
+	  echo "$$session $$(( $$(date +%s) - start )) s"; \
+	done
+	@tclsh flow/scripts/budget_table.tcl $(BUDGET_TABLE) \
+	  $(foreach session,$(BUDGET_SESSIONS),$(BUDGET_BUILD)/partition_$(session) $(BUDGET_BUILD)/top_$(session))
+
+# BAD INPUTS
+# Each case moves one budget in a copy of the partition's constraints so
+# that it is looser than the routed top needs, runs that session of the
+# partition on it and compares with the top's session of part-budgets. The
+# target passes only where the comparison fails, and for that group.
+BUDGET_BAD := $(BUDGET_BUILD)/bad
+BUDGET_BAD_CASES := "func_ss input_latest cfg_* 400" "func_ff output_hold out_* 20"
+
+part-budgets-fails: $(FLAT_SEQ_LIBS)
+	@rm -rf $(BUDGET_BAD)
+	@mkdir -p $(BUDGET_BAD)
+	@set -f; \
+	status=0; \
+	for case in $(BUDGET_BAD_CASES); do \
+	  set -- $$case; \
+	  session=$$1; table=$$2; group=$$3; value=$$4; \
+	  mode=$${session%_*}; \
+	  corner=$${session#*_}; \
+	  side=$$([ $$corner = ff ] && echo min || echo max); \
+	  echo "$$group -$$side moved to $$value ps in $$session"; \
+	  if [ ! -f $(BUDGET_BUILD)/top_$$session/result.txt ]; then \
+	    echo "  no top session $(BUDGET_BUILD)/top_$$session: run make part-budgets first"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  awk -v table=$$table -v group="$$group" -v value=$$value \
+	    '$$1 == "set" && $$2 == table { for (i = 3; i < NF; i++) { word = $$i; sub(/^{/, "", word); if (word == group) { end = $$(i + 1) ~ /}$$/ ? "}" : ""; $$(i + 1) = value end } } } { print }' \
+	    $(PART_SDC) > $(BUDGET_BAD)/$$session.sdc; \
+	  if cmp -s $(PART_SDC) $(BUDGET_BAD)/$$session.sdc; then \
+	    echo "  no $$group figure found in $$table"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  $(call port_budget_session,partition,$$mode,$$corner,$(BUDGET_BAD)/partition_$$session,$(BUDGET_PART_SIGNOFF)/layout/final.v,$(BUDGET_PART_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef,$(BUDGET_BAD)/$$session.sdc); \
+	  expected="LOOSER $$mode $$group -$$side: the partition is given $$value.0 ps"; \
+	  if tclsh flow/scripts/budget_table.tcl $(BUDGET_BAD)/$$session.txt $(BUDGET_BAD)/partition_$$session $(BUDGET_BUILD)/top_$$session > /dev/null; then \
+	    echo "  the check passed"; \
+	    status=1; \
+	  elif grep -qF "$$expected" $(BUDGET_BAD)/$$session.txt; then \
+	    echo "  failed: $$(grep -F "$$expected" $(BUDGET_BAD)/$$session.txt)"; \
+	  else \
+	    echo "  failed for another reason: $$(grep -E '^(FAIL|LOOSER)' $(BUDGET_BAD)/$$session.txt)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
