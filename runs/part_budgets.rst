@@ -1,0 +1,317 @@
+Partition port budgets on the routed top
+========================================
+
+The partition's port budgets in its constraints were measured on the
+placed top of run 24, with ideal clocks and wires estimated from
+placement. We measured them again on the routed top of run 42, with the
+built clock trees propagated and sign-off's extracted parasitics of both
+levels, against the partition of run 41 as the top places it.
+
+``make part-budgets`` runs two timer sessions for each mode at SS (-max)
+and FF (-min):
+
+- The partition alone, on its own constraints as sign-off reads them,
+  gives the budget of every port and the register that the budgets count
+  from (the register nearest the mean clock arrival). The register's
+  latency is taken from the partition's clock input buffer, so the port
+  driver of the constraints stays out.
+- The top, with the partition's views of the same corner, gives the figure
+  at every pin of ``u_part0`` to ``u_part3``, counted from the clock edge
+  at the instance's ``clk`` pin. An input's figure is its data arrival less
+  the capture edge (with the top's pessimism removal). An output's figure
+  is the output delay that the top's path behind the pin asks for.
+  Uncertainty is set to 0 there, because the partition's constraints add
+  their own.
+
+Each pin's figure less (input) or plus (output) the reference register's
+latency, late for -max and early for -min as the timer takes it, is then
+the figure that the partition's constraint would have to state for its own
+check to match the top's. The worst over
+the four instances is compared with the budget of each port. A negative
+margin means the partition's constraint is looser than the routed top
+needs.
+
+.. list-table:: Clock arrivals (ps, late / early)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` of ``u_part0``, ``u_part1``
+     - ``clk`` of ``u_part2``, ``u_part3``
+     - reference register from the clock input buffer
+   * - SS
+     - 358.3 / 312.9
+     - 382.1 / 334.1
+     - 240.6 / 204.0 (``u_staging.g_fetch[2].u_entry.q[117]``)
+   * - FF
+     - 212.7 / 186.2
+     - 242.1 / 212.2
+     - 158.2 / 135.4 (``u_compact.patch_pos[13]``)
+
+Results
+-------
+
+Function mode, -max at SS and -min at FF (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - side
+     - budget
+     - measured
+     - margin
+     - set by
+   * - ``row_`` inputs
+     - -max
+     - 269
+     - 279.5
+     - **-10.5**
+     - ``u_part0/row_data[21]`` from ``u_spine.u_pair0.row_data[21]``
+   * -
+     - -min
+     - 37
+     - 17.2
+     - **-19.8**
+     - ``u_part3/row_data[94]`` from ``u_spine.u_pair1.row_data[222]``
+   * - ``cfg_`` inputs
+     - -max
+     - 529
+     - 417.4
+     - +111.6
+     - ``u_part3/cfg_wdata[6]`` from ``u_spine.u_pair1.pair_cfg_wdata[6]``
+   * -
+     - -min
+     - 50
+     - 39.3
+     - **-10.7**
+     - ``u_part0/cfg_wdata[27]`` from ``u_spine.u_pair0.pair_cfg_wdata[27]``
+   * - ``rst_n``
+     - -max
+     - 253
+     - 248.2
+     - +4.8
+     - ``u_part3/rst_n`` from ``u_spine.u_pair1.part_rst_n``
+   * -
+     - -min
+     - 53
+     - 39.0
+     - **-14.0**
+     - ``u_part0/rst_n`` from ``u_spine.u_pair0.part_rst_n``
+   * - ``out_ready``
+     - -max
+     - 255
+     - 155.1
+     - +99.9
+     - ``u_part2/out_ready`` from ``u_spine.u_pair1.part_out_ready[0]``
+   * -
+     - -min
+     - 40
+     - 14.8
+     - **-25.2**
+     - ``u_part3/out_ready`` from ``u_spine.u_pair1.part_out_ready[1]``
+   * - ``row_free`` outputs
+     - -max
+     - 350
+     - 487.2
+     - **-137.2**
+     - ``u_part3/row_free[0]`` to ``u_spine.u_pair1.row_free[2]``
+   * -
+     - -min
+     - 52
+     - 33.1
+     - **-18.9**
+     - ``u_part0/row_free[0]`` to ``u_spine.u_pair0.row_free[0]``
+   * - ``out_`` outputs
+     - -max
+     - 489
+     - 545.1
+     - **-56.1**
+     - ``u_part3/out_valid`` to ``u_spine.u_pair1.out_data[252]``
+   * -
+     - -min
+     - 4
+     - 9.1
+     - +5.1
+     - ``u_part0/out_last`` to ``u_spine.u_pair0.part_out_ready[0]``
+
+Shift mode gives every port 5000 ps at -max, and the smallest -max margin
+is 476.9 ps (``u_part3/scan_out[3]`` to the top's ``scan_out[45]``). The
+-min budgets are those of the function mode, and the scan ports take the
+smallest of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - -min budget
+     - measured at FF
+     - margin
+     - set by
+   * - ``row_`` inputs
+     - 37
+     - 17.2
+     - **-19.8**
+     - ``u_part3/row_data[94]``
+   * - ``cfg_`` inputs
+     - 50
+     - 39.4
+     - **-10.6**
+     - ``u_part0/cfg_wdata[27]``
+   * - ``rst_n``
+     - 53
+     - 39.1
+     - **-13.9**
+     - ``u_part0/rst_n``
+   * - ``out_ready``
+     - 40
+     - 14.7
+     - **-25.3**
+     - ``u_part3/out_ready``
+   * - ``scan_in``
+     - 37
+     - -3.1
+     - **-40.1**
+     - ``u_part2/scan_in[4]`` from ``u_spine.u_pair1.row_data[96]``
+   * - ``row_free`` outputs
+     - 52
+     - 13.2
+     - **-38.8**
+     - ``u_part0/row_free[0]``
+   * - ``out_`` outputs
+     - 4
+     - -10.7
+     - **-14.7**
+     - ``u_part0/out_last``
+   * - ``scan_out``
+     - 4
+     - 97.5
+     - +93.5
+     - ``u_part0/scan_out[0]`` to the top's ``scan_out[0]``
+
+The partition's constraints are therefore looser than the routed top needs
+at -max for ``row_``, ``row_free`` and ``out_``, and at -min for every
+input group and for ``row_free``, and in shift also for ``out_`` and
+``scan_in``. In function mode only ``cfg_``, ``out_ready`` and ``rst_n``
+(by 4.8 ps) at -max and ``out_`` at -min have room. The constraints were
+left as they are.
+
+.. code-block:: text
+
+   func   row_free*  -max   350.0     487.2     246.6   -137.2  u_part3/row_free[0], u_part3/row_free[0] -> u_spine.u_pair1.row_free[2]$_SDFF_PP0_/D
+   func   out_*      -max   489.0     545.1     304.5    -56.1  u_part3/out_valid, u_part3/out_valid -> u_spine.u_pair1.out_data[252]$_DFFE_PP_/D
+   func   out_ready  -min    40.0      14.8     150.2    -25.2  u_part3/out_ready, u_spine.u_pair1.part_out_ready[1]$_SDFF_PP0_/QN -> u_part3/out_ready
+   port budgets: FAIL
+
+Cause
+-----
+
+Run 24 had ideal clocks at both levels, so a budget measured there counts
+from the same edge on both sides of the pin. On the routed top the
+partitions' registers are clocked after the spine registers that face
+them. The reference register of ``u_part3`` sees its edge at about
+623 ps at SS (382.1 + 240.6), while ``u_spine.u_pair1.pair_cfg_valid``
+launches at 582 ps. An input therefore leaves its spine register early
+against the partition's edge, which eats into hold inside the partition
+(the -min figures fall by 10 to 40 ps), and an output is launched late
+against the spine register that captures it, which asks for more at -max.
+
+The upper pair's ``clk`` pins see their late edge 23.8 ps (SS) and
+29.4 ps (FF) after the lower pair's. The upper pair, mostly ``u_part3``, therefore sets the output -max
+figures and the ``row_`` and ``out_ready`` -min figures, and ``u_part0``
+sets ``row_`` -max and the other -min figures. The figure at each instance
+stands in the table that the target writes.
+
+The top still closes. Flat timing of run 42 passes in both modes, and the
+partition's own paths keep more slack than the budgets take away. Two
+pins compare the partition's own slack, the margin and the top's own
+timing with the partition's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - partition's own slack at its budget
+     - margin
+     - sum
+     - top with the views
+     - flat timing of run 42
+   * - ``u_part3/row_data[96]``, hold at FF
+     - 25.5
+     - -14.7
+     - 10.8
+     - 10.8
+     - 21.4 (flow's parasitics)
+   * - ``u_part3/out_valid``, setup at SS
+     - 55.7
+     - -56.1
+     - -0.4
+     - +12.3
+     - +16.8 (flow's parasitics)
+
+The hold case agrees to the tenth. In the setup case the view's
+``clk`` to ``out_valid`` arc (376.2 ps at the top's clock slew) is 12.6 ps
+shorter than the partition's own path from its clock input buffer
+(388.8 ps) on sign-off's parasitics, so the top sees 12.7 ps more slack
+than the partition would leave it. Had the partition used all of its
+``out_`` budget, the top would miss by about 43 ps there.
+
+Failing on a bad input
+----------------------
+
+``make part-budgets-fails`` moves one budget in a copy of the partition's
+constraints, runs that session of the partition on it and compares with
+the top's sessions above. It passes only where the comparison fails on
+the moved group. Both cases failed as intended (5 min 8 s):
+
+.. code-block:: text
+
+   cfg_* -max moved to 400 ps in func_ss
+     failed: LOOSER func cfg_* -max: the partition is given 400.0 ps, the routed top needs 417.4 ps at u_part3/cfg_wdata[6] (-17.4 ps)
+   out_* -min moved to 20 ps in func_ff
+     failed: LOOSER func out_* -min: the partition is given 20.0 ps, the routed top needs 9.1 ps at u_part0/out_last (-10.9 ps)
+
+A session also stops on a missing input, on a driver that has a load and
+no parasitics, and on a budget without a reference register. The table
+fails on a session that did not finish, and on a budgeted port with no
+timed path at any instance. The target refuses sign-off's output when its
+layout is not the build's final DEF of the same level.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - wall time
+     - result
+   * - ``make part-budgets`` on run 42 and run 41
+     - 11 min 25 s (sessions of 154 to 189 s, two at a time, beside a
+       whole sign-off run)
+     - FAIL, 15 groups looser than the top needs
+   * - the same again after the table's last change
+     - 10 min 39 s
+     - the same figures
+   * - ``make part-budgets-fails``
+     - 5 min 8 s
+     - both moved budgets caught
+
+What was not checked
+--------------------
+
+- TT was not measured, nor -max at FF or -min at SS.
+- The scan ports have no budget in function mode, only their bound, so
+  the table lists them and compares nothing there. In that mode the
+  partitions' ``scan_out`` pins reach only the top's ports, on no clock.
+- The figures rest on the partition's views at its pins and on its own
+  session for the reference register. The two drivers that the
+  partition's constraints model (``BUFx2`` on ``clk`` and on each input)
+  are not in the top, and together they move a figure by up to about 3 ps.
+- Flat timing on sign-off's parasitics was not run. The flow's and
+  sign-off's extraction differ, and flat timing of run 42 gives the hold
+  path above 10.6 ps more slack than the top with the views.
+- At FF our session picks ``u_compact.patch_pos[13]`` as the reference
+  register, and sign-off's ``u_sched.gen_stride[26]``. Their latencies
+  differ by 0.6 ps.
+- Every figure rests on the SRAM's typical-only view inside the partition
+  and is an estimate in that respect.
