@@ -203,38 +203,125 @@ its parasitics. The top's is not, and it needs care at the chip level:
 Partition abstract and budgets
 ------------------------------
 
-``sfe_part`` is hardened once and placed four times (``u_part0`` R0,
-``u_part1`` MY, ``u_part2`` R0, ``u_part3`` MY). Its outline is sized from
-each synthesis at 56% utilization, 165.24 x 148.50 um in run 19. It routes
-on M1 to M6 and has its supply pins on M6. Its 347 signal pins alternate
-between M4 and M6 over the lower 60 um of its spine edge, one pin plan for
-all four instances. Its timing views are written one corner a session.
+``sfe_part`` is hardened once and placed four times, as two mirrored pairs
+on the spine: ``u_part0`` (R0) and ``u_part1`` (MY) below, ``u_part2``
+(R0) and ``u_part3`` (MY) above. Its outline is frozen at
+165.24 x 148.50 um, the die area of its sign-off configuration. It routes
+on M1 to M6 and has its supply pins on M6. Its 347 signal pins stand on M5
+along the south edge, grouped by interface within the last 45 um before
+the spine, in one pin plan for all four instances. The lower pair's pins face the
+top's logic below it, and the upper pair's face the channel between the
+pairs. Its timing views are written one corner a session.
 
 Every ``row_`` and ``cfg_`` input and ``rst_n`` is registered at the
-partition's pins, and every ``out_`` output comes from a register.
-``out_ready`` alone is used in its own cycle (*Interface*, Partition
-ports). Each pair has its own spine registers at its pins, so that the
-wires between the two levels can stay short and nearly equal for all four
-instances. The budgets follow from the top's placed wires:
+partition's pins, and every ``out_`` and ``row_free`` output comes from a
+register. ``out_ready`` alone is used in its own cycle (*Interface*,
+Partition ports). Each pair has its own spine registers at its pins.
 
-- input and output -max budgets from the farthest instance,
-- input and output -min budgets from the nearest instance.
+The budgets stand in the partition's constraints (*Timing constraints*,
+Partition port budgets). Each counts from the partition's reference
+register, the register nearest its mean clock arrival, whose late edge
+the timer takes for -max and its early edge for -min. We measured what
+the routed top of run 42 asks of each group at SS (-max) and FF (-min),
+the worst of the four instances, on sign-off's parasitics and propagated
+clocks (run record *Partition port budgets on the routed top*). The
+margin is the budget's room against that figure. A negative margin means
+the partition is allowed more than the top gives it.
 
-They were measured on the placed top of run 17 and stand in the
-partition's constraints and sign-off configuration (*Timing constraints*,
-Partition port budgets). The placer did not keep the spine's registers at
-the pins in the full 10 um spine, so the -max budgets are 1.4 to 7 times
-the first estimates, and they will change with the spine's fix. Flat
-timing across both levels checks them at both corners. On run 40 every
-path across the partition boundary meets setup (+20.8 ps at SS), and two
-scan-input paths from the spine into ``u_part2`` miss hold at FF by
-1.9 ps.
+.. list-table:: Function mode (ps)
+   :header-rows: 1
+
+   * - ports
+     - -max budget
+     - margin
+     - set by
+     - -min budget
+     - margin
+     - set by
+   * - ``row_`` inputs
+     - 269
+     - -10.5
+     - ``u_part0``
+     - 37
+     - -19.8
+     - ``u_part3``
+   * - ``cfg_`` inputs
+     - 529
+     - +111.6
+     - ``u_part3``
+     - 50
+     - -10.7
+     - ``u_part0``
+   * - ``rst_n``
+     - 253
+     - +4.8
+     - ``u_part3``
+     - 53
+     - -14.0
+     - ``u_part0``
+   * - ``out_ready``
+     - 255
+     - +99.9
+     - ``u_part2``
+     - 40
+     - -25.2
+     - ``u_part3``
+   * - ``row_free`` outputs
+     - 350
+     - -137.2
+     - ``u_part3``
+     - 52
+     - -18.9
+     - ``u_part0``
+   * - ``out_`` outputs
+     - 489
+     - -56.1
+     - ``u_part3`` (``out_valid``)
+     - 4
+     - +5.1
+     - ``u_part0`` (``out_last``)
+
+In shift every port has 5000 ps at -max, with 476.9 ps of margin or more.
+The -min budgets are those of the function mode, and the scan ports take
+the smallest of them. The inputs' -min margins are within 0.1 ps of the
+table above. The outputs have less, ``row_free`` -38.8 ps and ``out_``
+-14.7 ps (both ``u_part0``), and ``scan_in`` has -40.1 ps (``u_part2``)
+and ``scan_out`` +93.5 ps.
+
+The budgets were measured on the placed top of run 24 with ideal clocks.
+On the routed top the partitions' registers are clocked after the spine
+registers that face them, and the upper pair's ``clk`` pins 24 to 29 ps
+after the lower pair's. Inputs therefore reach the partition early
+against its own edge, which costs hold inside it, and outputs are launched
+late against the spine, which costs setup behind the pin. The top still
+closes, because the partition's own paths keep more slack than these
+margins take away. On ``u_part3/out_valid`` the partition has 55.7 ps
+against its budget and the top needs 56.1 ps more. Until the partition is
+closed against the measured figures, its sign-off does not hold the top's
+side of these paths, and flat timing across both levels is the check that
+does.
+
+A change of the top's floorplan or clock structure is checked against the
+budgets once both levels are routed and signed off:
+
+- ``make part-budgets`` times the partition alone for its budgets and
+  reference register, and the top with the partition's views for the
+  figure at every pin of the four instances, in both modes at SS and FF.
+  It writes ``build/budgets/part_budgets.txt``, one row per mode, group
+  and side with the budget, the measured figure, the margin and the pin
+  and path that set it, and the worst figure at each instance. It fails
+  on a negative margin, on a budgeted port without a timed path, and when
+  sign-off's layout is not the build's final DEF.
+- ``make flat-timing`` times both levels as one design on the same
+  routed databases.
+- ``make part-budgets-fails`` shows the comparison failing on two moved
+  budgets.
 
 Static IR drop is shared out as 0.5% inside a partition and 1.5% at the
-top, the PHY's supply pins included. Sign-off measures 0.31% on VDD and
-0.33% on VSS inside the partition (run 35), and 1.26% and 0.97% at the
-top with the partitions' power (run 40). Added up at the worst partition
-pins, the two levels drop 1.57% on VDD and 1.12% on VSS.
+top, the PHY's supply pins included. Sign-off measures 0.37% inside the
+partition (run 41) and 1.54% at the top (run 42, VSS at one clock buffer,
+listed as open), 1.91% for the two levels added, within the
+specification's 2%.
 
 What the integrator provides
 ----------------------------
