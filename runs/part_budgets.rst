@@ -221,6 +221,23 @@ figures and the ``row_`` and ``out_ready`` -min figures, and ``u_part0``
 sets ``row_`` -max and the other -min figures. The figure at each instance
 stands in the table that the target writes.
 
+The largest shortfall, ``row_free`` at -max, is a placement. The upper
+pair's spine register ``u_spine.u_pair1.row_free[2]`` is placed at
+(132.1, 189.3) um, below the lower pair, while the pins of ``u_part3``
+stand at y = 351 um. The wire runs 157 um down the spine through a BUFx10
+and a BUFx2 of 153.7 ps, and the path from the pin to the register's D
+takes 374.5 ps at SS:
+
+.. code-block:: text
+
+     2   13.4   22.2   65.7  378.6 ^ clock_trunk_upper8167/Y (BUFx16f_ASAP7_75t_SL)
+                24.2    3.5  382.1 ^ u_part3/clk (sfe_part)
+     1    2.8   49.5  347.7  729.8 ^ u_part3/row_free[0] (sfe_part)
+     1   34.5   60.9   67.7  890.9 ^ rebuffer1758/Y (BUFx10_ASAP7_75t_R)
+     1    7.9   68.4  153.7 1044.6 ^ load_slew5745/Y (BUFx2_ASAP7_75t_R)
+                32.9    0.9 1104.3 ^ u_spine.u_pair1.row_free[2]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                              98.7   slack (MET)
+
 The top still closes. Flat timing of run 42 passes in both modes, and the
 partition's own paths keep more slack than the budgets take away. Two
 pins compare the partition's own slack, the margin and the top's own
@@ -253,7 +270,11 @@ The hold case agrees to the tenth. In the setup case the view's
 shorter than the partition's own path from its clock input buffer
 (388.8 ps) on sign-off's parasitics, so the top sees 12.7 ps more slack
 than the partition would leave it. Had the partition used all of its
-``out_`` budget, the top would miss by about 43 ps there.
+``out_`` budget, the top would miss by about 43 ps there. At
+``u_part3/row_free[0]`` the view's arc is 29.1 ps shorter than the
+partition's own path (347.7 against 376.8 ps). The partition's
+constraints load every output with 5 fF, where the top's net there has
+2.8 fF, which accounts for part of it.
 
 Failing on a bad input
 ----------------------
