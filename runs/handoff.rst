@@ -1,6 +1,37 @@
 Hand-off views
 ==============
 
+Views of runs 41 and 43
+-----------------------
+
+``make handoff`` and ``make check-handoff`` ran again in the clean clone
+of commit fc4f8fc that ``make signoff`` builds (*Sign-off from a clean
+checkout*), on its final databases of the partition (run 41, rebuilt
+byte for byte) and the top (run 43). The views took 162 s and the checks
+971 s, beside the partition's sign-off. Every one of the 18 checks
+passes:
+
+.. code-block:: text
+
+   check sfe_part/liberty_ss: PASS, 1264 arcs at 316 ports within 5 ps, worst -0.73 ps (out_data[47] clock_to_output_min rise) [186 s]
+   check sfe_part/liberty_tt: PASS, 1264 arcs at 316 ports within 5 ps, worst -0.54 ps (out_data[44] clock_to_output_min rise) [194 s]
+   check sfe_part/liberty_ff: PASS, 1264 arcs at 316 ports within 5 ps, worst +0.41 ps (out_data[120] clock_to_output_max rise) [177 s]
+   check sfe_top/netlists: PASS, 848768 instances in both and the DEF, supply pins connected 1697532 and 0, ...
+   check sfe_top/spef: PASS, sfe_top: 69942 nets in the SPEF, 69940 routed in the DEF, 0 missing, 2 without DEF wires [10 s]
+   check manifest: PASS, 20 files listed, each present with its size and sha256 [5 s]
+   check-handoff: 0 of 18 checks failed, logs in build/handoff/check
+
+On run 41 every arc agrees within 1 ps, ``out_ready``'s falling hold
+included, where run 35's view read it 10.8 ps high. We did not trace the
+path on run 41 to show why the difference is gone. The views
+are still written with the layout tool's default of taking such inputs
+as switching together (``tools/README.rst``), and a later layout can bring
+the difference back. The check would then fail again. The partition's
+LEF and Liberty in the hand-off are byte for byte the committed abstract
+in ``views/``, which the top was built and signed off with.
+
+The sections below describe the first build, on runs 35 and 40.
+
 Both routed levels are handed to chip integration as GDS, a LEF abstract,
 Liberty at SS, TT and FF, the final netlist with and without supplies,
 SPEF and the SDC of each mode. We built them with ``make handoff`` from
