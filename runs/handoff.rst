@@ -30,6 +30,18 @@ the difference back. The check would then fail again. The partition's
 LEF and Liberty in the hand-off are byte for byte the committed abstract
 in ``views/``, which the top was built and signed off with.
 
+``make check-handoff-fails`` on these views first missed two of its 16
+cases: the checks failed, but the expected words held run 35's figures
+(``row_valid``'s setup of -53.63 ps and 334,747 instances). Both patterns
+now match the figures of any layout, and the run took 269 s with every
+case failing as it should:
+
+.. code-block:: text
+
+   liberty_setup_later: fails as it should [14 s]: row_valid setup rise: view -0.82 ps, layout -20.78 ps, +19.96 ps, pessimistic
+   netlist_instance_dropped: fails as it should [35 s]: 336504 instances in the netlist, 336503 with supplies
+   check-handoff-fails: 0 of 16 cases not as expected, logs in /work/clean/build/handoff/bad
+
 The sections below describe the first build, on runs 35 and 40.
 
 Both routed levels are handed to chip integration as GDS, a LEF abstract,
