@@ -1,4 +1,5 @@
 name,figure,value
+sfe_part,bench_result_bits_per_lane_cycle,90.2
 sfe_part,bench_scan_bits_per_cycle,252.6
 sfe_part,cell_area_um2,11313.7
 sfe_part,core_area_um2,23865.1
@@ -13,6 +14,7 @@ sfe_part,setup_slack_ns,0.012549
 sfe_part,synth_cells,60881
 sfe_part,timed_endpoints,55261
 sfe_part,wire_length_um,548174
+sfe_top,bench_result_bits_per_lane_cycle,90.2
 sfe_top,bench_scan_bits_per_cycle,252.6
 sfe_top,cell_area_um2,8379.13
 sfe_top,core_area_um2,123573
