@@ -7,10 +7,15 @@ Its outline is an L whose notch, at the bottom-right corner, is left for
 the memory controller. The block talks to the controller across the two
 notch edges and to the host over APB and the tester on its west edge.
 Every figure below names the run that it was read from: run 41 is the
-partition's routed layout and run 42 the top's.
+partition's routed layout and run 43 the top's. Run 43 is the flow of
+run 42 with one more M5 strap pair in the top's grid, and a figure that
+was not measured again on it keeps run 42's name.
 
-The design is not signed off. The top's sign-off on run 42 passes every
-check but the static drop on VSS (*Known limits* below).
+The design is not yet signed off. On run 43 the top's sign-off passes
+its placement, routing, power, static drop and timing checks, and run 42
+passed the others. Two misses stay open, the top's clock skew and the
+partition's port budgets (*Known limits* below). ``make signoff`` from a
+clean checkout is the release run, and the README gives its verdicts.
 
 Outline
 -------
@@ -165,8 +170,9 @@ reference edge.
   ``clk_core`` on the output port, and the ``mc_`` and ``res_`` budgets are
   set against the register nearest the mean arrival. Sign-off checks
   that the port registers lie within 35.7 ps of the mean, and reads
-  17.3 ps on run 42 at SS. Sign-off's setup and hold pass at every port on
-  run 42, in both modes at SS, TT and FF.
+  17.3 ps on run 42 at SS. The release run's figure will replace this
+  one. Sign-off's setup and hold pass at every port on run 43, in both
+  modes at SS, TT and FF.
 - In shift mode ``ctrl_clk`` carries ``scan_clk``. The ``mc_`` and ``res_``
   budgets apply only in the functional mode.
 - APB is timed on ``pclk`` (200 MHz), asynchronous to ``clk_core``, with
@@ -189,7 +195,7 @@ each of them.
 
 Sign-off measures the static drop at the typical corner (0.7 V) on the
 activity of the bench run ``workload``, with 6 mW for each SRAM and the
-PHY's 70 mW. The whole block draws 323.5 mW there (run 42), each
+PHY's 70 mW. The whole block draws 324.2 mW there (run 43), each
 partition 50.25 mW (run 41). The specification's 2% per rail is shared
 out as 0.5% inside a partition, counted from its M6 supply pins, and
 1.5% at the top, counted from the bumps, which sign-off takes as ideal
@@ -206,27 +212,31 @@ sources.
      - 0.36%
      - 0.37%
      - 0.5%
-   * - top, worst node (run 42)
-     - 1.42%
-     - **1.54%**
+   * - top, worst node (run 43)
+     - 1.27%
+     - 1.09%
      - 1.5%
-   * - both levels added at the partitions' pins (run 42, ``make
+   * - both levels added at the partitions' pins (run 43, ``make
        targets``)
      - 1.63% (``u_part1``)
      - 1.16% (``u_part3``)
      - 2%
-   * - at the PHY's supply pins (run 42, ``make targets``)
+   * - at the PHY's supply pins (run 43, ``make targets``)
      - 0.59%
      - 0.97%
      - 1.5%
    * - left to the chip of the 2%: bumps, package and board
      - 0.37% (2.6 mV)
-     - 0.46% (3.2 mV)
+     - 0.84% (5.9 mV)
      -
 
-The top's worst node on both rails is one clock buffer at the end of a
-row in the pin channel between ``u_rbuf0`` and ``u_rbuf1``. The worst
-figure of the two levels on each rail sets what is left to the chip.
+The top's worst node on VDD is at ``u_part1``'s supply pins (8.92 mV) and
+on VSS a clock buffer beside the notch west edge (7.64 mV). Run 42 read
+1.54% on VSS at a clock buffer in the pin channel between ``u_rbuf0``
+and ``u_rbuf1``, whose rows ended 0.08 um short of the next M5 strap
+pair, and run 43 adds a pair in the middle of that channel. On both rails
+the two levels added at a partition give the worst figure, which sets
+what is left to the chip.
 
 PHY
 ---
@@ -260,13 +270,13 @@ are the assumptions that a difference would move:
 
    * - assumption
      - value in our views
-     - measured at the PHY's pins, run 42
+     - measured at the PHY's pins, run 43
    * - input setup and hold to ``dfi_clk``
      - 90 ps and 30 ps at every corner
-     - worst setup slack 100.0 ps (SS), hold 39.2 ps (FF)
+     - worst setup slack 144.6 ps (SS), hold 43.7 ps (FF)
    * - outputs valid after ``dfi_clk``
      - 260 ps at SS and TT, 0 ps at FF (no earliest figure is given)
-     - worst setup slack 42.7 ps (SS), hold 38.5 ps (FF)
+     - worst setup slack 44.5 ps (SS), hold 34.1 ps (FF)
    * - ``clk_core`` after ``ck_ref``
      - 150 ps at SS, 106 ps at TT, 79 ps at FF, a figure of our own
      -
@@ -402,13 +412,17 @@ Hand-off views
 database into ``build/handoff/LEVEL/``, and ``make check-handoff`` reads
 each one back (run record *Hand-off views*). It never starts a
 layout stage: a level without a final database stops it. The PHY's views
-are committed with their generator, and nothing under ``build/`` is.
+are committed with their generator, and so is the partition abstract
+(LEF and Liberty at SS, TT and FF), which ``make part-abstract`` writes
+from the routed partition. The top is built and timed in sign-off with
+that abstract. Nothing under ``build/`` is committed.
 ``build/handoff/manifest.tsv`` lists every file with its size and
 sha256, the commit it was built from and whether the tree was clean, and
 for each level the sha256 of the final database and the date of its last
-stage log. The views were last built and read back from the final
-databases of runs 35 and 40, where 15 of the 18 checks pass. They have
-not been built from runs 41 and 42.
+stage log. The views were last
+built from the final databases of runs 41 and 43 in a clean checkout.
+All 18 read-back checks pass on them, and each of the 16 planted faults
+of ``make check-handoff-fails`` fails as it should.
 
 .. list-table::
    :header-rows: 1
@@ -423,10 +437,10 @@ not been built from runs 41 and 42.
    * - LEF
      - ``LEVEL.lef``
      - the abstract: outline, pins and a blockage over every layer. The
-       partition's is the one its top is built with. The top's blockages
-       follow its L, so the notch is free, and stop short of each edge
-       along its pin band, by 0.3 um on the west edge and 0.5 um on the
-       notch edges.
+       partition's is byte for byte the committed abstract. The top's
+       blockages follow its L, so the notch is free, and stop short of
+       each edge along its pin band, by 0.3 um on the west edge and
+       0.5 um on the notch edges.
    * - Liberty
      - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - the ports' timing, one corner a session, on extracted wires and
@@ -449,7 +463,8 @@ not been built from runs 41 and 42.
        ``set_units`` line states
 
 The partition's Liberty is checked against the partition's own timing on
-its parasitics. The top's is not, and it needs care at the chip level:
+its parasitics, and on run 41 it agrees within 1 ps at every arc. The
+top's is not checked that way, and it needs care at the chip level:
 
 - Its arcs are related to ``ck_ref``. ``clk_core`` is made inside the PHY
   by dividing ``ck_ref`` by two, which the view cannot show, so a timer
@@ -582,9 +597,9 @@ budgets once both levels are routed and signed off:
 
 Static IR drop is shared out as 0.5% inside a partition and 1.5% at the
 top, the PHY's supply pins included. Sign-off measures 0.37% inside the
-partition (run 41) and 1.54% at the top (run 42, VSS at one clock buffer,
-listed as open), 1.91% for the two levels added, within the
-specification's 2%.
+partition (run 41) and 1.27% at the top (run 43, VDD at ``u_part1``).
+Added at the partitions' pins the two levels reach 1.63% on VDD
+(run 43), within the specification's 2%.
 
 What the integrator provides
 ----------------------------
@@ -614,32 +629,26 @@ The README's open list holds each of these.
    * - limit
      - figure
      - what it means for integration
-   * - top's static drop on VSS
-     - 1.54% against 1.5% at one clock buffer (run 42)
-     - the block is not signed off. Both levels together stay within 2%
-       on each rail, and the chip's share is as given under *Power and IR
-       drop*.
    * - ``ctrl_clk`` after the reference edge
      - 31.5 ps at SS (run 42)
      - the controller takes it from its share
    * - top's clock skew
      - 67.6 ps against the plan's 35.7 ps, insertion 424.9 ps within
-       500 ps (run 42, ``make targets``)
+       500 ps (run 42, ``make targets``), to be replaced by the release
+       run's figures
      - none at the pins: the port registers lie within 17.3 ps of the
-       mean, and sign-off's timing passes
+       mean (run 42), and sign-off's timing passes (run 43)
+   * - partition port budgets
+     - 15 budgets looser than the routed top of run 42 needs (*Partition
+       abstract and budgets*)
+     - none at the top, where flat timing and sign-off pass. The
+       partition's own sign-off does not hold the top's side of these
+       paths until it closes against the measured figures.
    * - clock trunk's span to the upper pair
      - about 20 ps slower at FF than the global route prices it (review
        case 35)
      - none: hold is repaired again on the routed top, and sign-off's hold
        passes
-   * - hand-off views
-     - built and read back on runs 35 and 40 only, the partition abstract
-       not committed
-     - the views must be built from runs 41 and 42 before they are used
-   * - partition Liberty, ``out_ready`` falling hold
-     - 10.8 ps above the routed partition's own timing at SS (runs 35 and
-       40, not run on run 41)
-     - pessimistic, it costs the top margin and hides no miss
    * - SRAM and PHY views
      - typical-only SRAM views with a 10% derate, PHY views written from
        the specification's figures
@@ -649,9 +658,6 @@ The README's open list holds each of these.
        words a cycle (bench run ``full_select``)
      - a scan whose records nearly all pass slows to about two thirds of
        its input rate
-   * - ``make signoff`` from a clean checkout
-     - not run end to end
-     -
    * - verification
      - the current bench has not run on the netlists, and four mutants
        survive
