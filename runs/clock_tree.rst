@@ -201,9 +201,52 @@ balances both on the extracted wires after routing.
 
 .. image:: sfe_top_clock.png
    :width: 300
-   :alt: clock structure of the routed top, run 42
+   :alt: clock structure of the routed top, run 43
 
-The routed top of run 42 (``make pictures``): the trunk in red from the
+The routed top of run 43 (``make pictures``): the trunk in red from the
 core clock mux at the PHY's pin up the spine to the two pairs' ``clk``
 pins, the buffered ``scan_clk`` leg from the west edge in orange, and the
 builder's tree buffers as grey dots in the band and the channel.
+
+Run 43: the span to the upper pair
+----------------------------------
+
+Run 43 changed only the top's grid (an M5 pair in the result buffers'
+channel), and its tree step reported the same trunk sizing as run 42's
+(lower pair on BUFx4, upper pair 1.6 ps earlier on estimates). Routed,
+the upper pair's ``clk`` pins came 54 ps after the lower pair's at SS,
+where run 42's came 24 ps after. We timed the trunk's pins on both
+sign-off databases with their SS parasitics (OpenROAD, arrival of the
+rising edge, late figure, ps from ``ck_ref``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - run 42
+     - run 43
+   * - second trunk buffer, output
+     - 312.9
+     - 314.4
+   * - lower pair's buffer, input (slew)
+     - 314.3 (18.5)
+     - 319.5 (26.4)
+   * - upper pair's buffer, input (slew)
+     - 346.9 (104.4)
+     - 378.8 (194.8)
+   * - ``u_part0/clk``, ``u_part2/clk``
+     - 358.3, 382.1
+     - 365.0, 419.4
+
+The whole difference lies on one net, from the second trunk buffer at
+the band to the two pair buffers: 160 um of M7 to the upper pair's
+buffer. Both runs routed it on M7 for its length, but run 43's
+extraction gives it 40.1 fF and 2,853 ohm in 38 segments against
+26.2 fF and 2,236 ohm in 10, which nearly doubles the slew at the far
+buffer and adds 30 ps. The pair sizing after the tree works on
+estimated wires and cannot see that, and the span's delay swings with
+its route by more than the skew target allows. The next attempt puts a
+repeater at the middle of that span, so that its wire delay falls to a
+fraction and no longer depends on the route, and balances the pairs and
+the top's registers on extracted wires after routing. It needs a full
+closure run of the top and is not part of the release.
