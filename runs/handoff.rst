@@ -4,12 +4,14 @@ Hand-off views
 Views of runs 41 and 43
 -----------------------
 
-``make handoff`` and ``make check-handoff`` ran again in the clean clone
-of commit fc4f8fc that ``make signoff`` builds (*Sign-off from a clean
-checkout*), on its final databases of the partition (run 41, rebuilt
-byte for byte) and the top (run 43). The views took 162 s and the checks
-971 s, beside the partition's sign-off. Every one of the 18 checks
-passes:
+``make handoff``, ``make check-handoff`` and ``make check-handoff-fails``
+ran in the clean clone of release 1.0 (commit b04ed65, *Sign-off from a
+clean checkout*), after its builds and beside its sign-off runs, on the
+final databases of the partition (run 41, rebuilt byte for byte, sha256
+``4c95816be0ae...``) and the top (run 43, ``aa03bc1b97b0...``). The three
+took 23 minutes together. An earlier clone of commit fc4f8fc, whose
+databases carry the same hashes, gave the same results. Every one of the
+18 checks passes:
 
 .. code-block:: text
 
