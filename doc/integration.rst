@@ -11,11 +11,10 @@ partition's routed layout and run 43 the top's. Run 43 is the flow of
 run 42 with one more M5 strap pair in the top's grid, and a figure that
 was not measured again on it keeps run 42's name.
 
-The design is not yet signed off. On run 43 the top's sign-off passes
-its placement, routing, power, static drop and timing checks, and run 42
-passed the others. Two misses stay open, the top's clock skew and the
-partition's port budgets (*Known limits* below). ``make signoff`` from a
-clean checkout is the release run, and the README gives its verdicts.
+This is release 1.0 (commit b04ed65). Both levels give SIGNOFF PASS in
+``make signoff`` from a clean checkout, with the release bars. The design
+is not signed off, because two misses stay open, the top's clock skew and
+the partition's port budgets (*Known limits* below).
 
 Outline
 -------
@@ -170,8 +169,8 @@ reference edge.
   ``clk_core`` on the output port, and the ``mc_`` and ``res_`` budgets are
   set against the register nearest the mean arrival. Sign-off checks
   that the port registers lie within 35.7 ps of the mean, and reads
-  17.3 ps on run 42 at SS. The release run's figure will replace this
-  one. Sign-off's setup and hold pass at every port on run 43, in both
+  7.2 ps on run 43 at SS (17.3 ps on run 42). Sign-off's setup and
+  hold pass at every port on run 43, in both
   modes at SS, TT and FF.
 - In shift mode ``ctrl_clk`` carries ``scan_clk``. The ``mc_`` and ``res_``
   budgets apply only in the functional mode.
@@ -504,7 +503,11 @@ the routed top of run 42 asks of each group at SS (-max) and FF (-min),
 the worst of the four instances, on sign-off's parasitics and propagated
 clocks (run record *Partition port budgets on the routed top*). The
 margin is the budget's room against that figure. A negative margin means
-the partition is allowed more than the top gives it.
+the partition is allowed more than the top gives it. The tables give
+run 42. On the release's top (run 43) 15 groups are looser as well, by
+up to 89.1 ps (``rst_n`` at -max), and the figures moved by tens of
+picoseconds with the grid change, so the budgets must keep a margin
+against the routed top (run record, Release 1.0).
 
 .. list-table:: Function mode (ps)
    :header-rows: 1
@@ -633,14 +636,13 @@ The README's open list holds each of these.
      - 31.5 ps at SS (run 42)
      - the controller takes it from its share
    * - top's clock skew
-     - 67.6 ps against the plan's 35.7 ps, insertion 424.9 ps within
-       500 ps (run 42, ``make targets``), to be replaced by the release
-       run's figures
-     - none at the pins: the port registers lie within 17.3 ps of the
-       mean (run 42), and sign-off's timing passes (run 43)
+     - 59.0 ps against the plan's 35.7 ps, insertion 461.7 ps within
+       500 ps (run 43, ``make targets``)
+     - none at the pins: the port registers lie within 7.2 ps of the
+       mean, and sign-off's timing passes (run 43)
    * - partition port budgets
-     - 15 budgets looser than the routed top of run 42 needs (*Partition
-       abstract and budgets*)
+     - 15 budgets looser than the routed top needs, on run 42 and on
+       run 43 (*Partition abstract and budgets*)
      - none at the top, where flat timing and sign-off pass. The
        partition's own sign-off does not hold the top's side of these
        paths until it closes against the measured figures.

@@ -336,3 +336,37 @@ What was not checked
   differ by 0.6 ps.
 - Every figure rests on the SRAM's typical-only view inside the partition
   and is an estimate in that respect.
+
+Release 1.0 (run 43)
+--------------------
+
+``make part-budgets`` ran again in the clean clone of release 1.0 on its
+routed top (run 43) and partition (run 41), beside the flat timing step
+of ``make signoff``, in 9.7 minutes. It fails on 15 groups, as on run 42,
+with other figures, since the top's placement and its clock arrivals
+moved with the grid change:
+
+.. code-block:: text
+
+   LOOSER func row_* -max: the partition is given 269.0 ps, the routed top needs 304.4 ps at u_part1/row_buf (-35.4 ps)
+   LOOSER func row_* -min: the partition is given 37.0 ps, the routed top needs 15.2 ps at u_part3/row_data[85] (-21.8 ps)
+   LOOSER func cfg_* -min: the partition is given 50.0 ps, the routed top needs 41.8 ps at u_part2/cfg_wdata[21] (-8.2 ps)
+   LOOSER func rst_n -max: the partition is given 253.0 ps, the routed top needs 342.1 ps at u_part1/rst_n (-89.1 ps)
+   LOOSER func rst_n -min: the partition is given 53.0 ps, the routed top needs 44.4 ps at u_part2/rst_n (-8.6 ps)
+   LOOSER func out_ready -min: the partition is given 40.0 ps, the routed top needs 6.3 ps at u_part2/out_ready (-33.7 ps)
+   LOOSER func row_free* -max: the partition is given 350.0 ps, the routed top needs 414.1 ps at u_part3/row_free[1] (-64.1 ps)
+   LOOSER func row_free* -min: the partition is given 52.0 ps, the routed top needs 44.4 ps at u_part1/row_free[1] (-7.6 ps)
+   LOOSER func out_* -max: the partition is given 489.0 ps, the routed top needs 541.9 ps at u_part3/out_valid (-52.9 ps)
+   LOOSER shift row_* -min: the partition is given 37.0 ps, the routed top needs 15.2 ps at u_part3/row_data[85] (-21.8 ps)
+   LOOSER shift cfg_* -min: the partition is given 50.0 ps, the routed top needs 41.8 ps at u_part2/cfg_wdata[21] (-8.2 ps)
+   LOOSER shift rst_n -min: the partition is given 53.0 ps, the routed top needs 44.3 ps at u_part2/rst_n (-8.7 ps)
+   LOOSER shift out_ready -min: the partition is given 40.0 ps, the routed top needs 6.3 ps at u_part2/out_ready (-33.7 ps)
+   LOOSER shift scan_in* -min: the partition is given 37.0 ps, the routed top needs 8.2 ps at u_part2/scan_in[8] (-28.8 ps)
+   LOOSER shift row_free* -min: the partition is given 52.0 ps, the routed top needs 24.7 ps at u_part1/row_free[1] (-27.3 ps)
+   port budgets: FAIL
+
+Between the two runs ``rst_n`` at -max went from 4.8 ps of margin to
+-89.1 ps and ``row_free`` from -137.2 ps to -64.1 ps. A small change of
+the top's grid thus moves these figures by tens of picoseconds, and the
+partition's budgets must be set with margin against the routed top, not
+at its figures. The tables above stay those of run 42.
