@@ -546,7 +546,7 @@ and macros, taps included, fillers left out.
      - none
      - 0
      - 118,278
-     - an M5 pair in the middle of the result buffers' pin channel, whose rows ended 0.08 um short of the next pair (4,168 and 346 hold buffers after routing); sign-off's layout, timing, power and drop checks: VDD 1.27%, VSS 1.09% (was 1.54%), setup +8.2 ps, hold +6.5 ps; the drop row left pending (``signoff_excerpts.rst``)
+     - an M5 pair in the middle of the result buffers' pin channel, whose rows ended 0.08 um short of the next pair (4,168 and 346 hold buffers after routing); sign-off's layout, timing, power and drop checks: VDD 1.27%, VSS 1.09% (was 1.54%), setup +8.2 ps, hold +6.5 ps; the drop row left pending (``signoff_excerpts.rst``); rebuilt byte for byte by ``make signoff`` of release 1.0, SIGNOFF PASS with the release bars (``release.rst``)
 
 Stage times
 -----------
