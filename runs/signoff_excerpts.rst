@@ -90,8 +90,8 @@ top exactly:
 
          sfe_top: WNS 10.9 ps, hold 20.5 ps
    pass  sfe_top setup and hold slack after routing
-   pass  partition netlist equal to its RTL (build/ci/eqcheck_part.log)
-   pass  top netlist equal to its RTL (build/ci/eqcheck_top.log)
+   pass  partition netlist equal to its RTL (build/ci/...)
+   pass  top netlist equal to its RTL (build/ci/...)
    19 passed, 0 failed
    == ci-signoff-top: pass in 1203 s
    == ci-signoff-part: pass in 819 s
