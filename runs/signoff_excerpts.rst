@@ -4,6 +4,23 @@ Sign-off excerpts
 Short excerpts of the sign-off command's reports behind the figures in the
 README. The partition's whole run is in ``part_signoff.rst``.
 
+CI at commit 4ae80eb
+--------------------
+
+``bash .ci/run`` on a clean clone with an empty HOME, beside the
+builds and the partition's sign-off of the release run, took 30 minutes
+(1,795 s). The flow rebuilt both levels through detailed routing with the
+committed partition abstract. Later commits change documents, run
+records and ``signoff/pending`` only.
+
+.. code-block:: text
+
+   == ci-signoff-top: pass in 892 s
+   == ci-signoff-part: pass in 708 s
+   ci-flow took 1790 s
+   19 passed, 0 failed
+   6 passed, 0 failed
+
 Top, run 43, drop and timing
 ----------------------------
 
