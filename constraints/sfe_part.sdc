@@ -58,13 +58,18 @@ set_load 5 [all_outputs]
 
 # PORT BUDGETS
 # Every row_, cfg_ and out_ port, out_ready and rst_n meets a register of
-# the top at the partition's pins. Figures measured on the placed top of
-# run 24 (ideal clocks, wires estimated from placement): the latest over
-# the four instances at SS for -max, the earliest at FF for -min.
-set input_latest    {row_* 269 cfg_* 529 rst_n 253 out_ready 255}
-set input_earliest  {row_* 37 cfg_* 50 rst_n 53 out_ready 40}
-set output_required {out_* 489 row_free* 350}
-set output_hold     {out_* 4 row_free* 52}
+# the top at the partition's pins. The figures cover the routed tops of
+# runs 42 and 43 (propagated trees, extracted wires): the latest over the
+# four instances at SS for -max, the earliest at FF for -min, in either
+# mode, with about 20 ps to spare. out_ keeps 5 ps, because its registers
+# stand behind a clock gate and launch about 40 ps after the mean edge. A
+# negative -min lets the data change before the partition's mean clock
+# edge, because the top's registers are clocked ahead of it.
+set input_latest    {row_* 330 cfg_* 440 rst_n 370 out_ready 200}
+set input_earliest  {row_* 0 cfg_* 25 rst_n 25 out_ready -10}
+set output_required {out_* 550 row_free* 500}
+set output_hold     {out_* -10 row_free* 10}
+set scan_in_earliest -20
 set partition_edge [at_mean_arrival $partition_clock]
 
 if {$timing_mode eq "func"} {
@@ -86,10 +91,12 @@ if {$timing_mode eq "func"} {
     # scan_en is 0 in function mode, so no chain samples scan_in and scan_out
     # carries nothing. Shift mode times them. Here they keep only a bound, half
     # the shift period, as at the top's ports that they run to. Hold from
-    # scan_in stays checked: the timing views are written in this mode, and
-    # the top needs their hold arcs at scan_in for its shift paths.
+    # scan_in keeps the shift figure: the timing views are written in this
+    # mode, the top needs their hold arcs at scan_in for its shift paths, and
+    # the layout flow repairs hold in this mode only.
     set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*]
     set_max_delay -ignore_clock_latency 5000 -to [get_ports scan_out*]
+    set_input_delay {*}$partition_edge -min $scan_in_earliest [get_ports scan_in*]
 } else {
     # SHIFT PORTS
     # The tester takes 4 ns at the top's ports and the wire across the die up
@@ -106,7 +113,8 @@ if {$timing_mode eq "func"} {
         set_output_delay {*}$partition_edge -min $hold [get_ports $ports -filter "direction == output"]
     }
 
-    # The scan ports take the earliest figures of the data ports.
-    set_input_delay {*}$partition_edge -min [tcl::mathfunc::min {*}[dict values $input_earliest]] [get_ports scan_in*]
+    # The chains run from the top's row registers into scan_in, and the
+    # scan outputs take the earliest figure of the data outputs.
+    set_input_delay {*}$partition_edge -min $scan_in_earliest [get_ports scan_in*]
     set_output_delay {*}$partition_edge -min [tcl::mathfunc::min {*}[dict values $output_hold]] [get_ports scan_out*]
 }

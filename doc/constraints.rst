@@ -266,79 +266,77 @@ Partition port budgets
 
 Every ``row_``, ``cfg_`` and ``out_`` port of ``sfe_part``, its
 ``out_ready`` and its ``rst_n`` meet a register of the pair's spine
-registers at the top (*Design plan*, Spine). We measured the budgets on
-the placed top of run 24, one corner a session, with the partition's
-timing views of the same corner, through every partition pin
-(*Partition port budgets from the placed top* gives the method, *Top
-routing* the figures). An input's figure is its
-data arrival at the pin. An output's figure is the output delay that the
-top's path behind the pin asks for. For -max that is the period less the
-required time at the pin, and for -min the required time with its sign
-turned. The latest over the four instances at SS gives -max and the
-earliest at FF gives -min, rounded outwards to the picosecond.
+registers at the top (*Design plan*, Spine). The budgets come from the
+routed tops of runs 42 and 43, with propagated clocks and sign-off's
+extracted parasitics of both levels (run record *Partition port budgets
+on the routed top*). An input's figure is its data arrival at the pin,
+and an output's figure is the output delay that the top's path behind the
+pin asks for, both counted from the partition's reference register. The
+latest over the four instances at SS gives -max and the earliest at FF
+gives -min. We took the worse of the two runs and added about 20 ps where
+the partition can carry it.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports (measured on the top's run 24)
+   * - ports
      - -max (SS)
      - -min (FF)
    * - ``row_`` inputs
-     - **269**
-     - **37**
+     - **330**
+     - **0**
    * - ``cfg_`` inputs
-     - **529**
-     - **50**
+     - **440**
+     - **25**
    * - ``rst_n``
-     - **253**
-     - **53**
+     - **370**
+     - **25**
    * - ``out_ready``
-     - **255**
-     - **40**
+     - **200**
+     - **-10**
    * - ``out_`` outputs
-     - **489**
-     - **4**
+     - **550**
+     - **-10**
    * - ``row_free`` outputs
-     - **350**
-     - **52**
+     - **500**
+     - **10**
+   * - ``scan_in``
+     - 5000
+     - **-20**
+
+The partitions' registers are clocked after the spine registers that face
+them, so inputs arrive early against the partition's own edge and outputs
+are captured early against it. The -min figures are therefore small or
+negative, and a negative figure lets the data change before the
+partition's mean edge. ``out_`` keeps only 5 ps at -max, because its
+registers stand behind a clock gate and launch about 40 ps after the mean
+edge.
 
 The scan ports keep the same bound as at the top in ``func`` (5000 ps),
-and their hold stays checked. The timing views are written in ``func``
-and serve the top in both modes, so a hold exception here would leave the
-views' ``scan_in`` pins without a hold arc, and the top's shift paths into
-the partitions' chains without a hold check. Flat timing of run 40 found
-two such paths 1.9 and 0.35 ps short at FF, which the top passed. Flat
-timing of run 42 passes them.
-In ``shift`` every partition port gets 5000 ps on its far side, the
-tester's 4 ns at the top's port and up to 1 ns of wire across the die. Hold
-does not depend on the period, so ``shift`` keeps the -min figures of
-``func``, and the scan ports take the smallest of them.
+and ``scan_in`` keeps its -min figure in both modes. The timing views are
+written in ``func`` and serve the top in both modes, so they need hold
+arcs at ``scan_in`` for the top's shift paths into the chains, and the
+layout flow repairs hold only in ``func``. In ``shift`` every partition
+port gets 5000 ps on its far side, the tester's 4 ns at the top's port and
+up to 1 ns of wire across the die. Hold does not depend on the period, so
+``shift`` keeps the -min figures of ``func``.
 
 The figures go into the file's ``input_latest``, ``input_earliest``,
-``output_required`` and ``output_hold``, and into the partition's
-``[[timing.port]]`` entries. They leave out the 30 ps that the first
-estimates held for the clocks of the two levels, because both levels had
-ideal clocks in run 24.
+``output_required``, ``output_hold`` and ``scan_in_earliest``, and into
+the partition's ``[[timing.port]]`` entries.
 
-The first estimates, taken from the floorplan with the spine's registers
-at each pair's pins, were 160 ps for inputs and 80 ps for outputs at
--max, and -5 and -45 ps at -min. On the first top placement the -max
-figures came out two to five times larger, because the placer put the
-spine's registers at the foot of the spine, and one register drove the
-reset of all four partitions. Each pair now has its own spine registers
-and partition reset register, but in the full 10 um spine the placer
-still kept them off the pins (*Design review*, cases 20 and 21). The
--max figures of run 24 are 1.6 to 6.1 times the estimates, and the -min
-figures are all later than the estimates, which eases hold inside the
-partition. With them the routed partition of run 41 passes sign-off's
-setup by 12.5 ps.
-
-The budgets describe this placement, not a limit that the top is held
+The budgets describe the routed top, not a limit that the top is held
 to, since the top is timed against the partition's Liberty, whose arcs
 count only the partition's side. Flat timing across both levels is the
-check that holds both sides, and it passes on run 42 (+16.8 ps setup
-across the partition edge at SS, +20.5 ps hold at FF). The figures have
-not been measured again on the routed top.
+check that holds both sides, and ``make part-budgets`` compares the
+budgets with the routed top (*Integration notes*, Partition abstract and
+budgets).
+
+Until run 44 the budgets were those of the placed top of run 24, with
+ideal clocks at both levels. On the routed tops of runs 42 and 43, 15 of
+them proved looser than the top needed, by up to 137.2 ps
+(``row_free`` at -max on run 42), because the placed top had counted both
+sides of each pin from the same ideal edge.
 
 ``out_ready`` is the one input that the partition uses before a
 register. It shifts the output queue in its own cycle, so its budget must

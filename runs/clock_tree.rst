@@ -250,3 +250,60 @@ repeater at the middle of that span, so that its wire delay falls to a
 fraction and no longer depends on the route, and balances the pairs and
 the top's registers on extracted wires after routing. It needs a full
 closure run of the top and is not part of the release.
+
+Runs 43a to 43c and 46: the trunk's split in the spine
+-------------------------------------------------------
+
+The next attempt moved the trunk's split to the spine, halfway between
+the two pairs' ``clk`` pins, so that one buffer there drives two equal
+spans of about 80 um, down to the lower pair's buffer at the band's top
+and up to the upper pair's in the channel. Both pairs would then see the
+same cells and the same length of wire, and a slow route of one span
+would no longer decide the skew. None of these runs was kept, and the
+trunk is as in run 43.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against the run it started from
+     - result
+   * - 43a
+     - split halfway up, on run 43's placement
+     - the spine has no rows between the band and the channel, so the
+       legalizer put the split buffer into the channel at 342.4 um; the
+       lower pair then hung on a 153 um span and came 38.6 ps after the
+       upper pair on the flow's parasitics (skew 71.5 ps, insertion
+       483.6 ps, ``clock_tree.py`` on the flow's extraction)
+   * - 43b
+     - 11 rows kept in the spine at the split (7.7 by 3 um)
+     - the placer filled them with 209 cells of logic; global routing
+       overflowed in the channel between the pairs
+   * - 43c
+     - the same rows under a placement blockage between their end caps,
+       lifted once the split buffer stands there
+     - the pairs came within 0.4 ps of each other on estimates (lower
+       pair's buffer BUFx16f); global routing overflowed in the channel
+       (about 10,000 tracks after 30 rounds)
+   * - 46
+     - as 43c, on run 45's inputs (partition run 44)
+     - the same overflow (11,771 tracks); run 45 without the rows routed
+       with one track over
+
+In each run with the rows, the repair after global routing found about
+1,280 long wires against 535 without them and put in 6,089 buffers
+against 2,654, and the channel between the pairs then overflowed. The
+rows bring M1 and M2 rails and their via stacks to the M5 straps into the
+spine, which is the top's narrowest passage (``spine_congestion.rst``),
+and the nets that cross it at that height turn aside. A split in the
+spine needs a site that takes none of the spine's vertical tracks, which
+this floorplan does not have. The top's skew stays open in
+``signoff/pending``, and the next attempt is the balance on extracted
+wires after routing: the span's delay read on the routed layout, and the
+pair buffers and the top's own registers balanced to it.
+
+Run 45 keeps run 43's trunk and takes the partition of run 44, whose
+views are new (``part_budgets.rst``). On the flow's extraction its upper
+pair's ``clk`` pins come 24 ps after the lower pair's (386.4 against
+362.3 ps from ``ck_ref``), where run 43 had 54 ps. The upper pair's buffer
+sees 115.8 ps of input slew at the end of the M7 span.

@@ -370,3 +370,94 @@ Between the two runs ``rst_n`` at -max went from 4.8 ps of margin to
 the top's grid thus moves these figures by tens of picoseconds, and the
 partition's budgets must be set with margin against the routed top, not
 at its figures. The tables above stay those of run 42.
+
+Budgets from the routed tops (partition run 44)
+-----------------------------------------------
+
+The partition's constraints now take the worse of the two routed tops
+above (runs 42 and 43) with margin, in place of run 24's figures. Each
+-max figure is rounded up and each -min figure down, by about 20 ps where
+the partition can carry it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - -max before
+     - -max now
+     - worst routed top
+     - -min before
+     - -min now
+     - worst routed top
+   * - ``row_`` inputs
+     - 269
+     - 330
+     - 304.4 (43)
+     - 37
+     - 0
+     - 15.2 (43)
+   * - ``cfg_`` inputs
+     - 529
+     - 440
+     - 417.4 (42)
+     - 50
+     - 25
+     - 39.3 (42)
+   * - ``rst_n``
+     - 253
+     - 370
+     - 342.1 (43)
+     - 53
+     - 25
+     - 39.0 (42)
+   * - ``out_ready``
+     - 255
+     - 200
+     - 155.1 (42)
+     - 40
+     - -10
+     - 6.3 (43)
+   * - ``row_free`` outputs
+     - 350
+     - 500
+     - 487.2 (42)
+     - 52
+     - 10
+     - 13.2 (42, shift)
+   * - ``out_`` outputs
+     - 489
+     - 550
+     - 545.1 (42)
+     - 4
+     - -10
+     - -10.7 (42, shift)
+   * - ``scan_in``
+     - 5000
+     - 5000
+     -
+     - 37
+     - -20
+     - -3.1 (42, shift)
+
+``out_`` at -max keeps only 5 ps. Its registers stand behind a clock gate
+and launch about 40 ps after the partition's mean edge, so a larger
+figure would close only by moving the gate. ``cfg_`` at -max and
+``out_ready`` at -max are tighter than before, and the first try of this
+run with ``out_`` at 560 ps, ``cfg_`` at 529 ps and ``out_ready`` at
+255 ps stopped at the global route, 20.6 ps short on the wire from the
+``cfg_wdata[12]`` port buffer and 7 ps on ``out_data``.
+
+``out_`` at -min is 0.7 ps looser than run 42's figure in shift, and
+run 43 needed no less than the former 4 ps there. We kept -10 ps, the
+figure of the clock gate's launch, and left the measurement on the new top
+to decide.
+
+``scan_in`` now takes its -min figure in both modes. The layout flow
+repairs hold in ``func`` only, and with the hold check in ``func`` the
+repair also covers the chains' first flops, which the top drives from its
+row registers in ``shift``.
+
+The partition closed again as run 44 (+3.7 ps setup on the flow's
+extraction, +10.7 ps at SS by the timer on the same wires, +12.4 ps hold
+at FF), and ``make part-abstract`` wrote its views, with which the top was
+built again as run 45.

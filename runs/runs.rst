@@ -547,6 +547,66 @@ and macros, taps included, fillers left out.
      - 0
      - 118,278
      - an M5 pair in the middle of the result buffers' pin channel, whose rows ended 0.08 um short of the next pair (4,168 and 346 hold buffers after routing); sign-off's layout, timing, power and drop checks: VDD 1.27%, VSS 1.09% (was 1.54%), setup +8.2 ps, hold +6.5 ps; the drop row left pending (``signoff_excerpts.rst``); rebuilt byte for byte by ``make signoff`` of release 1.0, SIGNOFF PASS with the release bars (``release.rst``)
+   * - 43a
+     - sfe_top
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     - the trunk split halfway between the pairs, on run 43's placement: the split buffer legalized into the channel, the lower pair 38.6 ps late, skew 71.5 ps on the flow's extraction; not kept (``clock_tree.rst``)
+   * - 43b
+     - sfe_top
+     - global route
+     -
+     -
+     -
+     - overflow in the channel between the pairs
+     -
+     -
+     - 11 rows in the spine at the split: 209 logic cells placed in them; stopped, not kept
+   * - 43c
+     - sfe_top
+     - global route
+     -
+     -
+     -
+     - about 10,000 tracks after 30 rounds
+     -
+     -
+     - the same rows blocked until the split buffer stands in them: pairs within 0.4 ps on estimates, 6,089 repair buffers against 2,654; stopped, not kept
+   * - 46
+     - sfe_top
+     - global route
+     -
+     -
+     -
+     - 11,771 tracks
+     -
+     -
+     - as 43c on partition run 44's views; stopped, not kept
+   * - 44
+     - sfe_part
+     - final
+     - +3.7 (sta: +10.7)
+     - 0
+     - +20.0 / +12.4 (sta: +20.0 / +12.4)
+     - none
+     - 0
+     - 15,583
+     - port budgets taken from the routed tops of runs 42 and 43 with margin, ``scan_in`` held to -20 ps in both modes so that the flow's hold repair in ``func`` covers it; the views written again by ``make part-abstract`` (``part_budgets.rst``)
+   * - 45
+     - sfe_top
+     - final
+     - +3.4 (sta: +17.2)
+     - 0
+     - +15.4 at FF (sta: +28.2 at FF)
+     - 1 track after global routing
+     - 0
+     - 118,243
+     - run 43's scripts on partition run 44's views; on the flow's extraction the upper pair's ``clk`` pins come 24 ps after the lower pair's (54 ps in run 43)
 
 Stage times
 -----------

@@ -37,46 +37,46 @@ name = "shift"
 sdc = ["constraints/sfe_part.sdc"]
 
 # PORT BUDGETS
-# Measured on the placed top (run 24 of the run records): -max from the
+# The routed tops of runs 42 and 43 with margin: -max from the
 # farthest instance at the slow corner, -min from the nearest at the fast
 # corner. Outputs come before the inputs that share their prefix.
 [[timing.port]]
 name = "row_free*"
 modes = ["func"]
-output_ns = [0.052, 0.350]
+output_ns = [0.010, 0.500]
 
 [[timing.port]]
 name = "row_*"
 modes = ["func"]
-input_ns = [0.037, 0.269]
+input_ns = [0.000, 0.330]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.050, 0.529]
+input_ns = [0.025, 0.440]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.053, 0.253]
+input_ns = [0.025, 0.370]
 
 [[timing.port]]
 name = "out_ready"
 modes = ["func"]
-input_ns = [0.040, 0.255]
+input_ns = [-0.010, 0.200]
 
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-output_ns = [0.004, 0.489]
+output_ns = [-0.010, 0.550]
 
 # In shift every port gets half the shift period, and hold keeps the
 # functional figures.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.053, 5.0]
-output_ns = [0.052, 5.0]
+input_ns = [0.025, 5.0]
+output_ns = [0.010, 5.0]
 
 [[timing.port]]
 name = "*"
