@@ -90,12 +90,14 @@ if {$timing_mode eq "func"} {
     # SCAN PORTS
     # scan_en is 0 in function mode, so no chain samples scan_in and scan_out
     # carries nothing. Shift mode times them. Here they keep only a bound, half
-    # the shift period, as at the top's ports that they run to. Hold from
-    # scan_in keeps the shift figure: the timing views are written in this
-    # mode, the top needs their hold arcs at scan_in for its shift paths, and
-    # the layout flow repairs hold in this mode only.
+    # the shift period, as at the top's ports that they run to. scan_in is
+    # driven from the top's row registers, so it arrives as row_ does, and its
+    # hold keeps the shift figure: the timing views are written in this mode,
+    # the top needs their hold arcs at scan_in for its shift paths, and the
+    # layout flow repairs hold in this mode only.
     set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*]
     set_max_delay -ignore_clock_latency 5000 -to [get_ports scan_out*]
+    set_input_delay {*}$partition_edge -max [dict get $input_latest row_*] [get_ports scan_in*]
     set_input_delay {*}$partition_edge -min $scan_in_earliest [get_ports scan_in*]
 } else {
     # SHIFT PORTS

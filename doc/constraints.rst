@@ -231,7 +231,8 @@ cut.
      - the crossings check (synchronizer and qualified schemes), and the
        bench runs ``apb``, ``reset_apb`` and ``reset_random``
    * - 5000 ps from ``scan_in`` and to ``scan_out``, no hold from
-       ``scan_in``
+       ``scan_in`` at the top (the partition keeps it, *Partition port
+       budgets*)
      - both, func
      - ``scan_en`` is 0, so no chain samples ``scan_in`` and ``scan_out``
        carries nothing
@@ -312,8 +313,10 @@ partition's mean edge. ``out_`` keeps only 5 ps at -max, because its
 registers stand behind a clock gate and launch about 40 ps after the mean
 edge.
 
-The scan ports keep the same bound as at the top in ``func`` (5000 ps),
-and ``scan_in`` keeps its -min figure in both modes. The timing views are
+The scan ports keep the same bound as at the top in ``func`` (5000 ps).
+``scan_in`` is driven from the top's row registers, so in ``func`` it
+takes the ``row_`` figure at -max, under that bound, and its own -min
+figure in both modes. The timing views are
 written in ``func`` and serve the top in both modes, so they need hold
 arcs at ``scan_in`` for the top's shift paths into the chains, and the
 layout flow repairs hold only in ``func``. In ``shift`` every partition

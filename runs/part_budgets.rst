@@ -457,6 +457,18 @@ repairs hold in ``func`` only, and with the hold check in ``func`` the
 repair also covers the chains' first flops, which the top drives from its
 row registers in ``shift``.
 
+Sign-off's early run on run 44's placement then failed one item of
+``sdc``, which the flow does not check:
+
+.. code-block:: text
+
+   fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 11 more: set_input_delay lacks -max -fall and -max -rise
+
+In ``func`` the ports had a -min input delay and only the 5000 ps bound
+for setup. They now take the ``row_`` figure at -max as well, since the
+top drives them from its row registers, and the bound still decides
+their setup. The placement came out byte for byte as before.
+
 The partition closed again as run 44 (+3.7 ps setup on the flow's
 extraction, +10.7 ps at SS by the timer on the same wires, +12.4 ps hold
 at FF), and ``make part-abstract`` wrote its views, with which the top was
