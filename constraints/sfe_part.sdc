@@ -90,11 +90,12 @@ if {$timing_mode eq "func"} {
     # SCAN PORTS
     # scan_en is 0 in function mode, so no chain samples scan_in and scan_out
     # carries nothing. Shift mode times them. Here they keep only a bound, half
-    # the shift period, as at the top's ports that they run to. scan_in is
-    # driven from the top's row registers, so it arrives as row_ does, and its
-    # hold keeps the shift figure: the timing views are written in this mode,
-    # the top needs their hold arcs at scan_in for its shift paths, and the
-    # layout flow repairs hold in this mode only.
+    # the shift period, as at the top's ports that they run to. scan_in also
+    # takes the row_ figure at -max, because every timed input needs one,
+    # but the bound decides its setup. Its hold keeps the shift figure: the
+    # timing views are written in this mode, the top needs their hold arcs
+    # at scan_in for its shift paths, and the layout flow repairs hold in
+    # this mode only.
     set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*]
     set_max_delay -ignore_clock_latency 5000 -to [get_ports scan_out*]
     set_input_delay {*}$partition_edge -max [dict get $input_latest row_*] [get_ports scan_in*]
@@ -115,8 +116,8 @@ if {$timing_mode eq "func"} {
         set_output_delay {*}$partition_edge -min $hold [get_ports $ports -filter "direction == output"]
     }
 
-    # The chains run from the top's row registers into scan_in, and the
-    # scan outputs take the earliest figure of the data outputs.
+    # The chains enter from the top's own flops, and the scan outputs take
+    # the earliest figure of the data outputs.
     set_input_delay {*}$partition_edge -min $scan_in_earliest [get_ports scan_in*]
     set_output_delay {*}$partition_edge -min [tcl::mathfunc::min {*}[dict values $output_hold]] [get_ports scan_out*]
 }
