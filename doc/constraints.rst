@@ -314,9 +314,10 @@ registers stand behind a clock gate and launch about 40 ps after the mean
 edge.
 
 The scan ports keep the same bound as at the top in ``func`` (5000 ps).
-``scan_in`` is driven from the top's row registers, so in ``func`` it
-takes the ``row_`` figure at -max, under that bound, and its own -min
-figure in both modes. The timing views are
+``scan_in`` also takes the ``row_`` figure at -max in ``func``, because
+sign-off's constraint check wants a -max delay on every timed input, but
+the bound decides its setup. It takes its own -min figure in both
+modes. The timing views are
 written in ``func`` and serve the top in both modes, so they need hold
 arcs at ``scan_in`` for the top's shift paths into the chains, and the
 layout flow repairs hold only in ``func``. In ``shift`` every partition

@@ -6,15 +6,18 @@ macro and four instances of the hardened partition ``sfe_part`` inside it.
 Its outline is an L whose notch, at the bottom-right corner, is left for
 the memory controller. The block talks to the controller across the two
 notch edges and to the host over APB and the tester on its west edge.
-Every figure below names the run that it was read from: run 41 is the
-partition's routed layout and run 43 the top's. Run 43 is the flow of
-run 42 with one more M5 strap pair in the top's grid, and a figure that
-was not measured again on it keeps run 42's name.
+Every figure below names the run that it was read from: run 44 is the
+partition's routed layout and run 45 the top's. Run 44 closes the
+partition on port budgets taken from the routed top, and run 45 is the
+flow of run 43 on run 44's views. Run 43 is the flow of run 42 with one
+more M5 strap pair in the top's grid. A figure that was not measured
+again keeps the name of the run that gave it.
 
-This is release 1.0 (commit b04ed65). Both levels give SIGNOFF PASS in
-``make signoff`` from a clean checkout, with the release bars. The design
-is not signed off, because two misses stay open, the top's clock skew and
-the partition's port budgets (*Known limits* below).
+Release 1.0 is commit b04ed65 (runs 41 and 43). The layouts described
+here come from commit a50d0d4, on which ``make signoff`` from a clean
+checkout gives SIGNOFF PASS at both levels. The design is not signed off,
+because the top's clock skew misses the plan's target and one read-back
+check of the partition's Liberty fails (*Known limits* below).
 
 Outline
 -------
@@ -169,8 +172,8 @@ reference edge.
   ``clk_core`` on the output port, and the ``mc_`` and ``res_`` budgets are
   set against the register nearest the mean arrival. Sign-off checks
   that the port registers lie within 35.7 ps of the mean, and reads
-  7.2 ps on run 43 at SS (17.3 ps on run 42). Sign-off's setup and
-  hold pass at every port on run 43, in both
+  8.1 ps on run 45 at SS (7.2 ps on run 43). Sign-off's setup and
+  hold pass at every port on run 45, in both
   modes at SS, TT and FF.
 - In shift mode ``ctrl_clk`` carries ``scan_clk``. The ``mc_`` and ``res_``
   budgets apply only in the functional mode.
@@ -194,8 +197,8 @@ each of them.
 
 Sign-off measures the static drop at the typical corner (0.7 V) on the
 activity of the bench run ``workload``, with 6 mW for each SRAM and the
-PHY's 70 mW. The whole block draws 324.2 mW there (run 43), each
-partition 50.25 mW (run 41). The specification's 2% per rail is shared
+PHY's 70 mW. The whole block draws 325.0 mW there (run 45), each
+partition 50.45 mW (run 44). The specification's 2% per rail is shared
 out as 0.5% inside a partition, counted from its M6 supply pins, and
 1.5% at the top, counted from the bumps, which sign-off takes as ideal
 sources.
@@ -207,26 +210,26 @@ sources.
      - VDD
      - VSS
      - limit
-   * - inside a partition (run 41)
-     - 0.36%
-     - 0.37%
+   * - inside a partition (run 44)
+     - 0.34%
+     - 0.42%
      - 0.5%
-   * - top, worst node (run 43)
-     - 1.27%
-     - 1.09%
+   * - top, worst node (run 45)
+     - 1.28%
+     - 0.98%
      - 1.5%
-   * - both levels added at the partitions' pins (run 43, ``make
+   * - both levels added at the partitions' pins (run 45, ``make
        targets``)
-     - 1.63% (``u_part1``)
-     - 1.16% (``u_part3``)
+     - 1.62% (``u_part1``)
+     - 1.21% (``u_part3``)
      - 2%
-   * - at the PHY's supply pins (run 43, ``make targets``)
+   * - at the PHY's supply pins (run 45, ``make targets``)
      - 0.59%
      - 0.97%
      - 1.5%
    * - left to the chip of the 2%: bumps, package and board
-     - 0.37% (2.6 mV)
-     - 0.84% (5.9 mV)
+     - 0.38% (2.7 mV)
+     - 0.79% (5.5 mV)
      -
 
 The top's worst node on VDD is at ``u_part1``'s supply pins (8.92 mV) and
@@ -419,9 +422,10 @@ that abstract. Nothing under ``build/`` is committed.
 sha256, the commit it was built from and whether the tree was clean, and
 for each level the sha256 of the final database and the date of its last
 stage log. The views were last
-built from the final databases of runs 41 and 43 in a clean checkout.
-All 18 read-back checks pass on them, and each of the 16 planted faults
-of ``make check-handoff-fails`` fails as it should.
+built from the final databases of runs 44 and 45 in a clean checkout.
+17 of the 18 read-back checks pass on them, and the partition's SS
+Liberty fails (*Known limits*). Each of the 16 planted faults of ``make
+check-handoff-fails`` fails as it should.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +466,9 @@ of ``make check-handoff-fails`` fails as it should.
        ``set_units`` line states
 
 The partition's Liberty is checked against the partition's own timing on
-its parasitics, and on run 41 it agrees within 1 ps at every arc. The
+its parasitics, within 5 ps. On run 41 it agreed within 1 ps at every
+arc. On run 44 the SS view reads ``out_ready``'s hold up to 6.6 ps high,
+and TT and FF agree within 4.1 ps. The
 top's is not checked that way, and it needs care at the chip level:
 
 - Its arcs are related to ``ck_ref``. ``clk_core`` is made inside the PHY
@@ -498,16 +504,14 @@ Partition ports). Each pair has its own spine registers at its pins.
 The budgets stand in the partition's constraints (*Timing constraints*,
 Partition port budgets). Each counts from the partition's reference
 register, the register nearest its mean clock arrival, whose late edge
-the timer takes for -max and its early edge for -min. We measured what
-the routed top of run 42 asks of each group at SS (-max) and FF (-min),
-the worst of the four instances, on sign-off's parasitics and propagated
-clocks (run record *Partition port budgets on the routed top*). The
-margin is the budget's room against that figure. A negative margin means
-the partition is allowed more than the top gives it. The tables give
-run 42. On the release's top (run 43) 15 groups are looser as well, by
-up to 89.1 ps (``rst_n`` at -max), and the figures moved by tens of
-picoseconds with the grid change, so the budgets must keep a margin
-against the routed top (run record, Release 1.0).
+the timer takes for -max and its early edge for -min. They were taken
+from the routed tops of runs 42 and 43 with about 20 ps of margin, and
+partition run 44 closes on them. We measured what the routed top of
+run 45 asks of each group at SS (-max) and FF (-min), the worst of the
+four instances, on sign-off's parasitics and propagated clocks (run
+record *Partition port budgets on the routed top*, Measured on runs 44
+and 45). The margin is the budget's room against that figure. A negative
+margin means the partition is allowed more than the top gives it.
 
 .. list-table:: Function mode (ps)
    :header-rows: 1
@@ -520,67 +524,66 @@ against the routed top (run record, Release 1.0).
      - margin
      - set by
    * - ``row_`` inputs
-     - 269
-     - -10.5
+     - 330
+     - +23.7
      - ``u_part0``
-     - 37
-     - -19.8
+     - 0
+     - +2.8
      - ``u_part3``
    * - ``cfg_`` inputs
-     - 529
-     - +111.6
-     - ``u_part3``
-     - 50
-     - -10.7
-     - ``u_part0``
-   * - ``rst_n``
-     - 253
-     - +4.8
-     - ``u_part3``
-     - 53
-     - -14.0
-     - ``u_part0``
-   * - ``out_ready``
-     - 255
-     - +99.9
+     - 440
+     - +29.9
      - ``u_part2``
-     - 40
-     - -25.2
+     - 25
+     - +11.8
      - ``u_part3``
+   * - ``rst_n``
+     - 370
+     - +45.4
+     - ``u_part1``
+     - 25
+     - +18.7
+     - ``u_part2``
+   * - ``out_ready``
+     - 200
+     - +51.9
+     - ``u_part1``
+     - -10
+     - +14.4
+     - ``u_part2``
+   * - ``scan_in``
+     - 330 under a 5000 ps bound
+     - **-18.7**
+     - ``u_part1``
+     - -20
+     - +17.7
+     - ``u_part2``
    * - ``row_free`` outputs
-     - 350
-     - -137.2
+     - 500
+     - +84.5
      - ``u_part3``
-     - 52
-     - -18.9
-     - ``u_part0``
+     - 10
+     - +41.3
+     - ``u_part1``
    * - ``out_`` outputs
-     - 489
-     - -56.1
-     - ``u_part3`` (``out_valid``)
-     - 4
-     - +5.1
-     - ``u_part0`` (``out_last``)
+     - 550
+     - **-19.1**
+     - ``u_part2`` (``out_valid``)
+     - -10
+     - +45.9
+     - ``u_part0`` (``out_valid``)
 
-In shift every port has 5000 ps at -max, with 476.9 ps of margin or more.
-The -min budgets are those of the function mode, and the scan ports take
-the smallest of them. The inputs' -min margins are within 0.1 ps of the
-table above. The outputs have less, ``row_free`` -38.8 ps and ``out_``
--14.7 ps (both ``u_part0``), and ``scan_in`` has -40.1 ps (``u_part2``)
-and ``scan_out`` +93.5 ps.
+In shift every port has 5000 ps at -max, with 415.8 ps of margin or more.
+The -min budgets are those of the function mode. The inputs' -min margins
+are within 0.1 ps of the table above, and the outputs have less,
+``row_free`` +21.7 ps and ``out_`` +26.3 ps.
 
-The budgets were measured on the placed top of run 24 with ideal clocks.
-On the routed top the partitions' registers are clocked after the spine
-registers that face them, and the upper pair's ``clk`` pins 24 to 29 ps
-after the lower pair's. Inputs therefore reach the partition early
-against its own edge, which costs hold inside it, and outputs are launched
-late against the spine, which costs setup behind the pin. The top still
-closes, because the partition's own paths keep more slack than these
-margins take away. On ``u_part3/out_valid`` the partition has 55.7 ps
-against its budget and the top needs 56.1 ps more. Until the partition is
-closed against the measured figures, its sign-off does not hold the top's
-side of these paths, and flat timing across both levels is the check that
-does.
+Two margins are negative. ``out_`` at -max moved by about 24 ps with the
+top's rebuild on the new views, and the partition keeps 34.7 ps of
+output setup slack there at SS, so its own paths still cover what the
+top gives. ``scan_in`` at -max only has to exist in ``func``, where the
+bound decides its setup in the partition. Flat timing across both levels
+times both sides of every pin and is the check that holds them.
 
 A change of the top's floorplan or clock structure is checked against the
 budgets once both levels are routed and signed off:
@@ -636,16 +639,21 @@ The README's open list holds each of these.
      - 31.5 ps at SS (run 42)
      - the controller takes it from its share
    * - top's clock skew
-     - 59.0 ps against the plan's 35.7 ps, insertion 461.7 ps within
-       500 ps (run 43, ``make targets``)
-     - none at the pins: the port registers lie within 7.2 ps of the
-       mean, and sign-off's timing passes (run 43)
+     - 56.6 ps against the plan's 35.7 ps, insertion 456.9 ps within
+       500 ps (run 45, ``make targets``)
+     - none at the pins: the port registers lie within 8.1 ps of the
+       mean, and sign-off's timing passes (run 45)
    * - partition port budgets
-     - 15 budgets looser than the routed top needs, on run 42 and on
-       run 43 (*Partition abstract and budgets*)
-     - none at the top, where flat timing and sign-off pass. The
-       partition's own sign-off does not hold the top's side of these
-       paths until it closes against the measured figures.
+     - two budgets looser than the routed top needs, ``out_`` and
+       ``scan_in`` at -max by 19.1 and 18.7 ps (run 45, *Partition
+       abstract and budgets*)
+     - none at the top, where sign-off passes. The partition's own
+       sign-off does not hold the top's side of these two groups.
+   * - partition's SS Liberty
+     - ``out_ready``'s hold arc 6.6 ps above the partition's own timing,
+       over the 5 ps that the read-back check allows (run 44)
+     - the top's hold at ``out_ready`` is checked against a figure 6.6 ps
+       too high, which errs on the safe side
    * - clock trunk's span to the upper pair
      - about 20 ps slower at FF than the global route prices it (review
        case 35)
@@ -661,6 +669,6 @@ The README's open list holds each of these.
      - a scan whose records nearly all pass slows to about two thirds of
        its input rate
    * - verification
-     - the current bench has not run on the netlists, and four mutants
-       survive
-     - runs 41 and 42 were signed off with the previous bench
+     - four mutants survive, the partition's 17 and 90 and the top's 28
+       and 97 (runs 44 and 45)
+     - no stimulus that the specification allows shows them

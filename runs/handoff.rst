@@ -1,6 +1,55 @@
 Hand-off views
 ==============
 
+Views of runs 44 and 45
+-----------------------
+
+``make handoff``, ``make check-handoff`` and ``make check-handoff-fails``
+ran in the clean clone of commit a50d0d4 (*Sign-off from a clean
+checkout*), after its builds and beside the top's sign-off, on the final
+databases of the partition (run 44, sha256 ``feb75160345a...``) and the
+top (run 45, ``567b410ea07a...``). They took 2.2, 15.9 and 4.7 minutes.
+17 of the 18 checks pass, and the partition's SS Liberty fails:
+
+.. code-block:: text
+
+   out_ready hold fall: view 137.40 ps, layout 131.54 ps, +5.86 ps, pessimistic
+   out_ready hold rise: view 138.62 ps, layout 132.01 ps, +6.61 ps, pessimistic
+   check sfe_part/liberty_ss: FAIL, 2 faults, 1264 arcs at 316 ports within 5 ps, worst +6.61 ps (out_ready hold rise) [177 s]
+   check sfe_part/liberty_tt: PASS, 1264 arcs at 316 ports within 5 ps, worst +4.10 ps (out_ready hold rise) [177 s]
+   check sfe_part/liberty_ff: PASS, 1264 arcs at 316 ports within 5 ps, worst +3.64 ps (out_ready setup fall) [182 s]
+   check-handoff: 1 of 18 checks failed, logs in build/handoff/check
+
+This is the difference that run 35 showed at 10.8 ps and run 41 did not.
+The views are written with the layout tool's default of taking a gate's
+inputs that carry one signal as switching together (``tools/README.rst``),
+and the check's timer takes one input at a time. To confirm the cause we
+wrote the SS view of run 44 once more in a scratch folder, with the same
+script and that setting turned off after the timing set-up, and ran the
+same check on it against the same layout arcs:
+
+.. code-block:: text
+
+   check sfe_part/liberty_ss: PASS, 1264 arcs at 316 ports within 5 ps, worst +4.18 ps (out_ready setup fall) [179 s]
+
+The fix belongs in the view writer, but it changes the committed abstract
+that the top is built and signed off with, so it needs the top built
+again and both sign-off runs redone. It stays open in
+``signoff/pending`` until then. The arc is pessimistic, so the top's hold
+repair and its sign-off at ``out_ready`` see 6.6 ps more than the
+partition needs, which errs on the safe side. Flat timing times the
+partition's own netlist and is not affected. TT and FF were not written
+again with the setting off.
+
+The 16 planted faults of ``make check-handoff-fails`` fail as they
+should on these views, for example:
+
+.. code-block:: text
+
+   liberty_setup_later: fails as it should [14 s]: row_valid setup rise: view -10.79 ps, layout -30.83 ps, +20.04 ps, pessimistic
+   netlist_instance_dropped: fails as it should [37 s]: 336600 instances in the netlist, 336599 with supplies
+   check-handoff-fails: 0 of 16 cases not as expected, logs in build/handoff/bad
+
 Views of runs 41 and 43
 -----------------------
 

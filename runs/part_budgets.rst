@@ -465,11 +465,109 @@ Sign-off's early run on run 44's placement then failed one item of
    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 11 more: set_input_delay lacks -max -fall and -max -rise
 
 In ``func`` the ports had a -min input delay and only the 5000 ps bound
-for setup. They now take the ``row_`` figure at -max as well, since the
-top drives them from its row registers, and the bound still decides
-their setup. The placement came out byte for byte as before.
+for setup. They now take the ``row_`` figure at -max as well, and the
+bound still decides their setup. The placement came out byte for byte as
+before. We took the ``row_`` figure on the belief that the chains enter
+the partitions from the top's row registers, which is true of the
+earliest one only (*Measured on runs 44 and 45* below).
 
 The partition closed again as run 44 (+3.7 ps setup on the flow's
 extraction, +10.7 ps at SS by the timer on the same wires, +12.4 ps hold
 at FF), and ``make part-abstract`` wrote its views, with which the top was
 built again as run 45.
+
+Measured on runs 44 and 45
+--------------------------
+
+``make part-budgets`` ran in the clean clone of commit a50d0d4, after
+both sign-off runs of its ``make signoff`` and beside its flat timing
+step, in 9.4 minutes. Of the 15 groups that were looser than the top
+needed on release 1.0, none is now. Two groups fail, one of them new:
+
+.. code-block:: text
+
+   LOOSER func scan_in* -max: the partition is given 330.0 ps, the routed top needs 348.7 ps at u_part1/scan_in[3] (-18.7 ps)
+   LOOSER func out_* -max: the partition is given 550.0 ps, the routed top needs 569.1 ps at u_part2/out_valid (-19.1 ps)
+   port budgets: FAIL
+
+.. list-table:: Function mode (ps)
+   :header-rows: 1
+
+   * - ports
+     - -max budget
+     - measured
+     - margin
+     - -min budget
+     - measured
+     - margin
+   * - ``row_`` inputs
+     - 330
+     - 306.3 (``u_part0``)
+     - +23.7
+     - 0
+     - 2.8 (``u_part3``)
+     - +2.8
+   * - ``cfg_`` inputs
+     - 440
+     - 410.1 (``u_part2``)
+     - +29.9
+     - 25
+     - 36.8 (``u_part3``)
+     - +11.8
+   * - ``rst_n``
+     - 370
+     - 324.6 (``u_part1``)
+     - +45.4
+     - 25
+     - 43.7 (``u_part2``)
+     - +18.7
+   * - ``out_ready``
+     - 200
+     - 148.1 (``u_part1``)
+     - +51.9
+     - -10
+     - 4.4 (``u_part2``)
+     - +14.4
+   * - ``scan_in``
+     - 330
+     - 348.7 (``u_part1``)
+     - **-18.7**
+     - -20
+     - -2.3 (``u_part2``)
+     - +17.7
+   * - ``row_free`` outputs
+     - 500
+     - 415.5 (``u_part3``)
+     - +84.5
+     - 10
+     - 51.3 (``u_part1``)
+     - +41.3
+   * - ``out_`` outputs
+     - 550
+     - 569.1 (``u_part2``)
+     - **-19.1**
+     - -10
+     - 35.9 (``u_part0``)
+     - +45.9
+
+In shift the -min margins are within 0.1 ps of these for the inputs, and
+the outputs have less, ``row_free`` +21.7 ps and ``out_`` +26.3 ps.
+Every -max margin in shift is 415.8 ps or more.
+
+``out_`` at -max moved with the top. Runs 42 and 43 asked for 545.1 and
+541.9 ps, and run 45, built on the new views, asks for 569.1 ps at
+``u_part2/out_valid`` into ``u_spine.u_pair1.out_data[103]``. The
+partition keeps 34.7 ps of output setup slack at SS against its 550 ps
+(sign-off of run 44), so it would meet about 575 ps, but the budget has
+to be moved and the partition closed again to show it.
+
+``scan_in`` at -max is new with commit a50d0d4, and its figure rests on
+a wrong premise. The chains enter the partitions from whichever top flop
+the stitcher put last, here ``u_dfi_mux.mc_rddata[85]`` for
+``u_part1/scan_in[3]``, not from the row registers. In ``func`` the 5000
+ps bound decides the setup of these paths in the partition, so the
+figure changes no timing there, but it understates what the top gives.
+
+Both stay open in ``signoff/pending``. The next closure run of the
+partition takes ``out_`` at 575 ps and ``scan_in`` at 370 ps at -max, and
+the top is then built and measured again.

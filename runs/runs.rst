@@ -596,7 +596,7 @@ and macros, taps included, fillers left out.
      - none
      - 0
      - 15,583
-     - port budgets taken from the routed tops of runs 42 and 43 with margin, ``scan_in`` held to -20 ps in both modes so that the flow's hold repair in ``func`` covers it; the views written again by ``make part-abstract`` (``part_budgets.rst``)
+     - port budgets taken from the routed tops of runs 42 and 43 with margin, ``scan_in`` held to -20 ps in both modes so that the flow's hold repair in ``func`` covers it; the views written again by ``make part-abstract``; ``make signoff`` of a50d0d4: SIGNOFF PASS, setup +15.5 ps, hold +12.3 ps, drop 0.34% / 0.42%, clock skew 27.4 ps (``part_budgets.rst``, ``release.rst``)
    * - 45
      - sfe_top
      - final
@@ -606,7 +606,7 @@ and macros, taps included, fillers left out.
      - 1 track after global routing
      - 0
      - 118,243
-     - run 43's scripts on partition run 44's views; on the flow's extraction the upper pair's ``clk`` pins come 24 ps after the lower pair's (54 ps in run 43)
+     - run 43's scripts on partition run 44's views; on the flow's extraction the upper pair's ``clk`` pins come 24 ps after the lower pair's (54 ps in run 43); ``make signoff`` of a50d0d4: SIGNOFF PASS, setup +23.9 ps, hold +12.4 ps, drop 1.28% / 0.98%, clock skew 56.6 ps against 35.7 (``release.rst``)
 
 Stage times
 -----------
