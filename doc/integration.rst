@@ -232,8 +232,9 @@ sources.
      - 0.79% (5.5 mV)
      -
 
-The top's worst node on VDD is at ``u_part1``'s supply pins (8.92 mV) and
-on VSS a clock buffer beside the notch west edge (7.64 mV). Run 42 read
+The top's worst node on VDD is at ``u_part1``'s supply pins (8.96 mV on
+run 45) and on VSS a clock buffer of ``ctrl_clk`` beside the notch west
+edge (6.86 mV). Run 42 read
 1.54% on VSS at a clock buffer in the pin channel between ``u_rbuf0``
 and ``u_rbuf1``, whose rows ended 0.08 um short of the next M5 strap
 pair, and run 43 adds a pair in the middle of that channel. On both rails
@@ -272,13 +273,13 @@ are the assumptions that a difference would move:
 
    * - assumption
      - value in our views
-     - measured at the PHY's pins, run 43
+     - measured at the PHY's pins, run 45
    * - input setup and hold to ``dfi_clk``
      - 90 ps and 30 ps at every corner
-     - worst setup slack 144.6 ps (SS), hold 43.7 ps (FF)
+     - worst setup slack 59.4 ps (SS), hold 42.3 ps (FF)
    * - outputs valid after ``dfi_clk``
      - 260 ps at SS and TT, 0 ps at FF (no earliest figure is given)
-     - worst setup slack 44.5 ps (SS), hold 34.1 ps (FF)
+     - worst setup slack 34.5 ps (SS), hold 45.8 ps (FF)
    * - ``clk_core`` after ``ck_ref``
      - 150 ps at SS, 106 ps at TT, 79 ps at FF, a figure of our own
      -
@@ -602,10 +603,10 @@ budgets once both levels are routed and signed off:
   budgets.
 
 Static IR drop is shared out as 0.5% inside a partition and 1.5% at the
-top, the PHY's supply pins included. Sign-off measures 0.37% inside the
-partition (run 41) and 1.27% at the top (run 43, VDD at ``u_part1``).
-Added at the partitions' pins the two levels reach 1.63% on VDD
-(run 43), within the specification's 2%.
+top, the PHY's supply pins included. Sign-off measures 0.42% inside the
+partition (run 44, VSS) and 1.28% at the top (run 45, VDD at
+``u_part1``). Added at the partitions' pins the two levels reach 1.62% on
+VDD (run 45), within the specification's 2%.
 
 What the integrator provides
 ----------------------------
