@@ -4,6 +4,22 @@ Sign-off excerpts
 Short excerpts of the sign-off command's reports behind the figures in the
 README. The partition's whole run is in ``part_signoff.rst``.
 
+CI at commit 0f9a33c
+--------------------
+
+``bash .ci/run`` on a clean clone with an empty HOME and an empty build
+folder, on an otherwise idle machine, took 36 minutes (2,156 s). The flow
+rebuilt partition run 44 and top run 45 through detailed routing with the
+committed partition abstract. Later commits change documents only.
+
+.. code-block:: text
+
+   == ci-signoff-top: pass in 914 s
+   == ci-signoff-part: pass in 762 s
+   ci-flow took 2151 s
+   19 passed, 0 failed
+   6 passed, 0 failed
+
 CI at commit 4ae80eb
 --------------------
 
