@@ -88,11 +88,11 @@ $(PART_BUILD)/4_place.odb: $(PART_BUILD)/4_place.sha256
 # Views of the routed partition, on propagated clocks and extracted wires,
 # for the top. The LEF and the SS view come from one session, and each other
 # corner's view from a session with that corner alone.
-$(PART_VIEWS_BUILT)/sfe_part.lef: $(PART_BUILD)/6_final.odb flow/scripts/part_views.tcl
+$(PART_VIEWS_BUILT)/sfe_part.lef: $(PART_BUILD)/6_final.odb flow/scripts/part_views.tcl tools/view_timer.tcl
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
 	VIEWS_FROM=6_final DESIGN=sfe_part BUILD_DIR=$(PART_BUILD) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) \
-	THREADS=$(LAYOUT_THREADS) CORNER=ss PART_VIEWS=$(PART_VIEWS_BUILT) \
+	THREADS=$(LAYOUT_THREADS) CORNER=ss PART_VIEWS=$(PART_VIEWS_BUILT) VIEW_TIMER_HOOK=tools/view_timer.tcl \
 	$(PNR) -exit flow/scripts/part_views.tcl > $(PART_BUILD)/part_views_ss.log 2>&1 \
 	  || { tail -20 $(PART_BUILD)/part_views_ss.log; exit 1; }; \
 	echo "part_views ss $$(( $$(date +%s) - start )) s" >> $(PART_BUILD)/stage_times.txt
@@ -100,7 +100,7 @@ $(PART_VIEWS_BUILT)/sfe_part.lef: $(PART_BUILD)/6_final.odb flow/scripts/part_vi
 $(PART_VIEWS_BUILT)/sfe_part_%.lib: $(PART_VIEWS_BUILT)/sfe_part.lef
 	@start=$$(date +%s); \
 	VIEWS_FROM=6_final DESIGN=sfe_part BUILD_DIR=$(PART_BUILD) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) \
-	THREADS=$(LAYOUT_THREADS) CORNER=$* PART_VIEWS=$(PART_VIEWS_BUILT) \
+	THREADS=$(LAYOUT_THREADS) CORNER=$* PART_VIEWS=$(PART_VIEWS_BUILT) VIEW_TIMER_HOOK=tools/view_timer.tcl \
 	$(PNR) -exit flow/scripts/part_views.tcl > $(PART_BUILD)/part_views_$*.log 2>&1 \
 	  || { tail -20 $(PART_BUILD)/part_views_$*.log; exit 1; }; \
 	echo "part_views $* $$(( $$(date +%s) - start )) s" >> $(PART_BUILD)/stage_times.txt

@@ -18,10 +18,10 @@ endef
 
 # PARTITION
 $(HANDOFF)/sfe_part/sfe_part.lef $(HANDOFF)/sfe_part/sfe_part_ss.lib &: $(HANDOFF)/sfe_part/inputs.sha256
-	$(call handoff_session,sfe_part,part_views.tcl,sfe_part_views_ss,VIEWS_FROM=6_final CORNER=ss)
+	$(call handoff_session,sfe_part,part_views.tcl,sfe_part_views_ss,VIEWS_FROM=6_final CORNER=ss VIEW_TIMER_HOOK=tools/view_timer.tcl)
 
 $(HANDOFF)/sfe_part/sfe_part_tt.lib $(HANDOFF)/sfe_part/sfe_part_ff.lib: $(HANDOFF)/sfe_part/sfe_part_%.lib: $(HANDOFF)/sfe_part/inputs.sha256
-	$(call handoff_session,sfe_part,part_views.tcl,sfe_part_views_$*,VIEWS_FROM=6_final CORNER=$*)
+	$(call handoff_session,sfe_part,part_views.tcl,sfe_part_views_$*,VIEWS_FROM=6_final CORNER=$* VIEW_TIMER_HOOK=tools/view_timer.tcl)
 
 $(HANDOFF)/sfe_part/sfe_part.v $(HANDOFF)/sfe_part/sfe_part_pg.v $(HANDOFF)/sfe_part/sfe_part.spef &: $(HANDOFF)/sfe_part/inputs.sha256
 	$(call handoff_session,sfe_part,handoff_views.tcl,sfe_part_netlist,HANDOFF_STEP=netlist CORNER=ss)
