@@ -15,7 +15,7 @@ handoff_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_pg.v 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 
 HANDOFF_SCRIPTS := flow/scripts/handoff_views.tcl flow/scripts/part_views.tcl flow/scripts/load.tcl \
-  flow/scripts/corners.tcl flow/config/asap7.tcl tools/handoff.mk
+  flow/scripts/corners.tcl flow/config/asap7.tcl tools/handoff.mk tools/view_timer.tcl
 HANDOFF_INPUTS_sfe_part := constraints/sfe_part.sdc flow/config/sfe_part.tcl
 HANDOFF_INPUTS_sfe_top := constraints/sfe_top.sdc flow/config/sfe_top.tcl $(PHY_LEF) $(PHY_LIB) \
   $(subst _ss.lib,_tt.lib,$(PHY_LIB)) $(subst _ss.lib,_ff.lib,$(PHY_LIB))

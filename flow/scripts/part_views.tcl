@@ -11,6 +11,9 @@ if {$views_from ne "4_place"} {
   set ::clock_tree_built 1
 }
 setup_timing
+if {[info exists ::env(VIEW_TIMER_HOOK)]} {
+  source $::env(VIEW_TIMER_HOOK)
+}
 if {$views_from eq "4_place"} {
   estimate_parasitics -placement
 } else {
