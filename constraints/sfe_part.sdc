@@ -61,15 +61,18 @@ set_load 5 [all_outputs]
 # the top at the partition's pins. The figures cover the routed tops of
 # runs 42 and 43 (propagated trees, extracted wires): the latest over the
 # four instances at SS for -max, the earliest at FF for -min, in either
-# mode, with about 20 ps to spare. out_ keeps 5 ps, because its registers
-# stand behind a clock gate and launch about 40 ps after the mean edge. A
+# mode, with about 20 ps to spare. out_ at -max and scan_in in function
+# mode come from the routed tops of runs 44 and 45, which asked 569.1 and
+# 348.7 ps. out_ keeps only 5 ps, because its registers stand behind a
+# clock gate and launch about 40 ps after the mean edge. A
 # negative -min lets the data change before the partition's mean clock
 # edge, because the top's registers are clocked ahead of it.
 set input_latest    {row_* 330 cfg_* 440 rst_n 370 out_ready 200}
 set input_earliest  {row_* 0 cfg_* 25 rst_n 25 out_ready -10}
-set output_required {out_* 550 row_free* 500}
+set output_required {out_* 575 row_free* 500}
 set output_hold     {out_* -10 row_free* 10}
 set scan_in_earliest -20
+set scan_in_latest 370
 set partition_edge [at_mean_arrival $partition_clock]
 
 if {$timing_mode eq "func"} {
@@ -91,14 +94,14 @@ if {$timing_mode eq "func"} {
     # scan_en is 0 in function mode, so no chain samples scan_in and scan_out
     # carries nothing. Shift mode times them. Here they keep only a bound, half
     # the shift period, as at the top's ports that they run to. scan_in also
-    # takes the row_ figure at -max, because every timed input needs one,
-    # but the bound decides its setup. Its hold keeps the shift figure: the
+    # takes a -max figure, because every timed input needs one, but the
+    # bound decides its setup. Its hold keeps the shift figure: the
     # timing views are written in this mode, the top needs their hold arcs
     # at scan_in for its shift paths, and the layout flow repairs hold in
     # this mode only.
     set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*]
     set_max_delay -ignore_clock_latency 5000 -to [get_ports scan_out*]
-    set_input_delay {*}$partition_edge -max [dict get $input_latest row_*] [get_ports scan_in*]
+    set_input_delay {*}$partition_edge -max $scan_in_latest [get_ports scan_in*]
     set_input_delay {*}$partition_edge -min $scan_in_earliest [get_ports scan_in*]
 } else {
     # SHIFT PORTS
