@@ -223,12 +223,17 @@ queue in the cycle it arrives, so its budget leaves room for that fan-out.
 A partition takes one row word a cycle with no back-pressure. A buffer may
 be written only after the top has seen its ``row_free`` pulse, or after
 reset, when both buffers are free. Words of a row may arrive in any order
-and with gaps. The word with ``row_last`` set is written like the others,
-and it must be the row's last word to arrive. The filter then reads the
-buffer from word 0 to word 255, so a word that the row did not write is
-read with the buffer's earlier content, which resets and test mode leave as
-it was. Rows are filtered in the order in which their ``row_last`` words
-arrived.
+and with gaps. A word written twice holds the later data. The word with
+``row_last`` set is written like the others, and it must be the row's last
+word to arrive. The filter then reads the buffer from word 0 to word 255,
+so a word that the row did not write is read with the buffer's earlier
+content, which resets and test mode leave as it was. Rows are filtered in
+the order in which their ``row_last`` words arrived. A row is filtered with
+the program as written up to two cycles before its ``row_last`` word
+arrives, and the program must not change from then until that row's
+``row_free`` pulse. ``rst_n`` acts at the second ``clk`` edge after it
+falls and ends at the second edge after it rises. It must be held low for
+at least 32 cycles.
 
 While ``out_ready`` is low the partition goes on filtering into its result
 buffer and stalls only once that is full. Starting with no packet held, it
@@ -252,10 +257,12 @@ bypassed in test mode and a reset would clear the chains' registers.
 Shift defines no register function. Every register can hold chain data,
 so no port carries a defined value other than ``ctrl_clk``, the held DFI
 pins above and the timing of the APB outputs, which change only at rising
-edges of ``scan_clk``. After a shift all three resets are applied before
-function mode is used again. Until ``mc_rst_n`` has acted, the PHY's
-command pins can carry chain data, so the DRAM is initialized again after
-a scan test.
+edges of ``scan_clk``. After a shift, ``scan_en`` falls and all three
+resets are asserted while ``test_mode`` is still 1, for at least six
+``scan_clk`` edges, which bring the reset to the partitions' registers.
+``test_mode`` then falls while the resets are held for their minimum
+lengths. Until ``mc_rst_n`` has acted, the PHY's command pins can carry
+chain data, so the DRAM is initialized again after a scan test.
 
 While ``test_mode`` is 1 the partitions never enable their staging and
 result memories, whatever the registers in front of them hold, so a shift
@@ -300,25 +307,26 @@ synchronized. Inside the core the reset takes effect two ``clk_core``
 edges after ``rst_n`` falls and ends four edges after it rises (the
 synchronizer and its pipeline), and reaches the partitions two edges
 later, so every register is reset on one edge and a command is never
-changed in part. The minimum length of ``rst_n`` covers that delay,
-the partitions' pipelines and the synchronizer that tells the APB side
-that the core is in reset. ``mc_rst_n`` is held long enough for every read
-return in flight to arrive and be discarded (largest ``T_RL`` 63, plus
-the burst, the command register and R0), and for ``tRAS`` and ``tRTP`` of
-the engine's last ACT and RD to pass. After it the controller must treat
-every bank as open.
+changed in part. The minimum length of ``rst_n`` covers that delay, the
+partitions' pipelines and the synchronizer that tells the APB side that
+the core is in reset. The APB logic enters reset two ``pclk`` edges after
+``presetn`` falls and leaves it four edges after it rises. ``mc_rst_n`` is
+held long enough for every read return in flight to arrive and be
+discarded (largest ``T_RL`` 63, plus the burst, the command register and
+R0), and for ``tRAS`` and ``tRTP`` of the engine's last ACT and RD to
+pass. After it the controller must treat every bank as open.
 
 While a reset is asserted, the ports of the logic behind it take no
 transfer:
 
 - ``rst_n`` low: ``res_lane_valid``, ``res_valid`` and ``res_last`` are 0,
-  ``mc_scan_req`` is driven by the recovery only, and every APB access to
-  a core register ends after three wait states with ``apb_pslverr`` = 1
-  and ``apb_prdata`` = 0. ``ID`` reads the same way. The wait states
-  cover the synchronizer, so that an access that starts just after
+  ``mc_scan_req`` is driven by the recovery only, and every APB access,
+  to a reserved address or the program window as well, ends after three
+  wait states with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. The wait
+  states cover the synchronizer, so that an access that starts just after
   ``rst_n`` rises is served.
-- ``presetn`` low: ``apb_pready`` and ``apb_pslverr`` are 0 and no access
-  is accepted.
+- ``presetn`` low: from the third ``pclk`` edge after ``presetn`` falls,
+  ``apb_pready`` and ``apb_pslverr`` are 0 and no access is accepted.
 - ``mc_rst_n`` low: the PHY's command pins carry deselect, ``mc_scan_req``
   is 0, ``mc_dfi_rddata_valid_*`` are 0 and the engine issues nothing.
   The ``dfi_reset_n`` register keeps following ``mc_dfi_reset_n``, so a
@@ -346,9 +354,11 @@ What each reset does alone:
   packet on ``res_`` may end without its last word.
 - ``presetn`` alone ends a pending APB access. The core finishes any
   register access that already reached it.
-- ``mc_rst_n`` alone during a scan aborts the scan. Ownership returns to
-  the controller at once, the sequencer drops its open rows, its read tags
-  and the descriptor queue, and returns that arrive later are discarded.
+- ``mc_rst_n`` alone during a scan aborts the scan. A scan runs while a
+  descriptor is queued or being read, from its push until the engine has
+  released the DFI. Ownership returns to the controller at once, the
+  sequencer drops its open rows, its read tags and the descriptor queue,
+  and returns that arrive later are discarded.
   Every row that had been given to a partition but not completed is closed
   with one word carrying ``row_last``, and its packet carries the
   ``aborted`` flag in the header. Its payload is undefined. A row counts as
@@ -404,7 +414,7 @@ error.
      - ``ROWS_READ``
      - RO, write clears
      - 0
-     - rows whose last word has been written into staging
+     - rows read whole into staging (an aborted row is not counted)
    * - 0x020 to 0x04C
      - ``T_RCD``, ``T_RP``, ``T_RAS``, ``T_RC``, ``T_RRD_S``,
        ``T_RRD_L``, ``T_FAW``, ``T_CCD_S``, ``T_CCD_L``, ``T_RTP``,
@@ -433,12 +443,15 @@ error.
      - ``DESC_PUSH``
      - WO
      -
-     - a write queues ``DESC_BANKS``, ``DESC_ROW`` and ``DESC_COUNT``
+     - a write queues ``DESC_BANKS``, ``DESC_ROW`` and ``DESC_COUNT``,
+       reads return 0
    * - 0x800 to 0xFFF
      - program window
      - WO
      -
      - word ``paddr[10:2]`` of the predicate program, reads return 0
+
+Bits outside the listed fields read 0 and ignore writes.
 
 ``BUSY`` is 1 while a descriptor is queued or being read, while any row
 given to a partition has not come back, and while the recovery runs. A
@@ -449,8 +462,11 @@ after every row has been filtered. Writes to the timing registers and to the pro
 window are refused with ``apb_pslverr`` while ``BUSY`` is 1, and change
 nothing. A push is refused with ``apb_pslverr`` when the queue is full
 (four entries), when the row count is 0, when the subchannel mask is 0, or
-when two listed banks are equal. ``STATUS``, ``EVENTS`` and the counters
-can be read at any time.
+when two listed banks are equal. The descriptor being read is not one of
+the four entries. The sequencer takes the queue's head before any grant,
+so ``QUEUE_COUNT`` counts only the queued descriptors and five descriptors
+can be accepted. ``STATUS``, ``EVENTS`` and the counters can be read
+whatever ``BUSY`` is.
 
 A descriptor reads, on each subchannel in its mask, the rows ``DESC_ROW``
 to ``DESC_ROW + count - 1`` of each listed bank. Rows past 65535 wrap. The
@@ -604,8 +620,9 @@ at most the field at most B), 5 outside that range, 6 and 7 always false.
 Constants are compared as 64-bit unsigned numbers.
 
 A term is true when each of its true literals has a true column and each
-complement literal a false one. A record passes when any enabled term is
-true, so no enabled term means no record passes.
+complement literal a false one. Literals of columns at or above N are
+ignored. A record passes when any enabled term is true, so no enabled term
+means no record passes.
 
 A program is valid when L is a multiple of 8 from 8 to 4096, N is 1 to
 16, and each column ends inside the record and later than the column
@@ -620,7 +637,8 @@ records. The bits after the last whole record are not read.
 Throughput: a partition filters a row word in one cycle when at most
 ``LANES`` fields end in it and its records add at most 128 payload bits.
 A word in which ``F`` fields end takes at least ``ceil(F / LANES)``
-cycles.
+cycles. When every word of a row takes one cycle, the row takes 256 cycles
+and at most 8 more, and fewer when its last record ends before word 255.
 
 Result packets
 --------------
@@ -671,7 +689,8 @@ zeros. A row whose payload is empty has no payload words.
      - payload length in bits
 
 All other header and trailer bits are 0. The partition sends the header
-with bit 0 set and all others 0, and the top fills in the rest.
+with bit 0 (its staging buffer) and all others 0, and the top fills in the
+rest.
 
 On ``res_``, each lane carries whole packets, one after another, from one
 partition at a time, and each lane carries at most 128 bits a cycle. A
