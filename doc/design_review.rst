@@ -16,7 +16,11 @@ the RTL was written (*Protocol models*, Counterexamples). The fix of case
 20 changed the floorplan, and cases 30 to 34 come from a review reading
 of the changed plan, made by a reader who was given only the requirements
 and the plan. Cases 35 to 39 come from such a reading of the clock
-structure of run 41, before its runs.
+structure of run 41, before its runs. Cases 40 to 47 come from a reading
+of the partition pipeline after it was changed to size each pass by the
+bits that its records keep (*Design plan*, Payload of a pass), and cases
+48 to 53 from a second reading of the fixed text, both made before the
+RTL was changed.
 
 A finding is serious when its case breaks a requirement or a target in
 normal use, and minor otherwise. Every serious finding names a test or run
@@ -411,6 +415,128 @@ expects to fail.
      - minor
      - The target is 35.7 ps in the plan and in ``make targets``.
      - ``make targets``
+
+   * - 40
+     - An open record's fields go to the packer before its decision, but
+       the plan did not say where they wait. With L = 512, a record that
+       opens at bit 65 completes payload word 0, which can leave on
+       ``out_`` before the record fails three words later.
+     - serious
+     - The plan states the commit point that the packer keeps: words
+       from the placeholder's word on stay uncommitted in the result
+       queue, only committed words reach ``out_`` or ``u_result``, and a
+       failing record drops them with their credits.
+     - bench runs ``fields`` and ``full_select``
+   * - 41
+     - A sub-pass of an open record waits in S8 for a credit while the
+       credits are held by the record's uncommitted words and by the
+       passes frozen in S2 to S7, the deciding pass among them: deadlock.
+     - serious
+     - Credits are taken in S8, so frozen passes hold none. An open
+       record holds at most nine words of the 13 credits, and the rest
+       return through S9 to S11.
+     - partition bench runs ``overflow`` and ``stalls``
+   * - 42
+     - A hold summed from the lanes' kept lengths and fanned out to every
+       register of S2 to S7 in one cycle misses 714 ps by 150 to 250 ps.
+     - serious
+     - S7 registers whether the pass exceeds 128 bits, and each sub-pass
+       registers whether another follows. The hold is an AND of those
+       registers, S8's valid bit and the credit count, and the wide
+       registers take it at their clock gates.
+     - the partition's setup at SS in sign-off
+   * - 43
+     - The last sub-pass waiting for a credit is not held, and the
+       scheduler and S8 draw on one credit count, so a word is lost or
+       the queue overruns when ``out_ready`` has run the credits down.
+     - serious
+     - Only S8 takes credits, and the hold covers the wait.
+     - partition bench run ``overflow``, bench run ``backpressure``
+   * - 44
+     - A record longer than a word still costs crossbar cycles for the
+       projected fields that end in a word before its decision, even when
+       it fails. With L = 256 and eight 64-bit projected columns ending in
+       word 0, every record takes six cycles and a row 768.
+     - serious
+     - Not fixed. The specification's throughput rule counts such a
+       record's fields in the word where they end. Keeping them out of
+       the crossbar until the decision needs a store of 15 fields of 64
+       bits and a second path into the packer.
+     - none, open in the README
+   * - 45
+     - Which lane carries a pass bit, and which sub-pass records a
+       placeholder, was not stated, so a record whose column 0 ends in a
+       later word could get two.
+     - minor
+     - The column 0 lane carries the pass bit, and only its sub-pass
+       records a placeholder.
+     - bench run ``fields``
+   * - 46
+     - The plan did not list what the hold freezes (staging read, the
+       open record's terms, the token order).
+     - minor
+     - The plan lists the registers held. The staging reader only fills
+       its three-word prefetch queue and needs no hold, and tokens keep
+       their order, so a flush and trailer follow the last sub-pass.
+     - partition bench runs for the throughput cases
+   * - 47
+     - Muxes in front of every held register could push the partition
+       over the floorplan check's 60% utilization, and a hold from
+       registers that reset leaves unknown values in the four-state run.
+     - minor
+     - The wide registers hold at their clock gates, and the bit limit's
+       tables leave the scheduler. The hold is qualified by S8's valid
+       bit, which resets.
+     - floorplan check, four-state simulation
+   * - 48
+     - Passes held in S3 to S7 without a credit could run after the
+       program changed, if ``row_free`` came when the reader fetched word
+       255.
+     - minor
+     - None needed: ``row_free`` pulses when the trailer leaves the
+       packer, after every pass of the row. The plan now says so.
+     - bench run ``apb``
+   * - 49
+     - The take-back did not say what happens to the placeholder's own
+       word. Dropping it loses the earlier records' bits, and keeping it
+       and appending spends a second credit for one word.
+     - serious
+     - The plan states what the packer does: the placeholder's word and
+       every later one are dropped with their credits, the bits below the
+       placeholder come back from a copy taken when it was written, and
+       S9 returns the fill level.
+     - bench run ``fields``, partition bench run ``open_records``
+   * - 50
+     - The interface's throughput rule called a record undecided when it
+       went on into the next word, the plan when its last column had not
+       come. With L = 136 and both columns in word 0 they differ.
+     - minor
+     - The rule now counts a record as undecided when its last column
+       ends in a later word.
+     - none needed
+   * - 51
+     - A program whose last column ends past the record leaves a record
+       open for ever, so the partition, a ``res_`` lane and ``BUSY`` stay
+       held until ``rst_n``.
+     - minor
+     - The interface says that an invalid program can stop a partition
+       until ``rst_n``.
+     - none needed
+   * - 52
+     - The change was not costed against the frozen outline, whose
+       floorplan check leaves little room.
+     - minor
+     - The trial synthesis gave 2,646 fewer cells and 750 fewer
+       registers, because the bit limit's tables left the scheduler.
+     - floorplan check on the placed partition
+   * - 53
+     - No bench run takes an open record through split passes with the
+       credits run down, pass or fail.
+     - minor
+     - Partition bench run ``open_records``: long records with many
+       projected fields, passing and failing, with ``out_ready`` low and
+       random.
+     - partition bench run ``open_records``
 
 The twelve bench runs pass, both models and all their variants behave as
 stated, and the floorplan check and the top's global route have run on

@@ -628,7 +628,8 @@ A program is valid when L is a multiple of 8 from 8 to 4096, N is 1 to
 16, and each column ends inside the record and later than the column
 before it: ``offset(c) + width(c) <= L`` and ``offset(c) + width(c) >
 offset(c-1) + width(c-1)``. Fields may overlap. The engine's results are
-undefined for a program that is not valid.
+undefined for a program that is not valid, and such a program can stop a
+partition until ``rst_n``.
 
 Row bit ``i`` is bit ``i % 128`` of row word ``i / 128``. Record ``k``
 starts at row bit ``k L``, and a row holds ``K = floor(32768 / L)``
@@ -636,9 +637,13 @@ records. The bits after the last whole record are not read.
 
 Throughput: a partition filters a row word in one cycle when at most
 ``LANES`` fields end in it and its records add at most 128 payload bits.
-A word in which ``F`` fields end takes at least ``ceil(F / LANES)``
-cycles. When every word of a row takes one cycle, the row takes 256 cycles
-and at most 8 more, and fewer when its last record ends before word 255.
+A record adds its pass bit, and its projected fields only if it passes. A
+record whose last column ends in a later word is not yet decided, so it
+adds the projected fields that end in this word whatever its decision. A word in
+which ``F`` fields end takes at least ``ceil(F / LANES)`` cycles, and one
+whose records add ``B`` bits at least ``ceil(B / 128)``. When every word
+of a row takes one cycle, the row takes 256 cycles and at most 8 more, and
+fewer when its last record ends before word 255.
 
 Result packets
 --------------
