@@ -15,7 +15,7 @@ ci-signoff-part:
 	signoff run signoff/sfe_part.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/so/ci_part
 
 # The flow runs beside the other steps, on its own 8 threads.
-CI_STEPS := check-views check-views-fails model-selftest ci-signoff-top ci-signoff-part
+CI_STEPS := check-views check-views-fails model-selftest sim-part ci-signoff-top ci-signoff-part
 CI_BACKGROUND := ci-flow
 
 ci:

@@ -2,7 +2,7 @@
 SIM_BUILD := build/sim
 SIM_THREADS := 4
 SIM_PERIOD_NS := 0.357
-SIM_RUNS := workload full_select ecc fields backpressure passthrough handover apb reset_engine reset_apb reset_mc reset_random
+SIM_RUNS := workload scan_select full_select ecc fields backpressure passthrough handover apb reset_engine reset_apb reset_mc reset_random
 
 SIM_RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
 SIM_RTL_FILES := $(SIM_RTL_PACKAGES) $(sort $(filter-out $(SIM_RTL_PACKAGES),$(wildcard rtl/*.sv)))
@@ -41,6 +41,45 @@ sim: $(SIM_BUILD)/obj/sfe_tb $(SIM_CASES)
 	@cat $(SIM_BUILD)/*.result
 	@cat $(SIM_BUILD)/*.log | grep '^FIGURE' || true
 	@! grep -L 'BENCH PASS$$' $(SIM_BUILD)/*.result | grep -q .
+
+# PARTITION BENCH
+# Built with the RTL's own LANES for every run, and with the largest LANES for
+# the rate runs, whose words then hold 14 field ends.
+PART_SIM_BUILD := $(SIM_BUILD)/part
+PART_SIM_PERIOD_NS := 0.714
+PART_SIM_RUNS := overflow stalls test_mode filter_rate filter_lanes
+PART_WIDE_LANES := 14
+PART_WIDE_RUNS := filter_rate filter_lanes
+PART_SIM_FILES := tb/tb_phy_pkg.sv tb/tb_ref_pkg.sv $(SIM_RTL_FILES) $(SIM_MODELS) tb/sfe_part_tb.sv
+
+.PHONY: sim-part
+
+# $(1) is the build folder, $(2) more options.
+define part_verilate
+	@mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique --top-module sfe_part_tb $(2) -I. -j $(SIM_THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(1)/obj -o sfe_part_tb \
+	  $(PART_SIM_FILES) > $(1)/build.log 2>&1 || { grep -m5 '%Error' $(1)/build.log; exit 1; }
+endef
+
+$(PART_SIM_BUILD)/own/obj/sfe_part_tb: $(PART_SIM_FILES)
+	$(call part_verilate,$(PART_SIM_BUILD)/own,)
+
+$(PART_SIM_BUILD)/lanes$(PART_WIDE_LANES)/obj/sfe_part_tb: $(PART_SIM_FILES)
+	$(call part_verilate,$(PART_SIM_BUILD)/lanes$(PART_WIDE_LANES),-GLANES=$(PART_WIDE_LANES))
+
+sim-part: $(PART_SIM_BUILD)/own/obj/sfe_part_tb $(PART_SIM_BUILD)/lanes$(PART_WIDE_LANES)/obj/sfe_part_tb
+	@rm -f $(PART_SIM_BUILD)/*.result
+	@{ $(foreach run,$(PART_SIM_RUNS),echo own $(run);) $(foreach run,$(PART_WIDE_RUNS),echo lanes$(PART_WIDE_LANES) $(run);) } | \
+	  xargs -P $(SIM_THREADS) -L 1 sh -c '\
+	  build=$$0; run=$$1; name=$$run.$$build; start=$$(date +%s.%N); \
+	  $(PART_SIM_BUILD)/$$build/obj/sfe_part_tb +test=$$run +period_ns=$(PART_SIM_PERIOD_NS) +verilator+error+limit+20 > $(PART_SIM_BUILD)/$$name.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -v "^- \|^$$" $(PART_SIM_BUILD)/$$name.log | tail -1); \
+	  printf "%-20s %6.1f s  %s\n" $$name $$(echo "$$end - $$start" | bc) "$$verdict" > $(PART_SIM_BUILD)/$$name.result'
+	@cat $(PART_SIM_BUILD)/*.result
+	@! grep -L 'BENCH PASS$$' $(PART_SIM_BUILD)/*.result | grep -q .
 
 # REFERENCE MODEL
 model-selftest:

@@ -1,5 +1,7 @@
 // Self-checking testbench of one filter partition at its own ports.
-module sfe_part_tb;
+module sfe_part_tb #(
+  parameter int LANES = sfe_pkg::LANES    // set only by the build of the widest partition
+);
 
   import tb_ref_pkg::*;
 
@@ -25,7 +27,7 @@ module sfe_part_tb;
   logic         out_ready;
 
   // DESIGN
-  sfe_part dut (
+  sfe_part #(.LANES(LANES)) dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -70,6 +72,7 @@ module sfe_part_tb;
 
   int      rows_queued;
   int      rows_freed;
+  longint  free_cycles [$];    // cycle of each row_free pulse
   int      packets_seen;
   longint  words_out;
   longint  last_event;        // cycle of the last row_free or word taken
@@ -158,6 +161,7 @@ module sfe_part_tb;
       void'(free_due.pop_front());
       buffer_free[buffer] = 1'b1;
       rows_freed++;
+      free_cycles.push_back(cycle);
     end
   endfunction
 
@@ -496,6 +500,88 @@ module sfe_part_tb;
     wait_drained();
   endtask
 
+  // FILTER RATE
+  // Each word of these programs holds at most LANES field ends and adds at
+  // most 128 payload bits, so it is filtered in one cycle, and a row whose
+  // last record ends in word 255 takes at most 256 cycles and 8 more.
+  localparam int ROW_CYCLES = 256 + 8;
+
+  // Rows to buffers 0 and 1 in turn, each written as soon as its buffer is
+  // free, one word a cycle up to word 255. The first two are whole rows, and
+  // later rows write only their last 16 words over the buffer's earlier
+  // content, so that each is complete well before the filter needs it. Whole
+  // rows would add the partition's latency from row_last to row_free to every
+  // second interval, and nothing bounds that latency.
+  localparam int SHORT_WORDS = 16;
+
+  task automatic feed_in_turn(int rows);
+    for (int r = 0; r < rows; r++) begin
+      int buffer;
+      int first;
+      row_bits_t bits;
+      buffer = r % 2;
+      first = (r < 2) ? 0 : 256 - SHORT_WORDS;
+      wait (buffer_free[buffer]);
+      buffer_free[buffer] = 1'b0;
+      bits = new_row();
+      for (int w = first; w < 256; w++) begin
+        port_queue.push_back({1'b1, 1'(buffer), 8'(w), w == 255, bits[128*w +: 128]});
+        buffer_bits[buffer][128*w +: 128] = bits[128*w +: 128];
+      end
+      expect_row(buffer);
+    end
+  endtask
+
+  task automatic time_rows(image_t image, int rows);
+    longint most;
+    string intervals;
+    if (fields_per_word(image) > LANES) fail($sformatf("bench: %0d fields end in a word, more than LANES %0d", fields_per_word(image), LANES));
+    load_program(image);
+    ready_mode = READY_ALWAYS;
+    free_cycles.delete();
+    repeat (20) @(negedge clk);
+    feed_in_turn(rows);
+    wait_drained();
+
+    // intervals from the first row_free on
+    most = 0;
+    intervals = "";
+    for (int i = 1; i < free_cycles.size(); i++) begin
+      longint interval;
+      interval = free_cycles[i] - free_cycles[i-1];
+      if (interval > most) most = interval;
+      intervals = {intervals, $sformatf(" %0d", interval)};
+    end
+    $display("bench: LANES %0d, %0d columns of record length %0d, row_free intervals%s", LANES, column_count(image),
+             record_length(image), intervals);
+    if (free_cycles.size() != rows) begin
+      fail($sformatf("bench: %0d row_free pulses for %0d rows", free_cycles.size(), rows));
+    end else if (most > ROW_CYCLES) begin
+      fail($sformatf("bench: rows freed up to %0d cycles apart, at most %0d allowed", most, ROW_CYCLES));
+    end
+  endtask
+
+  // Rows that never pass, each record with one 64-bit projected column: four
+  // field ends and two payload bits a word.
+  task automatic run_filter_rate();
+    image_t image;
+    image = make_image(2, 64, 4'b0001);
+    set_column(image, 0, 0, 1, 6, 1'b0, 64'h0);
+    set_column(image, 1, 0, 64, 1, 1'b1, 64'h0);
+    set_literal(image, 0, 0, 1);
+    time_rows(image, 6);
+  endtask
+
+  // One record of 128 bits a word with LANES projected 64-bit columns, none
+  // passing: LANES field ends and one payload bit a word.
+  task automatic run_filter_lanes();
+    image_t image;
+    image = make_image(LANES, 128, 4'b0001);
+    for (int c = 0; c < LANES; c++) set_column(image, c, 51 + c, 64, 6, 1'b1, 64'h0);
+    set_literal(image, 0, 0, 1);
+    time_rows(image, 6);
+  endtask
+
   // WATCHDOG
   initial begin
     longint start;
@@ -543,6 +629,8 @@ module sfe_part_tb;
       "overflow": run_overflow();
       "stalls": run_stalls();
       "test_mode": run_test_mode();
+      "filter_rate": run_filter_rate();
+      "filter_lanes": run_filter_lanes();
       default: fail($sformatf("bench: no run named %s", test_name));
     endcase
     if (free_due.size() != 0 || packet_length.size() != 0) begin

@@ -839,14 +839,16 @@ module sfe_tb;
   // Corrected bits written into staging per cycle of engine ownership, from
   // the first ACT to the last staging write, which is 6 cycles after the PHY
   // returned the last word.
-  function automatic void print_figure();
-    real figure;
+  function automatic real scan_figure();
     longint words;
     words = engine_words[0] + engine_words[1];
-    figure = (owner_cycles_to_return > 0) ? real'(words) * 128.0 / real'(owner_cycles_to_return) : 0.0;
+    return (owner_cycles_to_return > 0) ? real'(words) * 128.0 / real'(owner_cycles_to_return) : 0.0;
+  endfunction
+
+  function automatic void print_figure();
     $display("bench: %0d words returned, %0d owner cycles from the first ACT to the last staging write, %0d take-backs",
-             words, owner_cycles_to_return, takebacks);
-    $display("FIGURE scan_bits_per_cycle %0.1f", figure);
+             engine_words[0] + engine_words[1], owner_cycles_to_return, takebacks);
+    $display("FIGURE scan_bits_per_cycle %0.1f", scan_figure());
   endfunction
 
   // Result checks at the end of a run.
@@ -880,7 +882,7 @@ module sfe_tb;
       limit = limit + 1000.0 / (2.0 * ck_period);
       if (bench_cycle == start || limit > watchdog_cycles) begin
         fail($sformatf("bench: watchdog after %0d cycles of run %s", watchdog_cycles, test_name));
-        if (test_name == "workload") print_figure();
+        if (test_name == "workload" || test_name == "scan_select") print_figure();
         $display("BENCH FAIL %s: watchdog", test_name);
         $finish;
       end

@@ -61,6 +61,53 @@
     if (bench_cycle > 2 * t_refi && takebacks == 0) fail("bench: no refresh hand-over during the workload");
   endtask
 
+  // SELECTIVE SCAN
+  // The workload's shape with about one record in 16 passing and three wide
+  // columns projected. A record that fails adds only its pass bit, so the
+  // filters keep up with the reads and the scan must reach the figure's goal.
+  localparam real SCAN_GOAL = 230.0;
+
+  task automatic run_scan_select();
+    image_t image;
+    descriptor_t first;
+    descriptor_t second;
+    int rows_per_bank;
+    longint words;
+    real figure;
+    // Six rows a bank take longer than tREFI, so the figure counts a refresh hand-over.
+    if (!$value$plusargs("rows=%d", rows_per_bank)) rows_per_bank = 6;
+    watchdog_cycles = 20000 + 1600 * rows_per_bank;
+    start_run();
+    set_grant_delay(8);
+    image = make_image(4, 64, 4'b0001);
+    set_column(image, 0, 0, 16, 2, 1'b0, 64'h1000);
+    set_column(image, 1, 0, 62, 6, 1'b1, 64'h0);
+    set_column(image, 2, 0, 63, 6, 1'b1, 64'h0);
+    set_column(image, 3, 0, 64, 6, 1'b1, 64'h0);
+    set_literal(image, 0, 0, 1);
+    load_program(image);
+    refresh_enable = 1'b1;
+    refresh_interval = t_refi;
+    grant_policy = GRANT_SETTLED;
+    count_owner = 1'b1;
+    first = make_descriptor(5'b00000, 5'b00101, 5'b01010, 5'b01111, 4, 16'h2400, rows_per_bank / 2, 3);
+    second = make_descriptor(5'b00000, 5'b00101, 5'b01010, 5'b01111, 4, 16'h2400 + rows_per_bank / 2, rows_per_bank - rows_per_bank / 2, 3);
+    push_descriptor(first);
+    push_descriptor(second);
+    wait_scan_done(watchdog_cycles);
+    count_owner = 1'b0;
+    refresh_enable = 1'b0;
+
+    print_figure();
+    figure = scan_figure();
+    if (figure < SCAN_GOAL) fail($sformatf("bench: scan figure %0.1f bits a cycle, goal %0.1f", figure, SCAN_GOAL));
+    words = engine_words[0] + engine_words[1];
+    if (words != 256 * 8 * rows_per_bank) fail($sformatf("bench: %0d words read, expected %0d", words, 256 * 8 * rows_per_bank));
+    check_reg(ROWS_READ, 8 * rows_per_bank);
+    check_banks_closed("after the selective scan");
+    if (takebacks == 0) fail("bench: no refresh hand-over during the selective scan");
+  endtask
+
   // FULL SELECTIVITY
   // Every record passes with all 64 bits projected, 262 words a row.
   task automatic run_full_select();
@@ -1486,6 +1533,7 @@
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
+      "scan_select": run_scan_select();
       "full_select": run_full_select();
       "ecc": run_ecc();
       "fields": run_fields();
