@@ -25,10 +25,8 @@ module sfe_columns #(
   output logic [3:0]              stride_col,
   output logic [16:0]             stride_len,
   output logic [16:0]             stride_len_wrap,
-  output logic [15:0][10:0]       stride_bits,
   output logic [LANES-1:0][3:0]   seed_col,
   output logic [LANES-1:0][16:0]  seed_start,
-  output logic [LANES-1:0][10:0]  seed_bits,
   output logic                    ready
 );
 
@@ -139,26 +137,24 @@ module sfe_columns #(
   // A count of 0 or above 16 is not a valid program; it is taken as 16 so
   // that the scheduler still ends every row.
   logic [12:0]       record_len;
-  logic [15:0][6:0]  col_bits;   // payload bits of one field if its record passes
 
   always_ff @(posedge clk) begin
     col_count    <= (control_word[8:4] == 5'd0 || control_word[8:4] > 5'd16) ? 5'd16 : control_word[8:4];
     record_len   <= {1'b0, control_word[20:9]} + 13'd1;
     record_limit <= 17'd32768 - {4'd0, record_len};
     for (int c = 0; c < 16; c++) begin
-      col_end[c]  <= {1'b0, column_word[c][11:0]} + {7'd0, column_word[c][17:12]} + 13'd1;
-      col_bits[c] <= 7'(c == 0) + (column_word[c][21] ? {1'b0, column_word[c][17:12]} + 7'd1 : 7'd0);
+      col_end[c] <= {1'b0, column_word[c][11:0]} + {7'd0, column_word[c][17:12]} + 13'd1;
     end
   end
 
   // INSTANCE WALK
-  // Two walkers step through the instances of record 0 onward. The leading
-  // one fills the seed of every slot and then runs LANES instances ahead of
-  // the trailing one, which gives the bits that a slot adds per stride.
+  // The walker steps through the instances of record 0 onward. It fills the
+  // seed of every slot, and the instance after the last seed gives the
+  // stride.
   typedef enum logic [1:0] {
     WALK_IDLE,
-    WALK_LEAD,
-    WALK_BOTH
+    WALK_SEED,
+    WALK_STRIDE
   } walk_state_t;
 
   walk_state_t walk_state;
@@ -166,18 +162,11 @@ module sfe_columns #(
   logic [4:0]  walk_count;
   logic [3:0]  lead_col;
   logic [16:0] lead_start;
-  logic [10:0] lead_bits;
-  logic [3:0]  trail_col;
-  logic [10:0] trail_bits;
   logic        lead_wrap;
-  logic        trail_wrap;
   logic [3:0]  lead_next_col;
-  logic [3:0]  trail_next_col;
 
-  assign lead_wrap      = ({1'b0, lead_col} + 5'd1) >= col_count;
-  assign trail_wrap     = ({1'b0, trail_col} + 5'd1) >= col_count;
-  assign lead_next_col  = lead_wrap ? 4'd0 : lead_col + 4'd1;
-  assign trail_next_col = trail_wrap ? 4'd0 : trail_col + 4'd1;
+  assign lead_wrap     = ({1'b0, lead_col} + 5'd1) >= col_count;
+  assign lead_next_col = lead_wrap ? 4'd0 : lead_col + 4'd1;
 
   // The walk starts two cycles after a write, once the derived tables hold it.
   always_ff @(posedge clk) begin
@@ -193,11 +182,11 @@ module sfe_columns #(
       walk_state <= WALK_IDLE;
       ready      <= 1'b0;
     end else if (kick[1]) begin
-      walk_state <= WALK_LEAD;
+      walk_state <= WALK_SEED;
       ready      <= 1'b0;
-    end else if (walk_state == WALK_LEAD && walk_count == 5'(LANES - 1)) begin
-      walk_state <= WALK_BOTH;
-    end else if (walk_state == WALK_BOTH && walk_count == col_count - 5'd1) begin
+    end else if (walk_state == WALK_SEED && walk_count == 5'(LANES - 1)) begin
+      walk_state <= WALK_STRIDE;
+    end else if (walk_state == WALK_STRIDE) begin
       walk_state <= WALK_IDLE;
       ready      <= 1'b1;
     end
@@ -208,43 +197,27 @@ module sfe_columns #(
       walk_count <= '0;
       lead_col   <= '0;
       lead_start <= '0;
-      lead_bits  <= {4'd0, col_bits[0]};
-      trail_col  <= '0;
-      trail_bits <= {4'd0, col_bits[0]};
     end else if (walk_state != WALK_IDLE) begin
-      walk_count <= (walk_state == WALK_LEAD && walk_count == 5'(LANES - 1)) ? 5'd0 : walk_count + 5'd1;
+      walk_count <= (walk_state == WALK_SEED && walk_count == 5'(LANES - 1)) ? 5'd0 : walk_count + 5'd1;
       lead_col   <= lead_next_col;
       lead_start <= lead_wrap ? lead_start + {4'd0, record_len} : lead_start;
-      lead_bits  <= lead_bits + {4'd0, col_bits[lead_next_col]};
-      if (walk_state == WALK_BOTH) begin
-        trail_col  <= trail_next_col;
-        trail_bits <= trail_bits + {4'd0, col_bits[trail_next_col]};
-      end
     end
   end
 
   // TABLES
   always_ff @(posedge clk) begin
-    if (walk_state == WALK_LEAD) begin
+    if (walk_state == WALK_SEED) begin
       for (int m = 0; m < LANES; m++) begin
         if (walk_count == 5'(m)) begin
           seed_col[m]   <= lead_col;
           seed_start[m] <= lead_start;
-          seed_bits[m]  <= lead_bits;
         end
       end
     end
-    if (walk_state == WALK_BOTH) begin
-      if (walk_count == 5'd0) begin
-        stride_col      <= lead_col;
-        stride_len      <= lead_start;
-        stride_len_wrap <= lead_start + {4'd0, record_len};
-      end
-      for (int c = 0; c < 16; c++) begin
-        if (trail_col == 4'(c)) begin
-          stride_bits[c] <= lead_bits - trail_bits;
-        end
-      end
+    if (walk_state == WALK_STRIDE) begin
+      stride_col      <= lead_col;
+      stride_len      <= lead_start;
+      stride_len_wrap <= lead_start + {4'd0, record_len};
     end
   end
 

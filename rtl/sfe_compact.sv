@@ -22,8 +22,8 @@ module sfe_compact
   input  logic [LANES-1:0][6:0]   in_length,
   input  logic [LANES-1:0][63:0]  in_field,
 
-  // result space given back to the scheduler
-  output logic [4:0]              credit_return,
+  // S2 to S7 keep their values
+  output logic                    hold,
   output logic [1:0]              row_free,
 
   // result overflow memory
@@ -39,8 +39,9 @@ module sfe_compact
   input  logic                    out_ready
 );
 
-  localparam int LEVELS = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int DEPTH  = RESULT_DEPTH;
+  localparam int LEVELS  = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int DEPTH   = RESULT_DEPTH;
+  localparam int CREDITS = RESULT_DEPTH - 1;
   localparam int GROUP  = (LANES > 12) ? 4 : 3;   // lanes summed together in S7
   localparam int GROUPS = (LANES + GROUP - 1) / GROUP;
 
@@ -60,7 +61,9 @@ module sfe_compact
   logic [4:0]                 records;
   logic [4:0]                 passed;
   logic [LANES-1:0][7:0]      local_offset;   // within the lane's group
-  logic [GROUPS-1:0][7:0]     group_total;
+  logic [GROUPS-1:0][8:0]     group_total;
+  logic [LANES-1:0][9:0]      lane_offset;    // from the pass's first bit
+  logic [9:0]                 kept_total;
 
   assign is_pass7 = in_valid && in_kind == TOKEN_PASS;
 
@@ -100,7 +103,17 @@ module sfe_compact
       for (int q = (p / GROUP) * GROUP; q < p; q++) begin
         local_offset[p] = local_offset[p] + {1'b0, length[q]};
       end
-      group_total[p / GROUP] = group_total[p / GROUP] + {1'b0, length[p]};
+      group_total[p / GROUP] = group_total[p / GROUP] + 9'(length[p]);
+    end
+    for (int p = 0; p < LANES; p++) begin
+      lane_offset[p] = 10'(local_offset[p]);
+      for (int g = 0; g < p / GROUP; g++) begin
+        lane_offset[p] = lane_offset[p] + 10'(group_total[g]);
+      end
+    end
+    kept_total = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      kept_total = kept_total + 10'(group_total[g]);
     end
   end
 
@@ -114,32 +127,35 @@ module sfe_compact
   logic                   s8_commit;
   logic [4:0]             s8_records;
   logic [4:0]             s8_passed;
-  logic [LANES-1:0][7:0]  s8_local;
-  logic [GROUPS-1:0][7:0] s8_group;
+  logic [LANES-1:0][9:0]  s8_offset;
+  logic [9:0]             s8_total;
   logic [LANES-1:0]       s8_first;
   logic [LANES-1:0]       s8_pass_bit;
   logic [LANES-1:0]       s8_kept;
   logic [LANES-1:0]       s8_new_open;
   logic [LANES-1:0][63:0] s8_field;
+  logic                   s8_over;    // bits are left after the current sub-pass
+  logic                   s8_sub;     // a sub-pass after the first
+  logic [9:0]             s8_taken;   // bits of the pass already sent
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s8_valid <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       s8_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (in_valid && !hold) begin
       s8_kind     <= in_kind;
       s8_buf      <= in_buf;
       s8_roll     <= roll;
       s8_commit   <= commit;
       s8_records  <= records;
       s8_passed   <= passed;
-      s8_local    <= local_offset;
-      s8_group    <= group_total;
+      s8_offset   <= lane_offset;
+      s8_total    <= kept_total;
       s8_first    <= in_active & in_first;
       s8_pass_bit <= pass_bit;
       s8_kept     <= field_kept;
@@ -152,45 +168,81 @@ module sfe_compact
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (is_pass7 && in_active[p] && in_proj[p]),
+      .enable  (is_pass7 && in_active[p] && in_proj[p] && !hold),
       .d       (in_field[p]),
       .q       (s8_field[p])
     );
   end
 
-  // S8 OFFSETS
-  // Each segment is placed at its offset in the pass's chunk. The low three
-  // bits of the offset are applied here and the byte rotation in S9.
+  // S8 OFFSETS AND SUB-PASSES
+  // A pass whose kept bits exceed 128 leaves as sub-passes, each the longest
+  // run of whole lanes that fits, and S2 to S7 hold meanwhile. Every token
+  // that leaves takes a credit of the result queue. The low three bits of
+  // an offset are applied here and the byte rotation in S9.
   logic                   is_pass8;
+  logic                   credit_ok;
+  logic                   emit;
+  logic [9:0]             pass_total;
+  logic [LANES-1:0][9:0]  offset;
+  logic [LANES-1:0][9:0]  lane_end;
+  logic [9:0]             sub_limit;
+  logic [9:0]             sub_end;
+  logic [9:0]             rest;
+  logic [7:0]             sub_total;
+  logic [LANES-1:0]       take;
   logic [LANES-1:0][3:0]  byte_offset;
   logic [LANES-1:0][71:0] fine;
-  logic [7:0]             pass_total;
   logic [7:0]             open_offset;
 
   assign is_pass8 = s8_valid && s8_kind == TOKEN_PASS;
+  assign emit     = s8_valid && credit_ok;
+  assign hold     = s8_valid && (!credit_ok || (s8_kind == TOKEN_PASS && s8_over));
 
   always_comb begin
-    pass_total  = '0;
-    open_offset = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      pass_total = pass_total + s8_group[g];
-    end
+    pass_total = s8_total;
+    offset     = s8_offset;
     for (int p = 0; p < LANES; p++) begin
-      logic [7:0]  offset;
+      lane_end[p] = (p == LANES - 1) ? pass_total : offset[(p + 1) % LANES];
+    end
+
+    // Ends rise with the lane, so the last one within the limit closes the sub-pass.
+    sub_limit = s8_taken + 10'd128;
+    sub_end   = s8_taken;
+    for (int p = 0; p < LANES; p++) begin
+      if (lane_end[p] <= sub_limit) begin
+        sub_end = lane_end[p];
+      end
+    end
+    sub_total = 8'(sub_end - s8_taken);
+    rest      = pass_total - sub_end;
+
+    open_offset = '0;
+    for (int p = 0; p < LANES; p++) begin
+      logic [7:0]  relative;
       logic [63:0] kept_field;
       logic [64:0] segment;
 
-      offset = s8_local[p];
-      for (int g = 0; g < p / GROUP; g++) begin
-        offset = offset + s8_group[g];
+      relative       = 8'(offset[p] - s8_taken);
+      take[p]        = offset[p] >= s8_taken && lane_end[p] <= sub_limit;
+      byte_offset[p] = relative[6:3];
+      if (s8_new_open[p] && take[p]) begin
+        open_offset = open_offset | relative;
       end
-      if (s8_new_open[p]) begin
-        open_offset = open_offset | offset;
-      end
-      byte_offset[p] = offset[6:3];
-      kept_field     = s8_kept[p] ? s8_field[p] : 64'd0;
-      segment        = s8_first[p] ? {kept_field, s8_pass_bit[p]} : {1'b0, kept_field};
-      fine[p]        = {7'd0, segment} << offset[2:0];
+      kept_field = s8_kept[p] ? s8_field[p] : 64'd0;
+      segment    = s8_first[p] ? {kept_field, s8_pass_bit[p]} : {1'b0, kept_field};
+      fine[p]    = take[p] ? {7'd0, segment} << relative[2:0] : 72'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      s8_over  <= is_pass7 && kept_total > 10'd128;
+      s8_sub   <= 1'b0;
+      s8_taken <= '0;
+    end else if (emit) begin
+      s8_over  <= rest > 10'd128;
+      s8_sub   <= 1'b1;
+      s8_taken <= sub_end;
     end
   end
 
@@ -211,23 +263,25 @@ module sfe_compact
     if (!rst_n) begin
       s9_valid <= 1'b0;
     end else begin
-      s9_valid <= s8_valid;
+      s9_valid <= emit;
     end
   end
 
+  // The first sub-pass carries the decision of the record left open before
+  // the pass and the pass's record counts.
   always_ff @(posedge clk) begin
-    if (s8_valid) begin
+    if (emit) begin
       s9_kind        <= s8_kind;
       s9_buf         <= s8_buf;
-      s9_roll        <= s8_roll;
-      s9_commit      <= s8_commit;
-      s9_new_open    <= |s8_new_open;
+      s9_roll        <= s8_roll && !s8_sub;
+      s9_commit      <= s8_commit && !s8_sub;
+      s9_new_open    <= |(s8_new_open & take);
       s9_open_offset <= open_offset;
-      s9_records     <= s8_records;
-      s9_passed      <= s8_passed;
-      s9_total       <= pass_total;
+      s9_records     <= s8_sub ? 5'd0 : s8_records;
+      s9_passed      <= s8_sub ? 5'd0 : s8_passed;
+      s9_total       <= sub_total;
     end
-    if (is_pass8) begin
+    if (is_pass8 && emit) begin
       s9_byte <= byte_offset;
     end
   end
@@ -237,14 +291,14 @@ module sfe_compact
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (is_pass8),
+      .enable  (is_pass8 && emit),
       .d       (fine[p]),
       .q       (s9_fine[p])
     );
   end
 
   // S9 CROSSBAR
-  // A pass adds at most 128 bits, so the segments never overlap.
+  // A sub-pass adds at most 128 bits, so the segments never overlap.
   logic [127:0] chunk;
 
   always_comb begin
@@ -604,11 +658,18 @@ module sfe_compact
 
   // CREDITS AND ROW RELEASE
   // A pass that completes no word gives its credit back as soon as S10 knows.
+  logic [4:0] credit;
+  logic [4:0] credit_return;
+
+  assign credit_ok = credit != 5'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit        <= 5'(CREDITS);
       credit_return <= '0;
       row_free      <= '0;
     end else begin
+      credit        <= credit - 5'(emit) + credit_return;
       credit_return <= 5'(queue_pop) + 5'(is_pass10 && !s10_end[8] && !s10_end[7])
                      + 5'(s11_valid && s11_kind != TOKEN_PASS && !push) + dropped;
       row_free      <= is_tail ? (s11_buf ? 2'b10 : 2'b01) : 2'b00;

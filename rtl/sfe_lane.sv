@@ -6,6 +6,7 @@ module sfe_lane
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic                   hold,         // every stage keeps its value
 
   // S3 binding
   input  logic                   in_active,
@@ -57,13 +58,13 @@ module sfe_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_active <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       s4_active <= in_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_active) begin
+    if (in_active && !hold) begin
       s4_first <= in_first;
       s4_last  <= in_last;
       s4_fine  <= {2{in_shift[2:0]}};
@@ -76,7 +77,7 @@ module sfe_lane
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (in_active),
+    .enable  (in_active && !hold),
     .d       (coarse),
     .q       (s4_coarse)
   );
@@ -148,13 +149,13 @@ module sfe_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s5_active <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       s5_active <= s4_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s4_active) begin
+    if (s4_active && !hold) begin
       s5_first     <= s4_first;
       s5_last      <= s4_last;
       s5_proj      <= proj;
@@ -172,7 +173,7 @@ module sfe_lane
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (s4_active),
+    .enable  (s4_active && !hold),
     .d       (field),
     .q       (s5_field)
   );
@@ -205,13 +206,13 @@ module sfe_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_active <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       out_active <= s5_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s5_active) begin
+    if (s5_active && !hold) begin
       out_first  <= s5_first;
       out_last   <= s5_last;
       out_proj   <= s5_proj;
@@ -225,7 +226,7 @@ module sfe_lane
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (s5_active),
+    .enable  (s5_active && !hold),
     .d       (s5_field),
     .q       (out_field)
   );

@@ -52,10 +52,8 @@ module sfe_part
   logic [3:0]             stride_col;
   logic [16:0]            stride_len;
   logic [16:0]            stride_len_wrap;
-  logic [15:0][10:0]      stride_bits;
   logic [LANES-1:0][3:0]  seed_col;
   logic [LANES-1:0][16:0] seed_start;
-  logic [LANES-1:0][10:0] seed_bits;
   logic                   program_ready;
 
   sfe_columns #(.LANES(LANES)) u_columns (
@@ -78,10 +76,8 @@ module sfe_part
     .stride_col      (stride_col),
     .stride_len      (stride_len),
     .stride_len_wrap (stride_len_wrap),
-    .stride_bits     (stride_bits),
     .seed_col        (seed_col),
     .seed_start      (seed_start),
-    .seed_bits       (seed_bits),
     .ready           (program_ready)
   );
 
@@ -142,7 +138,9 @@ module sfe_part
   );
 
   // S2 SCHEDULER
-  logic [4:0]             credit_return;
+  // The compaction holds S2 to S7 while a pass leaves it in parts or waits
+  // for room in the result queue.
+  logic                   hold;
   logic                   token_valid;
   logic [1:0]             token_kind;
   logic                   token_buf;
@@ -164,10 +162,8 @@ module sfe_part
     .stride_col      (stride_col),
     .stride_len      (stride_len),
     .stride_len_wrap (stride_len_wrap),
-    .stride_bits     (stride_bits),
     .seed_col        (seed_col),
     .seed_start      (seed_start),
-    .seed_bits       (seed_bits),
     .program_ready   (program_ready),
     .row_ready       (row_ready),
     .row_ready_buf   (row_ready_buf),
@@ -176,7 +172,7 @@ module sfe_part
     .word_valid      (word_valid),
     .word_data       (word_data),
     .word_pop        (word_pop),
-    .credit_return   (credit_return),
+    .hold            (hold),
     .token_valid     (token_valid),
     .token_kind      (token_kind),
     .token_buf       (token_buf),
@@ -203,6 +199,7 @@ module sfe_part
       .clk        (clk),
       .rst_n      (reset_n),
       .scan_en    (scan_en),
+      .hold       (hold),
       .in_active  (bind_active[i]),
       .in_first   (bind_first[i]),
       .in_last    (bind_last[i]),
@@ -243,6 +240,7 @@ module sfe_part
     .clk         (clk),
     .rst_n       (reset_n),
     .scan_en     (scan_en),
+    .hold        (hold),
     .term_en     (term_en),
     .token_valid (token_valid),
     .token_kind  (token_kind),
@@ -291,7 +289,7 @@ module sfe_part
     .in_proj       (decide_proj),
     .in_length     (decide_length),
     .in_field      (decide_field),
-    .credit_return (credit_return),
+    .hold          (hold),
     .row_free      (row_free),
     .result_ce     (result_ce),
     .result_we     (result_we),

@@ -16,10 +16,8 @@ module sfe_sched
   input  logic [3:0]              stride_col,
   input  logic [16:0]             stride_len,
   input  logic [16:0]             stride_len_wrap,
-  input  logic [15:0][10:0]       stride_bits,
   input  logic [LANES-1:0][3:0]   seed_col,
   input  logic [LANES-1:0][16:0]  seed_start,
-  input  logic [LANES-1:0][10:0]  seed_bits,
   input  logic                    program_ready,
 
   // staging
@@ -31,8 +29,8 @@ module sfe_sched
   input  logic [127:0]            word_data,
   output logic                    word_pop,
 
-  // result space returned by the packer
-  input  logic [4:0]              credit_return,
+  // the compaction holds the pipeline
+  input  logic                    hold,
 
   // S3 token
   output logic                    token_valid,
@@ -46,8 +44,7 @@ module sfe_sched
   output logic [WINDOW_BITS-1:0]  window
 );
 
-  localparam int LW      = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int CREDITS = RESULT_DEPTH - 1;
+  localparam int LW = (LANES > 1) ? $clog2(LANES) : 1;
 
   typedef enum logic [2:0] {
     ROW_IDLE,
@@ -65,9 +62,7 @@ module sfe_sched
   logic [7:0]   word_index;
   logic [127:0] word_cur;
   logic [62:0]  word_prev;
-  logic [10:0]  bit_limit;   // payload bits of the pass may reach this count
   logic [LANES-1:0] head;
-  logic [4:0]   credit;
 
   // SLOTS
   // Slot m holds the pending instance n with n mod LANES = m, so a pass
@@ -75,21 +70,17 @@ module sfe_sched
   // also holds instance n + LANES ready, and the walk state of n + 2 LANES.
   logic [LANES-1:0][3:0]  gen_col;
   logic [LANES-1:0][16:0] gen_start;
-  logic [LANES-1:0][10:0] gen_bits;
-  logic [LANES-1:0][10:0] gen_stride;   // bits added by the next stride
   logic [LANES-1:0][12:0] gen_end;      // end of the column, looked up a step ahead
   logic [LANES-1:0][5:0]  gen_wm1;
   logic [LANES-1:0][9:0]  cur_word;
   logic [LANES-1:0][7:0]  cur_shift;
   logic [LANES-1:0][3:0]  cur_col;
-  logic [LANES-1:0][10:0] cur_bits;
   logic [LANES-1:0]       cur_valid;
   logic [LANES-1:0]       cur_first;
   logic [LANES-1:0]       cur_last;
   logic [LANES-1:0][9:0]  nxt_word;
   logic [LANES-1:0][7:0]  nxt_shift;
   logic [LANES-1:0][3:0]  nxt_col;
-  logic [LANES-1:0][10:0] nxt_bits;
   logic [LANES-1:0]       nxt_valid;
   logic [LANES-1:0]       nxt_first;
   logic [LANES-1:0]       nxt_last;
@@ -101,8 +92,6 @@ module sfe_sched
   logic [LANES-1:0]       new_last;
   logic [LANES-1:0][3:0]  step_col;
   logic [LANES-1:0][16:0] step_start;
-  logic [LANES-1:0][10:0] step_bits;
-  logic [LANES-1:0][10:0] step_stride;
   logic [LANES-1:0][12:0] step_end;
   logic [LANES-1:0][5:0]  step_wm1;
 
@@ -127,16 +116,13 @@ module sfe_sched
       start_wrap    = gen_start[m] + stride_len_wrap;
       step_col[m]   = wrap ? 4'(col_sum - col_count) : col_sum[3:0];
       step_start[m] = wrap ? start_wrap : start_plain;
-      step_bits[m]  = gen_bits[m] + gen_stride[m];
-      step_stride[m] = stride_bits[step_col[m]];
-      step_end[m]    = col_end[step_col[m]];
-      step_wm1[m]    = col_wm1[step_col[m]];
+      step_end[m]   = col_end[step_col[m]];
+      step_wm1[m]   = col_wm1[step_col[m]];
     end
   end
 
   // BINDING
   logic             running;
-  logic             credit_ok;
   logic [LANES-1:0] in_word;
   logic [LANES-1:0] bound;
   logic             any_bound;
@@ -147,18 +133,12 @@ module sfe_sched
   logic             more_valid;
   logic             finish;
 
-  assign running   = state == ROW_RUN && have_word;
-  assign credit_ok = credit != 5'd0;
+  assign running = state == ROW_RUN && have_word && !hold;
 
-  // Counts wrap at 2048, and the pending instances lie less than 1024 bits
-  // past the base, so the borrow of limit minus count tells whether one fits.
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
-      logic [10:0] room;
-
-      room       = bit_limit - cur_bits[m];
       in_word[m] = cur_valid[m] && cur_word[m] <= {2'd0, word_index};
-      bound[m]   = running && credit_ok && in_word[m] && room < 11'd1024;
+      bound[m]   = running && in_word[m];
     end
   end
 
@@ -182,27 +162,15 @@ module sfe_sched
   assign more_valid = all_bound ? next_valid : |(cur_valid & ~bound);
   assign finish     = running && advance && (word_index == 8'd255 || !more_valid);
 
-  // HEAD AND BIT LIMIT
+  // HEAD
   logic [LANES-1:0] run_end;
   logic [LANES-1:0] head_next;
-  logic [LANES-1:0] last_pick;
-  logic [10:0]      limit_next;
 
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
       run_end[m] = bound[(m + LANES - 1) % LANES] && !bound[m];
     end
     head_next = run_end & (~run_end + LANES'(1));
-
-    for (int m = 0; m < LANES; m++) begin
-      last_pick[m] = all_bound ? head[(m + 1) % LANES] : (bound[m] && !bound[(m + 1) % LANES]);
-    end
-    limit_next = '0;
-    for (int m = 0; m < LANES; m++) begin
-      if (last_pick[m]) begin
-        limit_next = limit_next | (cur_bits[m] + 11'd128);
-      end
-    end
   end
 
   // ROW SEQUENCE
@@ -211,22 +179,20 @@ module sfe_sched
   logic issue_other;
   logic issue;
 
-  assign start       = state == ROW_IDLE && row_ready && program_ready && credit_ok;
+  assign start       = state == ROW_IDLE && row_ready && program_ready && !hold;
   assign issue_pass  = any_bound;
-  assign issue_other = start || ((state == ROW_FLUSH || state == ROW_TAIL) && credit_ok);
+  assign issue_other = start || ((state == ROW_FLUSH || state == ROW_TAIL) && !hold);
   assign issue       = issue_pass || issue_other;
 
   assign row_take = start;
   assign row_stop = state == ROW_FLUSH;
-  assign word_pop = state == ROW_RUN && word_valid && (!have_word || (advance && !finish));
+  assign word_pop = state == ROW_RUN && word_valid && !hold && (!have_word || (advance && !finish));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state     <= ROW_IDLE;
       have_word <= 1'b0;
-      credit    <= 5'(CREDITS);
     end else begin
-      credit <= credit - 5'(issue) + credit_return;
       case (state)
         ROW_IDLE:  if (start) state <= ROW_LOAD;
         ROW_LOAD:  state <= ROW_PRIME;
@@ -243,8 +209,8 @@ module sfe_sched
             state <= ROW_FLUSH;
           end
         end
-        ROW_FLUSH: if (credit_ok) state <= ROW_TAIL;
-        ROW_TAIL:  if (credit_ok) state <= ROW_IDLE;
+        ROW_FLUSH: if (!hold) state <= ROW_TAIL;
+        ROW_TAIL:  if (!hold) state <= ROW_IDLE;
         default:   state <= ROW_IDLE;
       endcase
     end
@@ -254,12 +220,8 @@ module sfe_sched
     if (start) begin
       row_buf_q <= row_ready_buf;
       head      <= LANES'(1);
-      bit_limit <= 11'd128;
-    end else if (any_bound) begin
-      bit_limit <= limit_next;
-      if (!all_bound) begin
-        head <= head_next;
-      end
+    end else if (any_bound && !all_bound) begin
+      head <= head_next;
     end
   end
 
@@ -278,28 +240,22 @@ module sfe_sched
       if (start) begin
         gen_col[m]   <= seed_col[m];
         gen_start[m] <= seed_start[m];
-        gen_bits[m]  <= seed_bits[m];
-        gen_stride[m] <= stride_bits[seed_col[m]];
-        gen_end[m]    <= col_end[seed_col[m]];
-        gen_wm1[m]    <= col_wm1[seed_col[m]];
+        gen_end[m]   <= col_end[seed_col[m]];
+        gen_wm1[m]   <= col_wm1[seed_col[m]];
       end else if (state == ROW_PRIME || state == ROW_PRIME2 || bound[m]) begin
         gen_col[m]   <= step_col[m];
         gen_start[m] <= step_start[m];
-        gen_bits[m]  <= step_bits[m];
-        gen_stride[m] <= step_stride[m];
-        gen_end[m]    <= step_end[m];
-        gen_wm1[m]    <= step_wm1[m];
+        gen_end[m]   <= step_end[m];
+        gen_wm1[m]   <= step_wm1[m];
         nxt_word[m]  <= new_word[m];
         nxt_shift[m] <= new_shift[m];
         nxt_col[m]   <= gen_col[m];
-        nxt_bits[m]  <= gen_bits[m];
         nxt_valid[m] <= new_valid[m];
         nxt_first[m] <= new_first[m];
         nxt_last[m]  <= new_last[m];
         cur_word[m]  <= nxt_word[m];
         cur_shift[m] <= nxt_shift[m];
         cur_col[m]   <= nxt_col[m];
-        cur_bits[m]  <= nxt_bits[m];
         cur_valid[m] <= nxt_valid[m];
         cur_first[m] <= nxt_first[m];
         cur_last[m]  <= nxt_last[m];
@@ -334,11 +290,12 @@ module sfe_sched
   end
 
   // S3 TOKEN REGISTER
+  // Under the hold the token stays for the lanes, which hold as well.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_valid <= 1'b0;
       lane_active <= '0;
-    end else begin
+    end else if (!hold) begin
       token_valid <= issue;
       for (int p = 0; p < LANES; p++) begin
         lane_active[p] <= issue_pass && rotate[LW][p][INFO-1];

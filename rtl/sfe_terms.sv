@@ -7,6 +7,7 @@ module sfe_terms
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
+  input  logic                    hold,         // every stage keeps its value
   input  logic [3:0]              term_en,
 
   // S3 token, delayed here to meet the lanes
@@ -47,13 +48,15 @@ module sfe_terms
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_valid <= '0;
-    end else begin
+    end else if (!hold) begin
       delay_valid <= {delay_valid[1:0], token_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    delay_info <= {delay_info[1:0], token_kind, token_buf};
+    if (!hold) begin
+      delay_info <= {delay_info[1:0], token_kind, token_buf};
+    end
   end
 
   logic       valid;
@@ -129,15 +132,15 @@ module sfe_terms
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open <= 1'b0;
-    end else if (valid && kind == TOKEN_HEAD) begin
+    end else if (valid && kind == TOKEN_HEAD && !hold) begin
       open <= 1'b0;
-    end else if (is_pass) begin
+    end else if (is_pass && !hold) begin
       open <= open_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (is_pass) begin
+    if (is_pass && !hold) begin
       open_terms <= open_terms_next;
     end
   end
@@ -147,19 +150,19 @@ module sfe_terms
     if (!rst_n) begin
       out_valid  <= 1'b0;
       out_active <= '0;
-    end else begin
+    end else if (!hold) begin
       out_valid  <= valid;
       out_active <= is_pass ? lane_active : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid) begin
+    if (valid && !hold) begin
       out_kind <= kind;
       out_buf  <= row_buf;
       out_open <= open;
     end
-    if (is_pass) begin
+    if (is_pass && !hold) begin
       out_first <= lane_first;
       out_last  <= lane_last;
       out_pass  <= record_pass;
@@ -175,7 +178,7 @@ module sfe_terms
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (is_pass && lane_active[p]),
+      .enable  (is_pass && lane_active[p] && !hold),
       .d       (lane_field[p]),
       .q       (out_field[p])
     );

@@ -55,7 +55,11 @@ set clock_tree_options {-sink_clustering_size 16}  ;# registers a leaf
 set static_inputs {clk scan_en test_mode}  ;# no port buffer
 
 # ROUTING GATE
-set route_setup_floor -14.3     ;# ps at global route, 2% of the period
+# The out_ ports read about 36 ps worse at global route than on the routed
+# partition (run 44: -1.4 ps at global route, +34.7 ps in sign-off, on a
+# 550 ps budget), and their 575 ps budget keeps about 5 ps. The floor sits
+# below their reading rather than at 2% of the period.
+set route_setup_floor -30.0     ;# ps at global route
 set route_hold_floor 0         ;# ps at global route
 
 # SETUP REPAIR
