@@ -607,6 +607,46 @@ and macros, taps included, fillers left out.
      - 0
      - 118,243
      - run 43's scripts on partition run 44's views; on the flow's extraction the upper pair's ``clk`` pins come 24 ps after the lower pair's (54 ps in run 43); ``make signoff`` of a50d0d4: SIGNOFF PASS, setup +23.9 ps, hold +12.4 ps, drop 1.28% / 0.98%, clock skew 56.6 ps against 35.7 (``release.rst``)
+   * - 47a
+     - sfe_part
+     - global route
+     - -28.8
+     - -2,481
+     - +21.4 / +4.0
+     - none
+     - not routed
+     - 15,110
+     - the pass split (``part_pass_split.rst``), ``out_`` at -max 575 ps: every failing endpoint an ``out_`` port; stopped by the routing gate's floor of -14.3 ps, which then went to -30 ps
+   * - 47b
+     - sfe_part
+     - final
+     - -24.9 (sta: -2.9)
+     - -2,318 (sta: -2.9)
+     - +17.7 / +5.7 (sta: +17.8 / +5.7)
+     - none
+     - 0
+     - 15,110
+     - S8's group sums, sub-pass end and remainder in one cycle, 2.9 ps short at ``s8_over``; not kept
+   * - 47
+     - sfe_part
+     - final
+     - -19.3 (sta: +3.6)
+     - -1,806 (sta: 0)
+     - +21.1 / +3.8 (sta: +21.1 / +6.6)
+     - none
+     - 0
+     - 15,107
+     - offsets and the pass's total registered in S7; 58,021 cells and 12,707 registers at synthesis; the laypnr figures are the ``out_`` ports, which sta reads as met; views written with the timer's joint-input setting off and committed
+   * - 48
+     - sfe_top
+     - final
+     - +3.2 (sta: +22.9)
+     - 0
+     - +56.7 / +14.3 (sta: +73.4 / +30.7)
+     - none
+     - 0
+     - 118,180
+     - run 45's scripts on partition run 47's views
 
 Stage times
 -----------
