@@ -433,7 +433,7 @@ expects to fail.
        passes frozen in S2 to S7, the deciding pass among them: deadlock.
      - serious
      - Credits are taken in S8, so frozen passes hold none. An open
-       record holds at most nine words of the 13 credits, and the rest
+       record holds at most eight words of the 13 credits, and the rest
        return through S9 to S11.
      - partition bench runs ``overflow`` and ``stalls``
    * - 42

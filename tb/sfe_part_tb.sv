@@ -316,6 +316,7 @@ module sfe_part_tb #(
     packet_length.push_back(words.size());
     foreach (words[i]) packet_words.push_back(words[i]);
     rows_queued++;
+    note_open_records(program_image, words);
   endfunction
 
   // Queues one row for a free buffer, or two rows whose words interleave when
@@ -378,6 +379,23 @@ module sfe_part_tb #(
   // the next rows as fit into 256 words of packets, up to five.
   bit feeding;
 
+  // rows freed while out_ready was low
+  function automatic void check_freed_low(int number, int freed_before);
+    int bound;
+    int total;
+    bound = 0;
+    total = 0;
+    while (bound < 5 && bound < packet_length.size() && total + packet_length[bound] <= 256) begin
+      total += packet_length[bound];
+      bound++;
+    end
+    $display("bench: program %0d, %0d rows freed with out_ready low, at least %0d due (%0d words)", number,
+             rows_freed - freed_before, bound, total);
+    if (rows_freed - freed_before < bound) begin
+      fail($sformatf("bench: %0d rows freed with out_ready low, expected at least %0d", rows_freed - freed_before, bound));
+    end
+  endfunction
+
   task automatic run_overflow();
     image_t programs [4];
     int rows [4] = '{14, 10, 5, 14};
@@ -387,8 +405,6 @@ module sfe_part_tb #(
     programs[3] = short_program();
     foreach (programs[p]) begin
       int freed_before;
-      int bound;
-      int total;
       load_program(programs[p]);
       ready_mode = READY_LOW;
       freed_before = rows_freed;
@@ -401,19 +417,7 @@ module sfe_part_tb #(
         end
       join_none
       wait_quiet(1500);
-
-      // rows freed while out_ready was low
-      bound = 0;
-      total = 0;
-      while (bound < 5 && bound < packet_length.size() && total + packet_length[bound] <= 256) begin
-        total += packet_length[bound];
-        bound++;
-      end
-      $display("bench: program %0d, %0d rows freed with out_ready low, at least %0d due (%0d words)", p,
-               rows_freed - freed_before, bound, total);
-      if (rows_freed - freed_before < bound) begin
-        fail($sformatf("bench: %0d rows freed with out_ready low, expected at least %0d", rows_freed - freed_before, bound));
-      end
+      check_freed_low(p, freed_before);
 
       // long stalls while the rest arrives
       burst_on = 1 + $urandom_range(60);
@@ -582,6 +586,181 @@ module sfe_part_tb #(
     time_rows(image, 6);
   endtask
 
+  // OPEN RECORDS
+  // Fifteen projected columns end in one to three clusters of at most 128
+  // bits, and column 15 decides the record in its last word. The record is
+  // open until then, with 959 kept bits behind its placeholder. One column
+  // is 62 bits wide, so that a passing record of 1,023 bits leaves the next
+  // placeholder one bit lower and placeholders reach the top of a word.
+  function automatic image_t open_program(int length, int clusters, logic [63:0] limit, bit decider_projected);
+    image_t image;
+    int sizes [$];
+    int cluster_words [$];
+    int narrow;
+    int column;
+    int last_bit;
+
+    image = make_image(16, length, 4'b0001);
+    narrow = $urandom_range(14);
+
+    // cluster sizes and words, all at least two words before the record's last
+    for (int i = 0; i < clusters; i++) sizes.push_back(1);
+    for (int i = clusters; i < 15; i++) sizes[$urandom_range(clusters - 1)]++;
+    for (int w = 0; w <= length / 128 - 3; w++) cluster_words.push_back(w);
+    cluster_words.shuffle();
+    cluster_words = cluster_words[0:clusters-1];
+    cluster_words.sort();
+
+    column = 0;
+    last_bit = 62;    // the first field ends at bit 63 or later
+    foreach (sizes[i]) begin
+      int first;
+      int candidates [$];
+      first = (last_bit + 1 > 128 * cluster_words[i]) ? last_bit + 1 : 128 * cluster_words[i];
+      for (int b = first; b < 128 * cluster_words[i] + 128; b++) candidates.push_back(b);
+      candidates.shuffle();
+      candidates = candidates[0:sizes[i]-1];
+      candidates.sort();
+      foreach (candidates[j]) begin
+        int width;
+        width = (column == narrow) ? 62 : 64;
+        set_column(image, column, candidates[j] + 1 - width, width, $urandom_range(7), 1'b1, {$urandom(), $urandom()});
+        column++;
+      end
+      last_bit = candidates[$];
+    end
+
+    // the deciding column: field < limit
+    last_bit = length - 1 - $urandom_range(55);
+    set_column(image, 15, last_bit - 63, 64, 2, decider_projected, limit);
+    set_literal(image, 0, 15, 1);
+    return image;
+  endfunction
+
+  // What the rows exercised, worked out from their expected packets. A record
+  // is open when its column 0 ends in an earlier word than its column 15.
+  int open_passed;
+  int open_failed;
+  int failed_high;         // open, failing, placeholder at bit 64 or above, after a passing record
+  int most_open_words;     // result words from the placeholder to the last bit kept while open
+  int most_word_bits;      // kept bits of the fields and pass bits that end in one row word
+
+  function automatic void note_open_records(image_t image, logic [127:0] words [$]);
+    int length;
+    int last;
+    int position;
+    int word_bits [256];
+    bit previous_pass;
+
+    length = record_length(image);
+    last = column_count(image) - 1;
+    position = 0;
+    previous_pass = 1'b0;
+    foreach (word_bits[w]) word_bits[w] = 0;
+    for (int k = 0; k < ROW_BITS / length; k++) begin
+      int decide_word;
+      int first_word;
+      int open_bits;
+      int kept_bits;
+      bit pass;
+
+      pass = words[1 + position / 128][position % 128];
+      first_word = (k * length + column_offset(image, 0) + column_width(image, 0) - 1) / 128;
+      decide_word = (k * length + column_offset(image, last) + column_width(image, last) - 1) / 128;
+      word_bits[first_word]++;
+      open_bits = 1;
+      kept_bits = 0;
+      for (int c = 0; c <= last; c++) begin
+        int end_word;
+        end_word = (k * length + column_offset(image, c) + column_width(image, c) - 1) / 128;
+        if (column_projected(image, c)) begin
+          if (pass || end_word < decide_word) word_bits[end_word] += column_width(image, c);
+          if (end_word < decide_word) open_bits += column_width(image, c);
+          kept_bits += column_width(image, c);
+        end
+      end
+
+      if (first_word < decide_word) begin
+        if (pass) open_passed++;
+        else open_failed++;
+        if (!pass && previous_pass && position % 128 >= 64) failed_high++;
+        if ((position % 128 + open_bits - 1) / 128 + 1 > most_open_words) most_open_words = (position % 128 + open_bits - 1) / 128 + 1;
+      end
+      position += pass ? 1 + kept_bits : 1;
+      previous_pass = pass;
+    end
+    foreach (word_bits[w]) if (word_bits[w] > most_word_bits) most_word_bits = word_bits[w];
+  endfunction
+
+  // Records pass when a random 64-bit field is below a limit between
+  // quarters * 2^62 and one quarter more.
+  function automatic logic [63:0] pass_limit(int quarters);
+    return {2'(quarters), 30'($urandom()), $urandom()};
+  endfunction
+
+  // Two programs fill u_result with out_ready low and then see random
+  // stalls, one of records of 4,096 bits sees bursts, and one has every
+  // record fail, so its rows complete only if dropped words return their
+  // credits.
+  task automatic run_open_records();
+    image_t programs [4];
+    int rows [4] = '{7, 5, 5, 4};
+    open_passed = 0;
+    open_failed = 0;
+    failed_high = 0;
+    most_open_words = 0;
+    most_word_bits = 0;
+    programs[0] = open_program(8 * $urandom_range(136, 200), 2, pass_limit(2), 1'b1);
+    programs[1] = open_program(4096, 1, pass_limit($urandom_range(1, 2)), 1'($urandom_range(1)));
+    programs[2] = open_program(8 * $urandom_range(130, 511), 3, 64'h0, 1'b1);
+    programs[3] = open_program(1024, 2, pass_limit(2), 1'b1);
+
+    foreach (programs[p]) begin
+      load_program(programs[p]);
+      feeding = 1'b1;
+      fork
+        begin
+          feed(rows[p], $urandom_range(20));
+          feeding = 1'b0;
+        end
+      join_none
+
+      // out_ready pattern
+      if (p == 0 || p == 3) begin
+        int freed_before;
+        freed_before = rows_freed;
+        ready_mode = READY_LOW;
+        last_event = cycle;
+        wait_quiet(1500);
+        check_freed_low(p, freed_before);
+
+        // Fewer than five rows stop the partition only when u_result is full.
+        if (rows_freed - freed_before >= 5) fail($sformatf("bench: program %0d stopped on five rows, not on a full u_result", p));
+        ready_percent = 20 + $urandom_range(60);
+        ready_mode = READY_RANDOM;
+      end else if (p == 1) begin
+        burst_on = 1 + $urandom_range(40);
+        burst_off = 1 + $urandom_range(200);
+        burst_count = 0;
+        ready_mode = READY_BURSTS;
+      end else begin
+        ready_percent = 20 + $urandom_range(60);
+        ready_mode = READY_RANDOM;
+      end
+      while (feeding) @(posedge clk);
+      ready_mode = READY_ALWAYS;
+      wait_drained();
+    end
+
+    $display("bench: open records %0d passed, %0d failed, %0d failed at bit 64 or above after a passing record", open_passed,
+             open_failed, failed_high);
+    $display("bench: up to %0d result words held open, up to %0d kept bits ending in a row word", most_open_words,
+             most_word_bits);
+    if (open_passed == 0 || open_failed == 0 || failed_high == 0 || most_open_words < 8 || most_word_bits <= 256) begin
+      fail("bench: the rows left a case of open records unexercised");
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     longint start;
@@ -631,6 +810,7 @@ module sfe_part_tb #(
       "test_mode": run_test_mode();
       "filter_rate": run_filter_rate();
       "filter_lanes": run_filter_lanes();
+      "open_records": run_open_records();
       default: fail($sformatf("bench: no run named %s", test_name));
     endcase
     if (free_due.size() != 0 || packet_length.size() != 0) begin
