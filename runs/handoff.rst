@@ -1,6 +1,32 @@
 Hand-off views
 ==============
 
+Views of runs 47 and 48
+-----------------------
+
+``make handoff``, ``make check-handoff`` and ``make check-handoff-fails``
+ran in the main build of commit 89e479b on the final databases of the
+partition (run 47, sha256 ``db81c894520e...``) and the top (run 48,
+``ad1e4d0c6f54...``), which the clean clone of that commit rebuilt with
+the same hashes. The partition's views now come from the view writer with
+the timer's joint-input setting off (``tools/README.rst``). Every one of
+the 18 checks passes, the partition's SS Liberty among them:
+
+.. code-block:: text
+
+   check sfe_part/liberty_ss: PASS, 1264 arcs at 316 ports within 5 ps, worst +2.99 ps (out_ready setup fall) [83 s]
+   check sfe_part/liberty_tt: PASS, 1264 arcs at 316 ports within 5 ps, worst +1.86 ps (out_ready setup fall) [84 s]
+   check sfe_part/liberty_ff: PASS, 1264 arcs at 316 ports within 5 ps, worst +1.25 ps (out_ready setup fall) [83 s]
+   check-handoff: 0 of 18 checks failed, logs in build/handoff/check
+
+The 16 planted faults fail as they should:
+
+.. code-block:: text
+
+   liberty_setup_later: fails as it should [6 s]: row_valid setup rise: view -16.90 ps, layout -36.94 ps, +20.04 ps, pessimistic
+   netlist_instance_dropped: fails as it should [19 s]: 349774 instances in the netlist, 349773 with supplies
+   check-handoff-fails: 0 of 16 cases not as expected, logs in build/handoff/bad
+
 Views of runs 44 and 45
 -----------------------
 
