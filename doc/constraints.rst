@@ -268,14 +268,15 @@ Partition port budgets
 Every ``row_``, ``cfg_`` and ``out_`` port of ``sfe_part``, its
 ``out_ready`` and its ``rst_n`` meet a register of the pair's spine
 registers at the top (*Design plan*, Spine). The budgets come from the
-routed tops of runs 42 and 43, with propagated clocks and sign-off's
+routed tops of runs 42 to 45, with propagated clocks and sign-off's
 extracted parasitics of both levels (run record *Partition port budgets
 on the routed top*). An input's figure is its data arrival at the pin,
 and an output's figure is the output delay that the top's path behind the
 pin asks for, both counted from the partition's reference register. The
 latest over the four instances at SS gives -max and the earliest at FF
-gives -min. We took the worse of the two runs and added about 20 ps where
-the partition can carry it.
+gives -min. We took the worse of runs 42 and 43 and added about 20 ps
+where the partition can carry it. ``out_`` at -max and ``scan_in`` at -max
+in ``func`` come from runs 44 and 45, which asked 569.1 and 348.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +297,13 @@ the partition can carry it.
      - **200**
      - **-10**
    * - ``out_`` outputs
-     - **550**
+     - **575**
      - **-10**
    * - ``row_free`` outputs
      - **500**
      - **10**
    * - ``scan_in``
-     - 5000
+     - 5000 (**370** in ``func``)
      - **-20**
 
 The partitions' registers are clocked after the spine registers that face
@@ -314,7 +315,7 @@ registers stand behind a clock gate and launch about 40 ps after the mean
 edge.
 
 The scan ports keep the same bound as at the top in ``func`` (5000 ps).
-``scan_in`` also takes the ``row_`` figure at -max in ``func``, because
+``scan_in`` also takes a -max figure of its own in ``func``, because
 sign-off's constraint check wants a -max delay on every timed input, but
 the bound decides its setup. It takes its own -min figure in both
 modes. The timing views are
@@ -326,7 +327,8 @@ up to 1 ns of wire across the die. Hold does not depend on the period, so
 ``shift`` keeps the -min figures of ``func``.
 
 The figures go into the file's ``input_latest``, ``input_earliest``,
-``output_required``, ``output_hold`` and ``scan_in_earliest``, and into
+``output_required``, ``output_hold``, ``scan_in_earliest`` and
+``scan_in_latest``, and into
 the partition's ``[[timing.port]]`` entries.
 
 The budgets describe the routed top, not a limit that the top is held
