@@ -527,8 +527,10 @@ expects to fail.
        floorplan check leaves little room.
      - minor
      - The trial synthesis gave 2,646 fewer cells and 750 fewer
-       registers, because the bit limit's tables left the scheduler.
-     - floorplan check on the placed partition
+       registers, because the bit limit's tables left the scheduler. On
+       the frozen outline the partition then reads 53.09% at the
+       floorplan, under the plan's 56%, which stays open.
+     - floorplan check, ``make targets`` (utilization)
    * - 53
      - No bench run takes an open record through split passes with the
        credits run down, pass or fail.
