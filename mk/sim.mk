@@ -67,7 +67,7 @@ $(PART_SIM_BUILD)/own/obj/sfe_part_tb: $(PART_SIM_FILES)
 	$(call part_verilate,$(PART_SIM_BUILD)/own,)
 
 $(PART_SIM_BUILD)/lanes$(PART_WIDE_LANES)/obj/sfe_part_tb: $(PART_SIM_FILES)
-	$(call part_verilate,$(PART_SIM_BUILD)/lanes$(PART_WIDE_LANES),-GLANES=$(PART_WIDE_LANES))
+	$(call part_verilate,$(PART_SIM_BUILD)/lanes$(PART_WIDE_LANES),+define+PART_LANES=$(PART_WIDE_LANES))
 
 sim-part: $(PART_SIM_BUILD)/own/obj/sfe_part_tb $(PART_SIM_BUILD)/lanes$(PART_WIDE_LANES)/obj/sfe_part_tb
 	@rm -f $(PART_SIM_BUILD)/*.result

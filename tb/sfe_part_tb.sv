@@ -1,7 +1,14 @@
 // Self-checking testbench of one filter partition at its own ports.
-module sfe_part_tb #(
-  parameter int LANES = sfe_pkg::LANES    // set only by the build of the widest partition
-);
+module sfe_part_tb;
+
+  // The build of the widest partition defines PART_LANES. Netlists and the
+  // mutated design have no parameters, so every other build instantiates
+  // the partition without one.
+`ifdef PART_LANES
+  localparam int LANES = `PART_LANES;
+`else
+  localparam int LANES = sfe_pkg::LANES;
+`endif
 
   import tb_ref_pkg::*;
 
@@ -27,6 +34,7 @@ module sfe_part_tb #(
   logic         out_ready;
 
   // DESIGN
+`ifdef PART_LANES
   sfe_part #(.LANES(LANES)) dut (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -48,6 +56,29 @@ module sfe_part_tb #(
     .out_data  (out_data),
     .out_ready (out_ready)
   );
+`else
+  sfe_part dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .row_valid (row_valid),
+    .row_buf   (row_buf),
+    .row_addr  (row_addr),
+    .row_last  (row_last),
+    .row_data  (row_data),
+    .row_free  (row_free),
+    .cfg_valid (cfg_valid),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .out_valid (out_valid),
+    .out_last  (out_last),
+    .out_data  (out_data),
+    .out_ready (out_ready)
+  );
+`endif
 
   // BENCH STATE
   string   test_name;
