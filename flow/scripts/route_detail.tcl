@@ -15,6 +15,48 @@ if {[dict get $grt wns_ps] < $setup_floor || [dict get $grt hold_ss_ps] < $route
 read_checkpoint_corners 5_1_grt
 setup_tree_timing
 set_dont_use $dont_use
+
+# OUTPUT PORT BUFFERS
+# Sign-off wants a buffer between every switching port and its logic. An
+# output driven straight by a register or a gate, as where a scan chain
+# ends on a pin register, gets a buffer that drives the port alone. It is
+# put in here, with every other cell locked, so that the clock tree and
+# the repairs before it see the same netlist in every run.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer -net_name port_buffer]
+    if {[catch {get_name $buffer} buffer_name]} {
+      set buffer_name [$buffer getName]
+    }
+    lappend port_buffers $buffer_name
+    puts "output [$bterm getName]: buffer $buffer_name"
+  }
+}
+if {[llength $port_buffers]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $port_buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {[info exists ::env(NET_LAYER_HOOK)]} {
   source $::env(NET_LAYER_HOOK)
