@@ -144,6 +144,12 @@ set eco_shift_hold_margin 8    ;# ps, on sign-off's own parasitics
 # better than sign-off's
 set routed_hold_margin 12      ;# ps
 set routed_shift_hold_margin 20   ;# ps
+# The setup repair after routing takes the wires 30% slower than the
+# flow's extraction. On run 48 sign-off read every stage along the long
+# wires from u_part3's out_ pins to the upper pair's registers, and the
+# clock trunk's span to that pair, about 30% slower, and missed setup by
+# 25.9 ps where the flow had 28.5 ps to spare.
+set routed_net_derate 1.30
 
 # SETUP REPAIR
 # A little in hand at global route: the routed top of run 35 ended at

@@ -94,7 +94,11 @@ if {[info exists routed_hold_margin]} {
     set ::shift_hold_margin $routed_shift_hold_margin
     repair_shift_hold
   }
+  if {[info exists routed_net_derate]} {
+    set_timing_derate -late -net_delay $routed_net_derate
+  }
   repair_timing -setup -setup_margin $setup_margin
+  set_timing_derate -late -net_delay 1.05
   set locked {}
   dict for {name master} $kept {
     set inst [$block findInst $name]
