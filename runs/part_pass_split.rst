@@ -105,3 +105,42 @@ Layout
 Run 47 rebuilds byte for byte (the final DEF of two builds from the same
 commit match). Its views went into ``views/`` with the view writer's
 timer hook on, and the top was built again on them (run 48).
+
+Sign-off of runs 47 and 48
+--------------------------
+
+``make signoff SIGNOFF_RUN_FLAGS=--record`` started in a clean clone of
+commit 89e479b. It rebuilt both levels with the same final DEF hashes as
+the main build (``119adc37e12f...`` and ``ab4ea5b0df7e...``) and failed at
+both levels, so it was stopped after the top's timing checks:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 450 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[10]
+   mutants: the bench does not build: %Error-PINNOTFOUND: tb/sfe_part_tb.sv:30:15: Parameter not found: 'LANES'
+   SIGNOFF FAIL sfe_part (not signed off): 26 passed; failed: mutants, electrical
+
+   FAIL  slack        38 of 39 items passed, 423 s
+           fail setup/func/SS: -0.025869 ns (at least 0), u_part3/out_valid to u_spine.u_pair1.out_data[240]$_DFFE_PP_/D; 18 of 17745 endpoints miss, by 0.2275 ns in all
+
+- The last register of the partition's chain 10 is a ``row_`` pin
+  register, whose output drives ``scan_out[10]`` and the logic with no
+  buffer. A buffer put in at the clock tree stage moved the tree and the
+  repairs enough that the ``out_`` ports came 58.5 ps short at global
+  route. The flow now gives such an output a buffer of its own before
+  detailed routing, with every other cell locked (run 49: only
+  ``scan_out[10]`` takes one, sta +4.3 ps).
+- The mutant check builds the partition bench against the mutated design,
+  which has no parameters, and the bench passed ``LANES`` to the
+  partition. It now does so only in the ``LANES`` 14 build.
+- On the top, sign-off read every stage along the wires from
+  ``u_part3``'s ``out_`` pins to the upper pair's registers, and the clock
+  trunk's span to that pair, about 30% slower than the flow's extraction
+  (the trunk's span 88.8 ps against 68.2 ps). The flow's sta had
+  +28.5 ps on the worst of those paths. The setup repair after routing
+  now takes the wires 30% slower (run 50).
+
+The partition's other figures on run 47: setup +8.0 ps, hold +4.8 ps at
+FF, drop 0.34% on VDD and 0.31% on VSS, 48.24 mW at the workload, port
+skew 16.7 ps, clock skew 32.8 ps against the plan's 30.

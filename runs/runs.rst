@@ -636,7 +636,7 @@ and macros, taps included, fillers left out.
      - none
      - 0
      - 15,107
-     - offsets and the pass's total registered in S7; 58,021 cells and 12,707 registers at synthesis; the laypnr figures are the ``out_`` ports, which sta reads as met; views written with the timer's joint-input setting off and committed
+     - offsets and the pass's total registered in S7; 58,021 cells and 12,707 registers at synthesis; the laypnr figures are the ``out_`` ports, which sta reads as met; views written with the timer's joint-input setting off; sign-off of commit 89e479b: setup +8.0 ps, hold +4.8 ps, drop 0.34% / 0.31%, clock skew 32.8 ps, failed ``port_buffers`` at ``scan_out[10]`` and the mutant check, which could not build the partition bench; not kept
    * - 48
      - sfe_top
      - final
@@ -646,7 +646,27 @@ and macros, taps included, fillers left out.
      - none
      - 0
      - 118,180
-     - run 45's scripts on partition run 47's views
+     - run 45's scripts on partition run 47's views; sign-off of commit 89e479b failed setup by 25.9 ps at SS (18 endpoints, ``u_part3``'s ``out_`` into the upper pair's registers, where sta had +28.5 ps); not kept
+   * - 49
+     - sfe_part
+     - final
+     - -18.6 (sta: +4.3)
+     - -1,745 (sta: 0)
+     - +20.9 / +4.1 (sta: +20.9 / +6.1)
+     - none
+     - 0
+     - 15,107
+     - run 47 with a buffer of its own on ``scan_out[10]``, put in before detailed routing with every other cell locked (sign-off of run 47 failed ``port_buffers`` there); views committed
+   * - 50
+     - sfe_top
+     - final
+     - -1.5 (sta: +12.1)
+     - -1.5 (sta: 0)
+     - +58.0 / +15.9 (sta: +72.5 / +30.7)
+     - none
+     - 0
+     - 118,248
+     - on run 49's views, the setup repair after routing with the wires 30% slower than the flow's extraction; sign-off's slack and electrical checks: setup +12.6 ps, hold +16.4 ps
 
 Stage times
 -----------
