@@ -1,6 +1,24 @@
 Hand-off views
 ==============
 
+Views of runs 49 and 50
+-----------------------
+
+``make handoff``, ``make check-handoff`` and ``make check-handoff-fails``
+ran in the main build of commit 40b820b on the final databases of the
+partition (run 49, sha256 ``b499080cca51...``) and the top (run 50,
+``bb28f1c7fb06...``). Every one of the 18 checks passes, and the 16
+planted faults fail as they should:
+
+.. code-block:: text
+
+   check sfe_part/liberty_ss: PASS, 1264 arcs at 316 ports within 5 ps, worst +2.98 ps (out_ready setup fall) [95 s]
+   check sfe_part/liberty_tt: PASS, 1264 arcs at 316 ports within 5 ps, worst +1.86 ps (out_ready setup fall) [91 s]
+   check sfe_part/liberty_ff: PASS, 1264 arcs at 316 ports within 5 ps, worst +1.25 ps (out_ready setup fall) [89 s]
+   check-handoff: 0 of 18 checks failed, logs in build/handoff/check
+   liberty_setup_later: fails as it should [7 s]: row_valid setup rise: view -15.83 ps, layout -35.86 ps, +20.03 ps, pessimistic
+   check-handoff-fails: 0 of 16 cases not as expected, logs in build/handoff/bad
+
 Views of runs 47 and 48
 -----------------------
 

@@ -1,7 +1,19 @@
 Mutant survivors
 ================
 
-Both levels pass sign-off's mutant bars. A bench of the partition at its
+Both levels pass sign-off's mutant bars. On partition run 49 (the pass
+split, commit a4653d4) the draw catches 29 of 30 and 19 of 20, and the
+survivors are the same two as before under new numbers: 16 (the packer's
+``is_head || is_flush`` stuck at 0, 17 below) and 90 (a lane's
+``s4_active`` reset stuck at 1):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1354 s
+           note: survivor 16 (all): rtl/sfe_compact.sv:598: 'is_head || is_flush' stuck at 0 as the condition of 'end else if (is_head || is_flush) begin', in the logic of u_compact.acc_used
+           note: survivor 90 (control): rtl/sfe_lane.sv:60: reset_n stuck at 1 in 's4_active <= 1'b0;', in the logic of u_lane[1].u_lane.s4_active
+
+The rest of this record is from runs 44 and 45. A bench of the partition at its
 own ports, an extra bench of the partition's sign-off, now catches three of
 the partition's five survivors: 101 and 109 fail its ``overflow`` run and
 105 its ``test_mode`` run. The partition's draw went from 29 of 30 and 16
