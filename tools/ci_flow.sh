@@ -205,9 +205,47 @@ for pair in part:sfe_part top:sfe_top; do
 done
 
 # FLOORPLAN AND SCAN TARGETS
+# Every item that fails must stand in signoff/pending under the flow's own
+# key floorplan_ITEM_LEVEL, ITEM being the first word of its line, and
+# each level's verdict must count exactly the failing lines read.
+check_floorplan_pending() {
+  local unlisted=0
+  local level
+  for level in sfe_part sfe_top; do
+    local log=$root/$level/check_floorplan.log
+    local counted
+    counted=$(sed -n "s/^check_floorplan $level: \([0-9]*\) failed$/\1/p" "$log" 2>/dev/null)
+    if [ -z "$counted" ]; then
+      echo "      $level: no verdict in $log"
+      unlisted=$((unlisted + 1))
+      continue
+    fi
+    local found=0
+    local item
+    while read -r _ item _; do
+      found=$((found + 1))
+      if [ -f "$pending" ] && grep -q "^floorplan_${item}_$level[[:space:]]" "$pending"; then
+        echo "      $level: $item fails and is pending"
+      else
+        echo "      $level: $item fails and is not pending"
+        unlisted=$((unlisted + 1))
+      fi
+    done < <(grep '^FAIL' "$log")
+    if [ "$found" -ne "$counted" ]; then
+      echo "      $level: $found failing lines read, the verdict counts $counted"
+      unlisted=$((unlisted + 1))
+    fi
+  done
+  [ $unlisted -eq 0 ]
+}
+
 make check-floorplan > "$log_dir/check_floorplan.log" 2>&1
 status=$?
 grep '^check_floorplan' "$log_dir/check_floorplan.log" | sed 's/^/      /'
+if [ $status -ne 0 ]; then
+  check_floorplan_pending
+  status=$?
+fi
 result $status "floorplan and scan targets"
 
 # EQUIVALENCE
