@@ -540,10 +540,13 @@ expects to fail.
        random.
      - partition bench run ``open_records``
 
-The twelve bench runs pass, both models and all their variants behave as
-stated, and the floorplan check and the top's global route have run on
+The thirteen runs of the top's bench, the six of the partition's and its two
+rate runs at ``LANES`` 14 pass, both models and all their variants behave
+as stated, and the floorplan check and the top's global route have run on
 the placed design. On run 42 the scan shift simulation passes (cases 10
 and 31), and the top's sign-off passes hold at the fast corner in both
 modes (case 9). Flat timing across both levels passes on run 42 (cases
 15, 21 and 36): every path across the partition edge meets setup and
-hold, the scan paths into ``u_part2`` among them.
+hold, the scan paths into ``u_part2`` among them. On runs 49 and 50,
+after the pass split, the partition's and the top's sign-off pass their
+setup at SS (cases 42 and 43), and flat timing passes again.

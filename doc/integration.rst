@@ -6,18 +6,19 @@ macro and four instances of the hardened partition ``sfe_part`` inside it.
 Its outline is an L whose notch, at the bottom-right corner, is left for
 the memory controller. The block talks to the controller across the two
 notch edges and to the host over APB and the tester on its west edge.
-Every figure below names the run that it was read from: run 44 is the
-partition's routed layout and run 45 the top's. Run 44 closes the
-partition on port budgets taken from the routed top, and run 45 is the
-flow of run 43 on run 44's views. Run 43 is the flow of run 42 with one
-more M5 strap pair in the top's grid. A figure that was not measured
-again keeps the name of the run that gave it.
+Every figure below names the run that it was read from: run 49 is the
+partition's routed layout and run 50 the top's. Run 49 is the partition
+whose filter sizes each pass by the bits that its records keep, closed
+on port budgets taken from the routed tops, and run 50 is the top's flow
+on run 49's views. A figure that was not measured again keeps the name of
+the run that gave it.
 
 Release 1.0 is commit b04ed65 (runs 41 and 43). The layouts described
-here come from commit a50d0d4, on which ``make signoff`` from a clean
-checkout gives SIGNOFF PASS at both levels. The design is not signed off,
-because the top's clock skew misses the plan's target and one read-back
-check of the partition's Liberty fails (*Known limits* below).
+here come from commit 0423a6f, on which the sign-off command gives
+SIGNOFF PASS at both levels in the main build. The design is not signed
+off, because the partition misses the plan's clock skew and utilization
+targets and no ``make signoff`` from a clean checkout has run on these
+layouts (*Known limits* below).
 
 Outline
 -------
@@ -172,8 +173,8 @@ reference edge.
   ``clk_core`` on the output port, and the ``mc_`` and ``res_`` budgets are
   set against the register nearest the mean arrival. Sign-off checks
   that the port registers lie within 35.7 ps of the mean, and reads
-  8.1 ps on run 45 at SS (7.2 ps on run 43). Sign-off's setup and
-  hold pass at every port on run 45, in both
+  8.9 ps on run 50 at SS (8.1 ps on run 45). Sign-off's setup and
+  hold pass at every port on run 50, in both
   modes at SS, TT and FF.
 - In shift mode ``ctrl_clk`` carries ``scan_clk``. The ``mc_`` and ``res_``
   budgets apply only in the functional mode.
@@ -197,8 +198,8 @@ each of them.
 
 Sign-off measures the static drop at the typical corner (0.7 V) on the
 activity of the bench run ``workload``, with 6 mW for each SRAM and the
-PHY's 70 mW. The whole block draws 325.0 mW there (run 45), each
-partition 50.45 mW (run 44). The specification's 2% per rail is shared
+PHY's 70 mW. The whole block draws 316.1 mW there (run 50), each
+partition 48.24 mW (run 49). The specification's 2% per rail is shared
 out as 0.5% inside a partition, counted from its M6 supply pins, and
 1.5% at the top, counted from the bumps, which sign-off takes as ideal
 sources.
@@ -210,31 +211,30 @@ sources.
      - VDD
      - VSS
      - limit
-   * - inside a partition (run 44)
+   * - inside a partition (run 49)
      - 0.34%
-     - 0.42%
+     - 0.32%
      - 0.5%
-   * - top, worst node (run 45)
-     - 1.28%
-     - 0.98%
+   * - top, worst node (run 50)
+     - 1.22%
+     - 0.97%
      - 1.5%
-   * - both levels added at the partitions' pins (run 45, ``make
+   * - both levels added at the partitions' pins (run 50, ``make
        targets``)
-     - 1.62% (``u_part1``)
-     - 1.21% (``u_part3``)
+     - 1.56% (``u_part1``)
+     - 1.08% (``u_part3``)
      - 2%
-   * - at the PHY's supply pins (run 45, ``make targets``)
+   * - at the PHY's supply pins (run 50, ``make targets``)
      - 0.59%
      - 0.97%
      - 1.5%
    * - left to the chip of the 2%: bumps, package and board
-     - 0.38% (2.7 mV)
-     - 0.79% (5.5 mV)
+     - 0.44% (3.1 mV)
+     - 0.92% (6.4 mV)
      -
 
-The top's worst node on VDD is at ``u_part1``'s supply pins (8.96 mV on
-run 45) and on VSS a clock buffer of ``ctrl_clk`` beside the notch west
-edge (6.86 mV). Run 42 read
+The top's worst node on VDD is at ``u_part1``'s supply pins (8.56 mV on
+run 50) and on VSS at the PHY (6.81 mV). Run 42 read
 1.54% on VSS at a clock buffer in the pin channel between ``u_rbuf0``
 and ``u_rbuf1``, whose rows ended 0.08 um short of the next M5 strap
 pair, and run 43 adds a pair in the middle of that channel. On both rails
@@ -273,13 +273,13 @@ are the assumptions that a difference would move:
 
    * - assumption
      - value in our views
-     - measured at the PHY's pins, run 45
+     - measured at the PHY's pins, run 50
    * - input setup and hold to ``dfi_clk``
      - 90 ps and 30 ps at every corner
-     - worst setup slack 59.4 ps (SS), hold 42.3 ps (FF)
+     - worst setup slack 142.9 ps (SS), hold 42.6 ps (FF)
    * - outputs valid after ``dfi_clk``
      - 260 ps at SS and TT, 0 ps at FF (no earliest figure is given)
-     - worst setup slack 34.5 ps (SS), hold 45.8 ps (FF)
+     - worst setup slack 24.3 ps (SS), hold 43.1 ps (FF)
    * - ``clk_core`` after ``ck_ref``
      - 150 ps at SS, 106 ps at TT, 79 ps at FF, a figure of our own
      -
@@ -506,13 +506,12 @@ The budgets stand in the partition's constraints (*Timing constraints*,
 Partition port budgets). Each counts from the partition's reference
 register, the register nearest its mean clock arrival, whose late edge
 the timer takes for -max and its early edge for -min. They were taken
-from the routed tops of runs 42 and 43 with about 20 ps of margin, and
-partition run 44 closes on them. We measured what the routed top of
-run 45 asks of each group at SS (-max) and FF (-min), the worst of the
-four instances, on sign-off's parasitics and propagated clocks (run
-record *Partition port budgets on the routed top*, Measured on runs 44
-and 45). The margin is the budget's room against that figure. A negative
-margin means the partition is allowed more than the top gives it.
+from the routed tops of runs 42 to 45 with margin, and partition run 49
+closes on them. We measured what the routed top of run 50 asks of each
+group at SS (-max) and FF (-min), the worst of the four instances, on
+sign-off's parasitics and propagated clocks (``make part-budgets``). The
+margin is the budget's room against that figure. A negative margin would
+mean the partition is allowed more than the top gives it.
 
 .. list-table:: Function mode (ps)
    :header-rows: 1
@@ -526,65 +525,57 @@ margin means the partition is allowed more than the top gives it.
      - set by
    * - ``row_`` inputs
      - 330
-     - +23.7
-     - ``u_part0``
+     - +10.4
+     - ``u_part1``
      - 0
-     - +2.8
-     - ``u_part3``
+     - +7.5
+     - ``u_part2``
    * - ``cfg_`` inputs
      - 440
-     - +29.9
+     - +36.3
      - ``u_part2``
      - 25
-     - +11.8
-     - ``u_part3``
+     - +19.0
+     - ``u_part0``
    * - ``rst_n``
      - 370
-     - +45.4
+     - +24.2
      - ``u_part1``
      - 25
-     - +18.7
+     - +23.9
      - ``u_part2``
    * - ``out_ready``
      - 200
-     - +51.9
+     - +35.7
      - ``u_part1``
      - -10
-     - +14.4
+     - +33.7
      - ``u_part2``
    * - ``scan_in``
-     - 330 under a 5000 ps bound
-     - **-18.7**
+     - 370 under a 5000 ps bound
+     - +29.3
      - ``u_part1``
      - -20
-     - +17.7
-     - ``u_part2``
+     - +23.6
+     - ``u_part3``
    * - ``row_free`` outputs
      - 500
-     - +84.5
+     - +120.6
      - ``u_part3``
      - 10
-     - +41.3
-     - ``u_part1``
+     - +21.7
+     - ``u_part0``
    * - ``out_`` outputs
-     - 550
-     - **-19.1**
-     - ``u_part2`` (``out_valid``)
+     - 575
+     - +27.1
+     - ``u_part1`` (``out_valid``)
      - -10
-     - +45.9
-     - ``u_part0`` (``out_valid``)
+     - +34.0
+     - ``u_part0`` (``out_data[37]``)
 
-In shift every port has 5000 ps at -max, with 415.8 ps of margin or more.
-The -min budgets are those of the function mode. The inputs' -min margins
-are within 0.1 ps of the table above, and the outputs have less,
-``row_free`` +21.7 ps and ``out_`` +26.3 ps.
-
-Two margins are negative. ``out_`` at -max moved by about 24 ps with the
-top's rebuild on the new views, and the partition keeps 34.7 ps of
-output setup slack there at SS, so its own paths still cover what the
-top gives. ``scan_in`` at -max only has to exist in ``func``, where the
-bound decides its setup in the partition. Flat timing across both levels
-times both sides of every pin and is the check that holds them.
+In shift every port has 5000 ps at -max, with 469.2 ps of margin or more
+(``scan_out``). The -min budgets are those of the function mode, and the
+smallest margin is ``row_free``'s +3.5 ps.
 
 A change of the top's floorplan or clock structure is checked against the
 budgets once both levels are routed and signed off:
@@ -603,10 +594,10 @@ budgets once both levels are routed and signed off:
   budgets.
 
 Static IR drop is shared out as 0.5% inside a partition and 1.5% at the
-top, the PHY's supply pins included. Sign-off measures 0.42% inside the
-partition (run 44, VSS) and 1.28% at the top (run 45, VDD at
-``u_part1``). Added at the partitions' pins the two levels reach 1.62% on
-VDD (run 45), within the specification's 2%.
+top, the PHY's supply pins included. Sign-off measures 0.34% inside the
+partition (run 49, VDD) and 1.22% at the top (run 50, VDD at
+``u_part1``). Added at the partitions' pins the two levels reach 1.56% on
+VDD (run 50), within the specification's 2%.
 
 What the integrator provides
 ----------------------------
@@ -639,22 +630,20 @@ The README's open list holds each of these.
    * - ``ctrl_clk`` after the reference edge
      - 31.5 ps at SS (run 42)
      - the controller takes it from its share
-   * - top's clock skew
-     - 56.6 ps against the plan's 35.7 ps, insertion 456.9 ps within
-       500 ps (run 45, ``make targets``)
-     - none at the pins: the port registers lie within 8.1 ps of the
-       mean, and sign-off's timing passes (run 45)
-   * - partition port budgets
-     - two budgets looser than the routed top needs, ``out_`` and
-       ``scan_in`` at -max by 19.1 and 18.7 ps (run 45, *Partition
-       abstract and budgets*)
-     - none at the top, where sign-off passes. The partition's own
-       sign-off does not hold the top's side of these two groups.
-   * - partition's SS Liberty
-     - ``out_ready``'s hold arc 6.6 ps above the partition's own timing,
-       over the 5 ps that the read-back check allows (run 44)
-     - the top's hold at ``out_ready`` is checked against a figure 6.6 ps
-       too high, which errs on the safe side
+   * - partition's clock skew
+     - 33.7 ps against the plan's 30 ps, insertion 253.8 ps within
+       300 ps (run 49, ``make targets``)
+     - none at the pins: the port registers lie within 16.4 ps of the
+       mean, and sign-off's timing passes (run 49)
+   * - partition's utilization
+     - 53.09% at the floorplan against the plan's 56% (run 49)
+     - none: the outline is the frozen one, and the partition is less
+       full than planned
+   * - open records in the filter
+     - the projected fields of a record still open at the end of a word
+       pass the crossbar before its decision (review case 44)
+     - a scan of records longer than a word, with wide projected columns
+       that end before the deciding one, slows even when they fail
    * - clock trunk's span to the upper pair
      - about 20 ps slower at FF than the global route prices it (review
        case 35)
@@ -665,11 +654,12 @@ The README's open list holds each of these.
        the specification's figures
      - every figure that rests on them is an estimate
    * - result stream at full selectivity
-     - 90.2 bits a cycle in each lane, where four such rows ask for 2.05
+     - 90.4 bits a cycle in each lane, where four such rows ask for 2.05
        words a cycle (bench run ``full_select``)
      - a scan whose records nearly all pass slows to about two thirds of
        its input rate
    * - verification
-     - four mutants survive, the partition's 17 and 90 and the top's 28
-       and 97 (runs 44 and 45)
-     - no stimulus that the specification allows shows them
+     - six mutants survive, the partition's 16 and 90 and the top's 26,
+       29, 30 and 98 (runs 49 and 50)
+     - no stimulus that the specification allows shows four of them, and
+       the bench owes tests for the top's 26 and 29

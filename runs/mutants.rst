@@ -13,7 +13,18 @@ survivors are the same two as before under new numbers: 16 (the packer's
            note: survivor 16 (all): rtl/sfe_compact.sv:598: 'is_head || is_flush' stuck at 0 as the condition of 'end else if (is_head || is_flush) begin', in the logic of u_compact.acc_used
            note: survivor 90 (control): rtl/sfe_lane.sv:60: reset_n stuck at 1 in 's4_active <= 1'b0;', in the logic of u_lane[1].u_lane.s4_active
 
-The rest of this record is from runs 44 and 45. A bench of the partition at its
+The top's draw on run 50 catches 27 of 30 and 19 of 20. Besides 30 and
+98 (28 and 97 below), it left two in the lanes of ``u_part3``, which the
+top bench's programs do not reach and for which tests are owed:
+
+.. code-block:: text
+
+   note: survivor 26 (all): rtl/sfe_lane.sv:67: bit 31 of the value after 'if (in_active && !hold) begin' inverted, in the logic of u_part3.u_lane[2].u_lane.s4_col (Yosys's $mux, pin Y, bit 31 of 32)
+   note: survivor 29 (all): rtl/sfe_lane.sv:131: u_part3.u_lane[4].u_lane.const_b[25] stuck at 0 in 'field[4*k +: 4] > const_b[4*k +: 4]', in the logic of u_part3.u_lane[4].u_lane.b_greater (Yosys's $gt, pin B, bit 1 of 4)
+
+Survivor 26 inverts lane 2's select of column 15 for the upper half of its constants,
+and 29 drops bit 25 of constant B from lane 4's greater-than compare. The
+rest of this record is from runs 44 and 45. A bench of the partition at its
 own ports, an extra bench of the partition's sign-off, now catches three of
 the partition's five survivors: 101 and 109 fail its ``overflow`` run and
 105 its ``test_mode`` run. The partition's draw went from 29 of 30 and 16

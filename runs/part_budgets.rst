@@ -476,6 +476,27 @@ extraction, +10.7 ps at SS by the timer on the same wires, +12.4 ps hold
 at FF), and ``make part-abstract`` wrote its views, with which the top was
 built again as run 45.
 
+Measured on runs 49 and 50
+--------------------------
+
+``out_`` at -max went to 575 ps and ``scan_in`` at -max in function mode
+to 370 ps (commit 5eaa902), the figures that runs 44 and 45 asked with
+margin. ``make part-budgets`` on partition run 49 and top run 50, with the
+sign-off runs of both in the main build of commit 0423a6f, finds every
+group covered:
+
+.. code-block:: text
+
+   func   out_*      -max   575.0     547.9     296.9    +27.1  u_part1/out_valid, u_part1/out_valid -> u_spine.u_pair0.out_data[251]$_DFFE_PP_/D
+   func   scan_in*   -max   370.0     340.7     591.7    +29.3  u_part1/scan_in[3], u_spine.u_pair1.row_free[2]$_SDFF_PP0_/QN -> u_part1/scan_in[3]
+   func   row_*      -max   330.0     319.6     570.6    +10.4  u_part1/row_addr[2], u_spine.u_pair0.row_addr[10]$_DFFE_PP_/QN -> u_part1/row_addr[2]
+   shift  row_free*  -min    10.0      13.5    -128.0     +3.5  u_part0/row_free[0], u_part0/row_free[0] -> u_spine.u_pair0.row_free[0]$_SDFF_PP0_/D
+   port budgets: PASS
+
+``out_`` needs 547.9 ps on run 50, where run 45 needed 569.1 ps. We have
+not traced which of the top's changes moved it. The smallest margin is
+``row_free`` at -min in shift, +3.5 ps.
+
 Measured on runs 44 and 45
 --------------------------
 

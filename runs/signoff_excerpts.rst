@@ -4,6 +4,49 @@ Sign-off excerpts
 Short excerpts of the sign-off command's reports behind the figures in the
 README. The partition's whole run is in ``part_signoff.rst``.
 
+Partition run 49 and top run 50
+-------------------------------
+
+The sign-off command ran once on each level in the main build of commit
+0423a6f, with ``--record``, which wrote ``runs/signoff.csv``: the
+partition with 7 jobs in about 23 minutes, the top with 8 jobs in about
+34 minutes.
+
+.. code-block:: text
+
+   signoff run signoff/sfe_part.toml -j 7 --record --out build/so/part49
+   PASS  slack        36 of 36 items passed, 319 s
+   PASS  mutants      2 of 2 items passed, 1354 s
+   SIGNOFF PASS sfe_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     setup/func/SS 0.008293 ns, u_columns.stride_len_wrap[0]$_DFFE_PP_/QN to u_sched.gen_start[118]$_DFFE_PP_/D
+     hold/func/FF 0.004855 ns, u_staging.u_row_port.q[93]$_DFF_P_/QN to u_stage0.u_mem/wd_in[93]
+     drop/VDD 0.33829 %, drop/VSS 0.31586 %; power 48.24 mW on the run test=workload
+
+   signoff run signoff/sfe_top.toml -j 8 --record --out build/so/top50
+   PASS  slack        39 of 39 items passed, 420 s
+   PASS  mutants      2 of 2 items passed, 2011 s
+   SIGNOFF PASS sfe_top: 30 passed; not applicable: frozen, antenna, faults, record
+     setup/func/SS 0.012605 ns, mc_rst_n to u_dfi_mux.wrdata_en_q[1]$_SDFF_PP0_/D
+     hold/shift/FF 0.016402 ns, res_ready to u_merge.u_lane0.lane_last$_SDFFE_PP0P_/D
+     drop/VDD 1.2234 % at u_part1, drop/VSS 0.97214 % at u_phy; power 316.11 mW
+
+Our own checks ran one by one on the same build: ``make flat-timing``
+passes (setup +4.3 ps at SS, hold +6.1 ps at FF, 17 minutes), ``make
+scan-shift``, ``make xcheck`` and ``make xcheck-netlist`` pass, and
+``make targets`` fails two of nine:
+
+.. code-block:: text
+
+   target utilization: FAIL, partition utilization 53.09% at the floorplan (56 +/- 0.5%), 54.88% placed, 59.22% final
+   target clock_part: FAIL, sfe_part clk_core at SS: skew 33.7 ps (at most 30), insertion 253.8 ps, mean 239.5 (at most 300), over 12707 sinks
+   target clock_top: PASS, sfe_top clk_core at SS: skew 31.6 ps (at most 35.7), insertion 436.2 ps, mean 412.2 (at most 500), over 8049 sinks with 4 partitions
+   target phy_pins: PASS, PHY pins: setup inputs SS 142.9, setup outputs SS 24.3, hold inputs SS 124.6, hold outputs SS 125.2, setup inputs FF 364.3, setup outputs FF 179.4, hold inputs FF 42.6, hold outputs FF 43.1, VDD drop 0.59%, VSS drop 0.97% (slack ps at least 0, drop at most 1.5%)
+   target ir_split: PASS, IR drop over both levels VDD 1.56% at u_part1, VSS 1.08% at u_part3 (at most 2% per rail)
+   targets: 2 of 9 failed, logs in build/targets
+
+``make signoff`` from a clean clone was not run on these layouts, so no
+single run has rebuilt them and judged them with every check.
+
 CI at commit 0f9a33c
 --------------------
 
