@@ -4,6 +4,28 @@ Sign-off excerpts
 Short excerpts of the sign-off command's reports behind the figures in the
 README. The partition's whole run is in ``part_signoff.rst``.
 
+CI at commit 96ce4d6
+--------------------
+
+``bash .ci/run`` on a clean clone with an empty HOME and an empty build
+folder took 21 minutes (1,255 s). The flow rebuilt partition run 49 and
+top run 50 with the same final DEF hashes as the main build
+(``b9c546c9c71d...`` and ``f52f3daf8f10...``). The partition's placed
+utilization fails the floorplan check and passes the step as pending.
+Later commits change documents only.
+
+.. code-block:: text
+
+   == sim-part: pass in 115 s
+   == ci-signoff-top: pass in 780 s
+   == ci-signoff-part: pass in 348 s
+         check_floorplan sfe_part: 1 failed
+         sfe_part: utilization fails and is pending
+   pass  floorplan and scan targets
+   ci-flow took 901 s
+   19 passed, 0 failed
+   7 passed, 0 failed
+
 Partition run 49 and top run 50
 -------------------------------
 
