@@ -20,7 +20,9 @@ structure of run 41, before its runs. Cases 40 to 47 come from a reading
 of the partition pipeline after it was changed to size each pass by the
 bits that its records keep (*Design plan*, Payload of a pass), and cases
 48 to 53 from a second reading of the fixed text, both made before the
-RTL was changed.
+RTL was changed. Cases 54 to 60 come from two readings of the open
+record's store (case 44), one on operation and one on budgets, made
+before its RTL was written.
 
 A finding is serious when its case breaks a requirement or a target in
 normal use, and minor otherwise. Every serious finding names a test or run
@@ -425,7 +427,8 @@ expects to fail.
      - The plan states the commit point that the packer keeps: words
        from the placeholder's word on stay uncommitted in the result
        queue, only committed words reach ``out_`` or ``u_result``, and a
-       failing record drops them with their credits.
+       failing record drops them with their credits. The store of case
+       44 later kept an open record's bits out of the packer altogether.
      - bench runs ``fields`` and ``full_select``
    * - 41
      - A sub-pass of an open record waits in S8 for a credit while the
@@ -458,11 +461,13 @@ expects to fail.
        it fails. With L = 256 and eight 64-bit projected columns ending in
        word 0, every record takes six cycles and a row 768.
      - serious
-     - Not fixed. The specification's throughput rule counts such a
-       record's fields in the word where they end. Keeping them out of
-       the crossbar until the decision needs a store of 15 fields of 64
-       bits and a second path into the packer.
-     - none, open in the README
+     - The lanes of a record still open at the end of a pass go into the
+       open record's store (15 entries), not the crossbar. A failing
+       record adds its pass bit in front of its deciding pass, and a
+       passing one sends the store's rows ahead of it. The packer no
+       longer takes bits back. Cases 54 to 60 come from the reading of
+       this change.
+     - partition bench run ``long_records``
    * - 45
      - Which lane carries a pass bit, and which sub-pass records a
        placeholder, was not stated, so a record whose column 0 ends in a
@@ -504,7 +509,8 @@ expects to fail.
      - The plan states what the packer does: the placeholder's word and
        every later one are dropped with their credits, the bits below the
        placeholder come back from a copy taken when it was written, and
-       S9 returns the fill level.
+       S9 returns the fill level. The store of case 44 later removed the
+       placeholder, so no bit is taken back.
      - bench run ``fields``, partition bench run ``open_records``
    * - 50
      - The interface's throughput rule called a record undecided when it
@@ -539,6 +545,65 @@ expects to fail.
        projected fields, passing and failing, with ``out_ready`` low and
        random.
      - partition bench run ``open_records``
+   * - 54
+     - The interface's throughput rule counted a stored record's bits both
+       in its deciding word and ahead of it, and promised one cycle where
+       the store's rows take more. With L = 256 and two 8-bit projected
+       columns ending in different words, every record passing, the rule
+       gave 264 cycles a row and the plan 384.
+     - serious
+     - The rule now puts a passing record's pass bit with its stored
+       fields, gives their rows' exact cost, and promises one cycle a
+       word only where no such record is decided.
+     - partition bench run ``long_records``
+   * - 55
+     - The plan did not say what a store row brings into S8 (its flag that
+       another sub-pass follows, its offsets, the banks of a partly filled
+       row), so a 129-bit row could lose its second sub-pass and stale
+       banks could reach the payload.
+     - minor
+     - A row's lengths pass through S7's sums like a pass's, which give
+       its offsets, total and flag, and banks at or above the entry count
+       enter with length 0.
+     - partition bench run ``long_records``
+   * - 56
+     - No reset was stated for the payload path's control registers, and
+       a credit count above 13 after scan shift would overrun the queue.
+     - minor
+     - The plan lists the registers that reset with ``rst_n``.
+     - four-state simulation, bench runs ``reset_engine`` and
+       ``reset_random``
+   * - 57
+     - Offsets summed in S7 and written through the rotator into the store
+       take about 1,015 ps at RVT on 714 ps, and a row's end and flag more.
+     - serious
+     - The store keeps lengths, not offsets, the rows go through S7's
+       existing adders behind a mux, and S6 registers the first open lane
+       so that the rotation comes from registers.
+     - the partition's setup at SS in sign-off
+   * - 58
+     - "Banks at or above the entry count" left row 1's banks 2 to 7 in
+       play with ten stored columns, so up to 384 stale bits could enter
+       a packet.
+     - serious
+     - Bank ``b`` of row ``r`` is empty when ``r * LANES + b`` is not
+       below the entry count.
+     - partition bench run ``long_records`` (14 stored columns)
+   * - 59
+     - The store was not costed against the frozen outline. About 4,600
+       cells at ``LANES`` = 8 would take the floorplan figure from 53.1%
+       to about 57.4%, before the removed take-back is counted, and 28
+       slots at ``LANES`` = 14 where 15 are needed.
+     - minor
+     - Only 15 entries are built. The trial synthesis is stated in
+       *Partition area*.
+     - ``make targets`` (utilization), floorplan check
+   * - 60
+     - The throughput rule gave only lower bounds for the store's rows, so
+       the bench could not check their rate.
+     - minor
+     - The rule gives each row's sub-passes exactly.
+     - partition bench run ``long_records``
 
 The thirteen runs of the top's bench, the six of the partition's and its two
 rate runs at ``LANES`` 14 pass, both models and all their variants behave
