@@ -2,7 +2,7 @@
 SIM_BUILD := build/sim
 SIM_THREADS := 4
 SIM_PERIOD_NS := 0.357
-SIM_RUNS := workload scan_select full_select ecc fields backpressure passthrough handover apb reset_engine reset_apb reset_mc reset_random
+SIM_RUNS := workload scan_select full_select ecc fields constants backpressure passthrough handover apb reset_engine reset_apb reset_mc reset_random
 
 SIM_RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
 SIM_RTL_FILES := $(SIM_RTL_PACKAGES) $(sort $(filter-out $(SIM_RTL_PACKAGES),$(wildcard rtl/*.sv)))
@@ -47,9 +47,9 @@ sim: $(SIM_BUILD)/obj/sfe_tb $(SIM_CASES)
 # the rate runs, whose words then hold 14 field ends.
 PART_SIM_BUILD := $(SIM_BUILD)/part
 PART_SIM_PERIOD_NS := 0.714
-PART_SIM_RUNS := overflow stalls test_mode filter_rate filter_lanes open_records
+PART_SIM_RUNS := overflow stalls test_mode filter_rate filter_lanes open_records long_records
 PART_WIDE_LANES := 14
-PART_WIDE_RUNS := filter_rate filter_lanes
+PART_WIDE_RUNS := filter_rate filter_lanes long_records
 PART_SIM_FILES := tb/tb_phy_pkg.sv tb/tb_ref_pkg.sv $(SIM_RTL_FILES) $(SIM_MODELS) tb/sfe_part_tb.sv
 
 .PHONY: sim-part
@@ -79,6 +79,7 @@ sim-part: $(PART_SIM_BUILD)/own/obj/sfe_part_tb $(PART_SIM_BUILD)/lanes$(PART_WI
 	  verdict=$$(grep -v "^- \|^$$" $(PART_SIM_BUILD)/$$name.log | tail -1); \
 	  printf "%-20s %6.1f s  %s\n" $$name $$(echo "$$end - $$start" | bc) "$$verdict" > $(PART_SIM_BUILD)/$$name.result'
 	@cat $(PART_SIM_BUILD)/*.result
+	@cd $(PART_SIM_BUILD) && grep '^FIGURE' *.log || true
 	@! grep -L 'BENCH PASS$$' $(PART_SIM_BUILD)/*.result | grep -q .
 
 # REFERENCE MODEL

@@ -22,14 +22,15 @@ lef = "views/sfe_part.lef"
 gds = "build/sfe_part/6_final.gds"
 lib = { slow = "views/sfe_part_ss.lib", typical = "views/sfe_part_tt.lib", fast = "views/sfe_part_ff.lib" }
 
-# SELECTIVE SCAN
+# SECOND BENCH
 # design.json lists twelve runs, the most that a bench may have, so the
-# selective scan runs as a second bench of the same files.
+# selective scan and the column constants run as a second bench of the same
+# files.
 [[extra_bench]]
 top = "sfe_tb"
 files = ["tb/tb_phy_pkg.sv", "tb/tb_ref_pkg.sv", "tb/tb_bench_pkg.sv", "tb/tb_controller.sv", "tb/tb_result_sink.sv", "tb/sfe_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=scan_select"]
+plusargs = ["+test=scan_select", "+test=constants"]
 timescale = "1ns/1ps"
 
 # The committed abstract against the one just written from the routed

@@ -102,6 +102,9 @@ module sfe_part_tb;
   logic [127:0] received [$];
 
   int      rows_queued;
+  int      records_seen;
+  int      records_passed;
+  int      least_cycles [$];   // the throughput rule's fewest cycles for each row
   int      rows_freed;
   longint  free_cycles [$];    // cycle of each row_free pulse
   int      packets_seen;
@@ -347,6 +350,9 @@ module sfe_part_tb;
     packet_length.push_back(words.size());
     foreach (words[i]) packet_words.push_back(words[i]);
     rows_queued++;
+    records_seen += int'(words[words.size()-1][15:0]);
+    records_passed += int'(words[words.size()-1][31:16]);
+    least_cycles.push_back(least_row_cycles(program_image, words));
     note_open_records(program_image, words);
   endfunction
 
@@ -567,10 +573,16 @@ module sfe_part_tb;
     end
   endtask
 
-  task automatic time_rows(image_t image, int rows);
+  // Programs whose words may take more than one cycle are timed with
+  // one_cycle at 0 and judged by the caller from slowest_row.
+  longint slowest_row;
+
+  task automatic time_rows(image_t image, int rows, bit one_cycle = 1'b1);
     longint most;
     string intervals;
-    if (fields_per_word(image) > LANES) fail($sformatf("bench: %0d fields end in a word, more than LANES %0d", fields_per_word(image), LANES));
+    if (one_cycle && fields_per_word(image) > LANES) begin
+      fail($sformatf("bench: %0d fields end in a word, more than LANES %0d", fields_per_word(image), LANES));
+    end
     load_program(image);
     ready_mode = READY_ALWAYS;
     free_cycles.delete();
@@ -587,11 +599,12 @@ module sfe_part_tb;
       if (interval > most) most = interval;
       intervals = {intervals, $sformatf(" %0d", interval)};
     end
+    slowest_row = most;
     $display("bench: LANES %0d, %0d columns of record length %0d, row_free intervals%s", LANES, column_count(image),
              record_length(image), intervals);
     if (free_cycles.size() != rows) begin
       fail($sformatf("bench: %0d row_free pulses for %0d rows", free_cycles.size(), rows));
-    end else if (most > ROW_CYCLES) begin
+    end else if (one_cycle && most > ROW_CYCLES) begin
       fail($sformatf("bench: rows freed up to %0d cycles apart, at most %0d allowed", most, ROW_CYCLES));
     end
   endtask
@@ -615,6 +628,200 @@ module sfe_part_tb;
     for (int c = 0; c < LANES; c++) set_column(image, c, 51 + c, 64, 6, 1'b1, 64'h0);
     set_literal(image, 0, 0, 1);
     time_rows(image, 6);
+  endtask
+
+  // LONG RECORDS
+  // Records of 256 bits, so that record k lies in words 2k and 2k+1. Columns 0
+  // to 7 are projected 64-bit fields that end in the first word, and column 8
+  // decides the record in the second.
+  function automatic image_t long_program(int decider_offset, int decider_width, int op, logic [63:0] a,
+                                          logic [63:0] b = '0);
+    image_t image;
+    image = make_image(9, 256, 4'b0001);
+    for (int c = 0; c < 8; c++) set_column(image, c, 8 * c, 64, 0, 1'b1, {$urandom(), $urandom()});
+    set_column(image, 8, decider_offset, decider_width, op, 1'b0, a, b);
+    set_literal(image, 0, 8, 1);
+    return image;
+  endfunction
+
+  // Fourteen projected fields end in the first word, one pass at LANES 14
+  // and two at 8. Column 14 passes about half the records.
+  function automatic image_t wide_long_program();
+    image_t image;
+    image = make_image(15, 256, 4'b0001);
+    for (int c = 0; c < 14; c++) set_column(image, c, c, 64, $urandom_range(7), 1'b1, {$urandom(), $urandom()});
+    set_column(image, 14, 128 + $urandom_range(112), 16, 2, 1'b0, 64'h8000);
+    set_literal(image, 0, 14, 1);
+    return image;
+  endfunction
+
+  // Fewest cycles that the throughput rule gives a row, from its expected
+  // packet. Passes are counted as the scheduler forms them, LANES field ends
+  // of a word at a time in bit order.
+  function automatic int least_row_cycles(image_t image, logic [127:0] words [$]);
+    int length;
+    int last;
+    int position;
+    int word;
+    int index;
+    int ahead;
+    int total;
+    int fields [256];
+    int bits [256];
+
+    length = record_length(image);
+    last = column_count(image) - 1;
+    foreach (fields[w]) begin
+      fields[w] = 0;
+      bits[w] = 0;
+    end
+    position = 0;
+    word = -1;
+    index = 0;
+    ahead = 0;
+    for (int k = 0; k < ROW_BITS / length; k++) begin
+      int pass_of [16];
+      int stored;
+      int kept;
+      bit pass;
+
+      for (int c = 0; c <= last; c++) begin
+        int last_bit;
+        last_bit = k * length + column_offset(image, c) + column_width(image, c) - 1;
+        if (last_bit / 128 != word) begin
+          word = last_bit / 128;
+          index = 0;
+        end
+        pass_of[c] = 4096 * word + index / LANES;
+        fields[word]++;
+        index++;
+      end
+
+      pass = words[1 + position / 128][position % 128];
+      stored = 0;
+      kept = 0;
+      for (int c = 0; c <= last; c++) begin
+        if (column_projected(image, c)) begin
+          kept += column_width(image, c);
+          if (pass_of[c] < pass_of[last]) stored += column_width(image, c);
+          else if (pass) bits[word] += column_width(image, c);
+        end
+      end
+
+      // A passing record's earlier columns leave ahead of its pass with its
+      // pass bit, in groups of LANES, a cycle for each run that fits 128 bits.
+      if (pass && stored > 0) begin
+        int fill;
+        int in_group;
+        fill = 1;
+        in_group = 0;
+        for (int c = 0; c < last && pass_of[c] < pass_of[last]; c++) begin
+          int width;
+          width = column_projected(image, c) ? column_width(image, c) : 0;
+          if (in_group == LANES) begin
+            ahead++;
+            fill = 0;
+            in_group = 0;
+          end
+          if (in_group > 0 && fill + width > 128) begin
+            ahead++;
+            fill = 0;
+          end
+          fill += width;
+          in_group++;
+        end
+        ahead++;
+      end else begin
+        bits[word]++;
+      end
+      position += pass ? 1 + kept : 1;
+    end
+
+    total = ahead;
+    foreach (fields[w]) begin
+      int by_lanes;
+      int by_bits;
+      by_lanes = (fields[w] + LANES - 1) / LANES;
+      by_bits = (bits[w] + 127) / 128;
+      total += (by_lanes > by_bits) ? by_lanes : by_bits;
+    end
+    return total;
+  endfunction
+
+  function automatic void check_mixed(string what, int seen_before, int passed_before);
+    int seen;
+    int passed;
+    seen = records_seen - seen_before;
+    passed = records_passed - passed_before;
+    $display("bench: %s, %0d of %0d records passed", what, passed, seen);
+    if (passed == 0 || passed == seen) fail($sformatf("bench: %s, %0d of %0d records passed, expected some of each", what, passed, seen));
+  endfunction
+
+  // The rule gives passing records only a lower bound, so their rows are held
+  // to twice the rule's fewest cycles and 8 more.
+  task automatic time_long_rows(string what, image_t image, int rows);
+    int seen_before;
+    int passed_before;
+    int least;
+    seen_before = records_seen;
+    passed_before = records_passed;
+    least_cycles.delete();
+    time_rows(image, rows, 1'b0);
+    least = 0;
+    foreach (least_cycles[i]) if (least_cycles[i] > least) least = least_cycles[i];
+    $display("bench: %s, rows freed up to %0d cycles apart, the rule's fewest %0d", what, slowest_row, least);
+    if (slowest_row > 2 * least + 8) begin
+      fail($sformatf("bench: %s, rows freed up to %0d cycles apart, at most %0d allowed", what, slowest_row, 2 * least + 8));
+    end
+    check_mixed(what, seen_before, passed_before);
+  endtask
+
+  // out_ready low until the filter stops on a full result path, then random.
+  task automatic stall_long_rows(string what, int number, image_t image, int rows);
+    int seen_before;
+    int passed_before;
+    int freed_before;
+    seen_before = records_seen;
+    passed_before = records_passed;
+    load_program(image);
+    feeding = 1'b1;
+    fork
+      begin
+        feed(rows, $urandom_range(20));
+        feeding = 1'b0;
+      end
+    join_none
+
+    freed_before = rows_freed;
+    ready_mode = READY_LOW;
+    last_event = cycle;
+    wait_quiet(1500);
+    check_freed_low(number, freed_before);
+    if (free_due.size() == 0) fail($sformatf("bench: %s, out_ready low never stopped the filter", what));
+
+    ready_percent = 20 + $urandom_range(60);
+    ready_mode = READY_RANDOM;
+    while (feeding) @(posedge clk);
+    ready_mode = READY_ALWAYS;
+    wait_drained();
+    check_mixed(what, seen_before, passed_before);
+  endtask
+
+  task automatic run_long_records();
+    watchdog_cycles = 150000;
+
+    // No record passes. Each adds one bit in its second word, so every word
+    // takes one cycle.
+    time_rows(long_program(128, 1, 6, 64'h0), 6);
+    $display("FIGURE long_record_fail_row_cycles %0d", slowest_row);
+
+    // About half pass, decided by one bit or by a 16-bit range.
+    time_long_rows("one-bit decision", long_program(128 + $urandom_range(127), 1, 0, 64'h0), 5);
+    stall_long_rows("range decision, out_ready low", 2, long_program(128 + $urandom_range(112), 16, 4, 64'h0, 64'h7FFF), 5);
+
+    // fourteen field ends in the first word
+    time_long_rows("fourteen columns", wide_long_program(), 4);
+    stall_long_rows("fourteen columns, out_ready low", 4, wide_long_program(), 4);
   endtask
 
   // OPEN RECORDS
@@ -825,6 +1032,8 @@ module sfe_part_tb;
     cycle = 0;
     next_row = 0;
     rows_queued = 0;
+    records_seen = 0;
+    records_passed = 0;
     rows_freed = 0;
     packets_seen = 0;
     words_out = 0;
@@ -842,6 +1051,7 @@ module sfe_part_tb;
       "filter_rate": run_filter_rate();
       "filter_lanes": run_filter_lanes();
       "open_records": run_open_records();
+      "long_records": run_long_records();
       default: fail($sformatf("bench: no run named %s", test_name));
     endcase
     if (free_due.size() != 0 || packet_length.size() != 0) begin

@@ -403,6 +403,256 @@
     end
   endtask
 
+  // CONSTANTS
+  // Sixteen overlapping 64-bit columns, each a range test, whose constants
+  // are cut from two record templates: B from the upper and A from the lower,
+  // whose set bits are a subset of the upper's. A record whose set bits
+  // include the lower template's and lie within the upper's has every field
+  // inside its range and passes, so a bit that a lane drops from B or adds to
+  // A fails some of these records. Records equal to the upper template sit on
+  // every B and records equal to the lower on every A. Records that follow the
+  // upper template above a random bit and the lower one below it equal B in
+  // the digits above some digit.
+  typedef bit [15:0][13:0] lane_map_t;     // [column][lane] bound in some record
+  typedef logic [255:0] record_t;
+
+  typedef struct {
+    int length;
+    int ends [16];
+  } layout_t;
+
+  function automatic record_t random_record();
+    record_t bits;
+    for (int i = 0; i < 8; i++) bits[32*i +: 32] = $urandom();
+    return bits;
+  endfunction
+
+  // Field ends from bit 64 on, so that every column is 64 bits wide, spread
+  // over the record or packed into a shorter span. Packed ends let up to 16
+  // fields end in one word, which the highest lanes need.
+  function automatic layout_t random_layout();
+    layout_t layout;
+    int first;
+    int span;
+    int picks [$];
+    layout.length = 8 * $urandom_range(16, 26);
+    if ($urandom_range(1)) begin
+      first = 64;
+      span = layout.length - 63;
+    end else begin
+      span = $urandom_range(16, layout.length - 63);
+      first = $urandom_range(64, layout.length - span + 1);
+    end
+    for (int e = first; e < first + span; e++) picks.push_back(e);
+    picks.shuffle();
+    picks = picks[0:15];
+    picks.sort();
+    foreach (layout.ends[c]) layout.ends[c] = picks[c];
+    return layout;
+  endfunction
+
+  // The scheduler binds the fields that end in a word to lanes in bit order,
+  // LANES at a time, and field ends never repeat, so they can be walked in
+  // record and column order.
+  function automatic lane_map_t bound_lanes(layout_t layout);
+    lane_map_t seen;
+    int word;
+    int index;
+    seen = '0;
+    word = -1;
+    index = 0;
+    for (int k = 0; k < ROW_BITS / layout.length; k++) begin
+      for (int c = 0; c < 16; c++) begin
+        int last_bit;
+        last_bit = k * layout.length + layout.ends[c] - 1;
+        if (last_bit / 128 != word) begin
+          word = last_bit / 128;
+          index = 0;
+        end
+        seen[c][index % lanes] = 1'b1;
+        index++;
+      end
+    end
+    return seen;
+  endfunction
+
+  // Layouts picked from random ones until every column has met every lane.
+  function automatic void choose_layouts(ref layout_t chosen [$]);
+    layout_t candidates [$];
+    lane_map_t maps [$];
+    lane_map_t wanted;
+    lane_map_t covered;
+    wanted = '0;
+    for (int c = 0; c < 16; c++) begin
+      for (int l = 0; l < lanes; l++) wanted[c][l] = 1'b1;
+    end
+    for (int i = 0; i < 300; i++) begin
+      candidates.push_back(random_layout());
+      maps.push_back(bound_lanes(candidates[i]));
+    end
+
+    covered = '0;
+    chosen.delete();
+    while (covered != wanted && chosen.size() < 8) begin
+      int best;
+      int best_gain;
+      best = 0;
+      best_gain = -1;
+      foreach (maps[i]) begin
+        if ($countones(maps[i] & ~covered) > best_gain) begin
+          best = i;
+          best_gain = $countones(maps[i] & ~covered);
+        end
+      end
+      chosen.push_back(candidates[best]);
+      covered |= maps[best];
+    end
+    $display("bench: %0d layouts bind %0d of the %0d pairs of column and lane", chosen.size(), $countones(covered), 16 * lanes);
+    if (covered != wanted) fail("bench: coverage, some column never meets some lane");
+  endfunction
+
+  // The upper template has bit 25 and at least one bit in every digit of 4 set
+  // in each field, and the lower one keeps some of the upper's bits in the
+  // high half of each field.
+  function automatic void make_templates(layout_t layout, output record_t upper, output record_t lower);
+    upper = random_record() | random_record();
+    for (int c = 0; c < 16; c++) begin
+      int offset;
+      offset = layout.ends[c] - 64;
+      upper[offset + 25] = 1'b1;
+      for (int d = 0; d < 16; d++) begin
+        if (upper[offset + 4 * d +: 4] == 4'h0) upper[offset + 4 * d + $urandom_range(3)] = 1'b1;
+      end
+    end
+
+    lower = upper & random_record() & random_record();
+    for (int c = 0; c < 16; c++) begin
+      int offset;
+      offset = layout.ends[c] - 64;
+      while (lower[offset + 32 +: 32] == 32'h0) begin
+        int j;
+        j = offset + 32 + $urandom_range(31);
+        lower[j] = upper[j];
+      end
+    end
+  endfunction
+
+  // Ranges and their complements, all in term 0. Column 15 is projected.
+  function automatic image_t constants_program(layout_t layout, record_t upper, record_t lower);
+    image_t image;
+    image = make_image(16, layout.length, 4'b0001);
+    for (int c = 0; c < 16; c++) begin
+      int offset;
+      int op;
+      offset = layout.ends[c] - 64;
+      op = 4 + $urandom_range(1);
+      set_column(image, c, offset, 64, op, c == 15, lower[offset +: 64], upper[offset +: 64]);
+      set_literal(image, 0, c, (op == 4) ? 1 : 2);
+    end
+    return image;
+  endfunction
+
+  // Rewrites the records of a DRAM row. Each beat that changes gets a mask
+  // that carries its own check bits, so the PHY returns a clean code word of
+  // the new data. Every fifth record keeps the row's own content, which almost
+  // never lies in all sixteen ranges. Returns the records built to pass.
+  function automatic int write_records(int sub, int bank, int row, layout_t layout, record_t upper, record_t lower);
+    row_bits_t bits;
+    int corrected;
+    int uncorrectable;
+    int built;
+    bits = row_bits(sub, bank >> 2, bank & 3, row, corrected, uncorrectable);
+    built = 0;
+    for (int k = 0; k < ROW_BITS / layout.length; k++) begin
+      record_t record;
+      record_t below;
+      case (k % 5)
+        0: record = upper;
+        1: record = lower;
+        2: record = lower | (upper & random_record());
+        3: continue;
+        default: begin
+          below = (record_t'(1) << $urandom_range(layout.length - 1)) - 1;
+          record = (upper & ~below) | (lower & below);
+        end
+      endcase
+      for (int i = 0; i < layout.length; i++) bits[k * layout.length + i] = record[i];
+      built++;
+    end
+
+    for (int column = 0; column < 1024; column++) begin
+      logic [31:0] change;
+      change = bits[32 * column +: 32] ^ content(sub, bank >> 2, bank & 3, row, column);
+      if (change != 32'h0) inject(sub, bank >> 2, bank & 3, row, column, {ecc_encode(change), change});
+    end
+    return built;
+  endfunction
+
+  task automatic run_constants();
+    layout_t layouts [$];
+    int banks [4] = '{5'b00000, 5'b00101, 5'b01010, 5'b01111};
+    watchdog_cycles = 80000;
+    start_run();
+    set_grant_delay(8);
+    error_mask.delete();
+    choose_layouts(layouts);
+
+    foreach (layouts[p]) begin
+      record_t upper;
+      record_t lower;
+      image_t image;
+      descriptor_t d;
+      int first_packets [4];
+      int records;
+      int built;
+      int passed;
+      string ends;
+
+      make_templates(layouts[p], upper, lower);
+      image = constants_program(layouts[p], upper, lower);
+      ends = "";
+      foreach (layouts[p].ends[c]) ends = {ends, $sformatf(" %0d", layouts[p].ends[c])};
+
+      // rows of both subchannels, checked against the reference first
+      records = 0;
+      built = 0;
+      passed = 0;
+      for (int sub = 0; sub < 2; sub++) begin
+        foreach (banks[b]) begin
+          row_bits_t bits;
+          logic [127:0] words [$];
+          int corrected;
+          int uncorrectable;
+          built += write_records(sub, banks[b], 16'h7100 + p, layouts[p], upper, lower);
+          bits = row_bits(sub, banks[b] >> 2, banks[b] & 3, 16'h7100 + p, corrected, uncorrectable);
+          if (corrected != 0 || uncorrectable != 0) fail("bench: rewritten row reads with ECC errors");
+          filter_row(image, bits, words);
+          records += int'(words[words.size()-1][15:0]);
+          passed += int'(words[words.size()-1][31:16]);
+        end
+      end
+      if (passed < built) fail($sformatf("bench: %0d records built inside every range, %0d pass in the reference", built, passed));
+
+      load_program(image);
+      foreach (first_packets[q]) first_packets[q] = partition_packets[q];
+      d = make_descriptor(banks[0], banks[1], banks[2], banks[3], 4, 16'h7100 + p, 1, 3);
+      push_descriptor(d);
+      wait_scan_done(10000);
+      $display("bench: layout %0d, records of %0d bits, field ends%s, %0d of %0d records pass, packets by partition %0d %0d %0d %0d",
+               p, layouts[p].length, ends, passed, records, partition_packets[0] - first_packets[0],
+               partition_packets[1] - first_packets[1], partition_packets[2] - first_packets[2],
+               partition_packets[3] - first_packets[3]);
+      foreach (first_packets[q]) begin
+        if (partition_packets[q] == first_packets[q]) fail($sformatf("bench: coverage, partition %0d filtered no row of layout %0d", q, p));
+      end
+    end
+
+    check_reg(ECC_CORR, 0);
+    check_reg(ECC_UNCORR, 0);
+    check_reg(EVENTS, 0);
+    error_mask.delete();
+  endtask
+
   // BACK-PRESSURE
   task automatic run_backpressure();
     image_t image;
@@ -1537,6 +1787,7 @@
       "full_select": run_full_select();
       "ecc": run_ecc();
       "fields": run_fields();
+      "constants": run_constants();
       "backpressure": run_backpressure();
       "passthrough": run_passthrough();
       "handover": run_handover();
