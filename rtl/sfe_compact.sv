@@ -13,7 +13,9 @@ module sfe_compact
   input  logic                    in_valid,
   input  logic [1:0]              in_kind,
   input  logic                    in_buf,
-  input  logic                    in_open,
+  input  logic                    in_decide,        // the record open before this pass ends in it
+  input  logic                    in_decide_pass,   // and passes
+  input  logic [3:0]              in_open_lane,     // first lane of a record still open at the end
   input  logic [LANES-1:0]        in_active,
   input  logic [LANES-1:0]        in_first,
   input  logic [LANES-1:0]        in_last,
@@ -39,33 +41,197 @@ module sfe_compact
   input  logic                    out_ready
 );
 
-  localparam int LEVELS  = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int DEPTH   = RESULT_DEPTH;
-  localparam int CREDITS = RESULT_DEPTH - 1;
-  localparam int GROUP  = (LANES > 12) ? 4 : 3;   // lanes summed together in S7
-  localparam int GROUPS = (LANES + GROUP - 1) / GROUP;
+  localparam int LEVELS    = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int DEPTH     = RESULT_DEPTH;
+  localparam int CREDITS   = RESULT_DEPTH - 1;
+  localparam int GROUP     = (LANES > 12) ? 4 : 3;   // lanes summed together in S7
+  localparam int GROUPS    = (LANES + GROUP - 1) / GROUP;
+  localparam int ENTRIES   = 15;                     // lanes of a record ahead of its deciding pass
+  localparam int ROWS      = (ENTRIES + LANES - 1) / LANES;
+  localparam int ROW_BITS  = (ROWS > 1) ? $clog2(ROWS) : 1;
+
+  logic                   s8_valid;
+  logic [1:0]             s8_kind;
+  logic                   s8_buf;
+  logic [4:0]             s8_records;
+  logic [4:0]             s8_passed;
+  logic [LANES-1:0][9:0]  s8_offset;
+  logic [9:0]             s8_total;
+  logic [LANES-1:0]       s8_first;
+  logic [LANES-1:0]       s8_pass_bit;
+  logic [LANES-1:0]       s8_kept;
+  logic [LANES-1:0][63:0] s8_field;
+  logic                   s8_over;    // bits are left after the current sub-pass
+  logic                   s8_sub;     // a sub-pass after the first
+  logic [9:0]             s8_taken;   // bits of the pass already sent
+  logic                   s8_busy;    // S8 keeps its token
+  logic                   credit_ok;
+
+  // S7 HOLD
+  // A record that passes with field bits in the store sends the store's rows
+  // to S8 while its deciding pass waits in S7. The hold and the row select
+  // are formed from registers alone, since the hold reaches every stage
+  // back to S2 and the row select enters S7's sums.
+  logic                   is_pass7;
+  logic                   row_select;     // S7's sums take a row of the store
+  logic                   drain;
+  logic                   lead;           // lane 0 carries the decided record's pass bit
+  logic [3:0]             entry_count;
+  logic                   entry_fields;   // a stored lane is projected
+  logic [ROW_BITS-1:0]    drain_row;
+  logic                   drain_done;     // the last row has entered S8
+
+  assign is_pass7   = in_valid && in_kind == TOKEN_PASS;
+  assign s8_busy    = s8_valid && (!credit_ok || (s8_kind == TOKEN_PASS && s8_over));
+  assign row_select = in_decide_pass && entry_fields && !drain_done;
+  assign drain      = in_valid && row_select;
+  assign hold       = s8_busy || drain;
+  assign lead       = in_valid && in_decide && !(in_decide_pass && entry_fields);
+
+  // OPEN RECORD STORE
+  // Entry e lies in bank e % LANES of row e / LANES. The open lanes reach the
+  // banks through one rotator, so every entry of a bank has the same source.
+  // A write loads every entry from the base on for one row's width, and those
+  // past the new count stay stale.
+  logic [LANES-1:0]                  open_mask;
+  logic [3:0]                        open_count;
+  logic [3:0]                        entry_base;
+  logic [LEVELS-1:0]                 rotation;
+  logic [LEVELS:0][LANES-1:0][70:0]  rotate;       // {kept length, field}
+  logic                              entry_write;
+  logic [ROWS-1:0][LANES-1:0][70:0]  entry_data;   // {kept length, field}
+
+  // bank b takes lane (b + rotation) % LANES
+  function automatic logic [LEVELS-1:0] lane_rotation(input logic [3:0] lane, input logic [3:0] base);
+    lane_rotation = '0;
+    for (int l = 0; l <= LANES; l++) begin
+      for (int e = 0; e < 16; e++) begin
+        if (lane == 4'(l) && base == 4'(e)) begin
+          lane_rotation = LEVELS'((l - e + 3 * LANES) % LANES);
+        end
+      end
+    end
+  endfunction
+
+  assign entry_write = is_pass7 && !hold && |open_mask;
+  assign entry_base  = in_decide ? 4'd0 : entry_count;
+  assign rotation    = lane_rotation(in_open_lane, entry_base);
+
+  always_comb begin
+    open_count = '0;
+    for (int p = 0; p < LANES; p++) begin
+      open_mask[p] = in_active[p] && 4'(p) >= in_open_lane;
+      open_count   = open_count + 4'(open_mask[p]);
+    end
+  end
+
+  for (genvar p = 0; p < LANES; p++) begin : g_rotate_in
+    assign rotate[0][p] = {in_length[p], in_proj[p] ? in_field[p] : 64'd0};
+  end
+
+  for (genvar k = 0; k < LEVELS; k++) begin : g_rotate
+    for (genvar p = 0; p < LANES; p++) begin : g_bank
+      assign rotate[k+1][p] = rotation[k] ? rotate[k][(p + (1 << k)) % LANES] : rotate[k][p];
+    end
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    for (genvar b = 0; b < LANES; b++) begin : g_bank
+      localparam int E = r * LANES + b;
+
+      if (E < ENTRIES) begin : g_entry
+        logic in_reach;
+        logic write;
+
+        if (E < LANES) begin : g_low
+          assign in_reach = entry_base <= 4'(E);
+        end else begin : g_high
+          assign in_reach = entry_base <= 4'(E) && entry_base > 4'(E - LANES);
+        end
+        assign write = entry_write && in_reach;
+
+        sfe_part_register #(.WIDTH(71)) u_entry (
+          .clk     (clk),
+          .rst_n   (rst_n),
+          .scan_en (scan_en),
+          .enable  (write),
+          .d       (rotate[LEVELS][b]),
+          .q       (entry_data[r][b])
+        );
+      end else begin : g_none
+        assign entry_data[r][b] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_count  <= '0;
+      entry_fields <= 1'b0;
+    end else if (in_valid && !hold && in_kind == TOKEN_HEAD) begin
+      entry_count  <= '0;
+      entry_fields <= 1'b0;
+    end else if (is_pass7 && !hold) begin
+      entry_count  <= entry_base + open_count;
+      entry_fields <= (entry_fields && !in_decide) || |(open_mask & in_proj);
+    end
+  end
+
+  // STORE DRAIN
+  logic                   drain_last;   // no entry lies past the row that S8 takes
+  logic [LANES-1:0][6:0]  row_length;
+  logic [LANES-1:0][63:0] row_field;
+  logic [LANES-1:0]       row_kept;
+
+  always_comb begin
+    drain_last = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (drain_row == ROW_BITS'(r)) begin
+        drain_last = {1'b0, entry_count} <= 5'((r + 1) * LANES);
+      end
+    end
+    for (int b = 0; b < LANES; b++) begin
+      row_kept[b]   = 1'b0;
+      row_length[b] = '0;
+      row_field[b]  = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        if (drain_row == ROW_BITS'(r)) begin
+          row_kept[b]   = row_select && {1'b0, entry_count} > 5'(r * LANES + b);
+          row_length[b] = row_kept[b] ? entry_data[r][b][70:64] : 7'd0;
+          row_field[b]  = entry_data[r][b][63:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_row  <= '0;
+      drain_done <= 1'b0;
+    end else if (!s8_busy) begin
+      drain_row  <= drain ? drain_row + ROW_BITS'(1) : '0;
+      drain_done <= drain && drain_last;
+    end
+  end
 
   // S7 RECORD DECISIONS
   // Each lane learns the pass of its own record if that record ends in this
-  // pass. Lanes of a record that stays open are kept for now.
-  logic [LEVELS:0][LANES-1:0] find_done;
-  logic [LEVELS:0][LANES-1:0] find_pass;
-  logic [LANES-1:0]           keep;
+  // pass. Lanes of a record that stays open add nothing to the pass.
+  logic [LEVELS-1:0][LANES-1:0] find_done;
+  logic [LEVELS:0][LANES-1:0]   find_pass;
   logic [LANES-1:0][6:0]      length;
   logic [LANES-1:0]           pass_bit;
   logic [LANES-1:0]           field_kept;
-  logic [LANES-1:0]           new_open_lane;
-  logic                       is_pass7;
-  logic                       roll;
-  logic                       commit;
+  logic [LANES-1:0]           closed;         // the lane's record ends in this pass
+  logic [LANES-1:0]           lane_closed;
+  logic [LANES-1:0][6:0]      pass_length;
+  logic [LANES-1:0][6:0]      fail_length;
   logic [4:0]                 records;
   logic [4:0]                 passed;
   logic [LANES-1:0][7:0]      local_offset;   // within the lane's group
   logic [GROUPS-1:0][8:0]     group_total;
   logic [LANES-1:0][9:0]      lane_offset;    // from the pass's first bit
   logic [9:0]                 kept_total;
-
-  assign is_pass7 = in_valid && in_kind == TOKEN_PASS;
 
   for (genvar p = 0; p < LANES; p++) begin : g_find_in
     assign find_done[0][p] = in_active[p] && in_last[p];
@@ -75,28 +241,53 @@ module sfe_compact
   for (genvar k = 0; k < LEVELS; k++) begin : g_find
     for (genvar p = 0; p < LANES; p++) begin : g_lane
       if (p + (1 << k) < LANES) begin : g_join
-        assign find_done[k+1][p] = find_done[k][p] | find_done[k][p + (1 << k)];
         assign find_pass[k+1][p] = find_done[k][p] ? find_pass[k][p] : find_pass[k][p + (1 << k)];
       end else begin : g_pass
-        assign find_done[k+1][p] = find_done[k][p];
         assign find_pass[k+1][p] = find_pass[k][p];
+      end
+      if (k + 1 < LEVELS && p + (1 << k) < LANES) begin : g_done_join
+        assign find_done[k+1][p] = find_done[k][p] | find_done[k][p + (1 << k)];
+      end else if (k + 1 < LEVELS) begin : g_done_pass
+        assign find_done[k+1][p] = find_done[k][p];
       end
     end
   end
 
-  // Offsets are summed in groups of lanes here and across groups in S8.
+  // Every source of a lane's length but its record's pass comes from
+  // registers, so the late pass only selects between ready lengths. The row
+  // select leaves out in_valid, which gates every load of S8, so that the
+  // wide S8 muxes hang on drain and not on this path.
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      closed[p]      = in_active[p] && 4'(p) < in_open_lane;
+      lane_closed[p] = closed[p] && !row_select;
+      if (p == 0) begin
+        pass_length[p] = lead ? in_length[0] + 7'd1 : in_length[0];
+        fail_length[p] = 7'(in_first[0] || lead);
+      end else begin
+        pass_length[p] = in_length[p];
+        fail_length[p] = 7'(in_first[p]);
+      end
+    end
+  end
+
+  // A row of the store enters the same sums as a pass.
   always_comb begin
     records     = '0;
     passed      = '0;
     group_total = '0;
     for (int p = 0; p < LANES; p++) begin
-      keep[p]          = !find_done[LEVELS][p] || find_pass[LEVELS][p];
-      field_kept[p]    = in_active[p] && keep[p] && in_proj[p];
-      pass_bit[p]      = find_done[LEVELS][p] && find_pass[LEVELS][p];
-      length[p]        = !in_active[p] ? 7'd0 : keep[p] ? in_length[p] : 7'(in_first[p]);
-      new_open_lane[p] = in_active[p] && in_first[p] && !find_done[LEVELS][p];
-      records          = records + 5'(in_active[p] && in_last[p]);
-      passed           = passed + 5'(in_active[p] && in_last[p] && in_pass[p]);
+      pass_bit[p]   = closed[p] && find_pass[LEVELS][p];
+      field_kept[p] = pass_bit[p] && in_proj[p];
+      if (!lane_closed[p]) begin
+        length[p] = row_length[p];
+      end else if (find_pass[LEVELS][p]) begin
+        length[p] = pass_length[p];
+      end else begin
+        length[p] = fail_length[p];
+      end
+      records = records + 5'(in_active[p] && in_last[p]);
+      passed  = passed + 5'(in_active[p] && in_last[p] && in_pass[p]);
     end
     for (int p = 0; p < LANES; p++) begin
       local_offset[p] = '0;
@@ -117,49 +308,27 @@ module sfe_compact
     end
   end
 
-  assign roll   = is_pass7 && in_open && find_done[LEVELS][0] && !find_pass[LEVELS][0];
-  assign commit = is_pass7 && in_open && find_done[LEVELS][0] && find_pass[LEVELS][0];
-
-  logic                   s8_valid;
-  logic [1:0]             s8_kind;
-  logic                   s8_buf;
-  logic                   s8_roll;
-  logic                   s8_commit;
-  logic [4:0]             s8_records;
-  logic [4:0]             s8_passed;
-  logic [LANES-1:0][9:0]  s8_offset;
-  logic [9:0]             s8_total;
-  logic [LANES-1:0]       s8_first;
-  logic [LANES-1:0]       s8_pass_bit;
-  logic [LANES-1:0]       s8_kept;
-  logic [LANES-1:0]       s8_new_open;
-  logic [LANES-1:0][63:0] s8_field;
-  logic                   s8_over;    // bits are left after the current sub-pass
-  logic                   s8_sub;     // a sub-pass after the first
-  logic [9:0]             s8_taken;   // bits of the pass already sent
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s8_valid <= 1'b0;
-    end else if (!hold) begin
+    end else if (!s8_busy) begin
       s8_valid <= in_valid;
     end
   end
 
+  // A row of the store has no record counts, and its row 0 carries the pass
+  // bit in front of entry 0, whose kept length already counts it.
   always_ff @(posedge clk) begin
-    if (in_valid && !hold) begin
+    if (in_valid && !s8_busy) begin
       s8_kind     <= in_kind;
       s8_buf      <= in_buf;
-      s8_roll     <= roll;
-      s8_commit   <= commit;
-      s8_records  <= records;
-      s8_passed   <= passed;
+      s8_records  <= drain ? 5'd0 : records;
+      s8_passed   <= drain ? 5'd0 : passed;
       s8_offset   <= lane_offset;
       s8_total    <= kept_total;
-      s8_first    <= in_active & in_first;
-      s8_pass_bit <= pass_bit;
-      s8_kept     <= field_kept;
-      s8_new_open <= is_pass7 ? new_open_lane : '0;
+      s8_first    <= drain ? LANES'(drain_row == '0) : (in_active & in_first) | LANES'(lead);
+      s8_pass_bit <= drain ? LANES'(1) : pass_bit;
+      s8_kept     <= drain ? row_kept : field_kept;
     end
   end
 
@@ -168,8 +337,8 @@ module sfe_compact
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (is_pass7 && in_active[p] && in_proj[p] && !hold),
-      .d       (in_field[p]),
+      .enable  (!s8_busy && (drain || (is_pass7 && in_active[p] && in_proj[p]))),
+      .d       (drain ? row_field[p] : in_field[p]),
       .q       (s8_field[p])
     );
   end
@@ -180,7 +349,6 @@ module sfe_compact
   // that leaves takes a credit of the result queue. The low three bits of
   // an offset are applied here and the byte rotation in S9.
   logic                   is_pass8;
-  logic                   credit_ok;
   logic                   emit;
   logic [9:0]             pass_total;
   logic [LANES-1:0][9:0]  offset;
@@ -192,11 +360,9 @@ module sfe_compact
   logic [LANES-1:0]       take;
   logic [LANES-1:0][3:0]  byte_offset;
   logic [LANES-1:0][71:0] fine;
-  logic [7:0]             open_offset;
 
   assign is_pass8 = s8_valid && s8_kind == TOKEN_PASS;
   assign emit     = s8_valid && credit_ok;
-  assign hold     = s8_valid && (!credit_ok || (s8_kind == TOKEN_PASS && s8_over));
 
   always_comb begin
     pass_total = s8_total;
@@ -216,26 +382,22 @@ module sfe_compact
     sub_total = 8'(sub_end - s8_taken);
     rest      = pass_total - sub_end;
 
-    open_offset = '0;
     for (int p = 0; p < LANES; p++) begin
-      logic [7:0]  relative;
+      logic [6:0]  relative;
       logic [63:0] kept_field;
       logic [64:0] segment;
 
-      relative       = 8'(offset[p] - s8_taken);
+      relative       = 7'(offset[p] - s8_taken);
       take[p]        = offset[p] >= s8_taken && lane_end[p] <= sub_limit;
       byte_offset[p] = relative[6:3];
-      if (s8_new_open[p] && take[p]) begin
-        open_offset = open_offset | relative;
-      end
-      kept_field = s8_kept[p] ? s8_field[p] : 64'd0;
-      segment    = s8_first[p] ? {kept_field, s8_pass_bit[p]} : {1'b0, kept_field};
-      fine[p]    = take[p] ? {7'd0, segment} << relative[2:0] : 72'd0;
+      kept_field     = s8_kept[p] ? s8_field[p] : 64'd0;
+      segment        = s8_first[p] ? {kept_field, s8_pass_bit[p]} : {1'b0, kept_field};
+      fine[p]        = take[p] ? {7'd0, segment} << relative[2:0] : 72'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
+    if (!s8_busy) begin
       s8_over  <= is_pass7 && kept_total > 10'd128;
       s8_sub   <= 1'b0;
       s8_taken <= '0;
@@ -249,10 +411,6 @@ module sfe_compact
   logic                   s9_valid;
   logic [1:0]             s9_kind;
   logic                   s9_buf;
-  logic                   s9_roll;
-  logic                   s9_commit;
-  logic                   s9_new_open;
-  logic [7:0]             s9_open_offset;
   logic [4:0]             s9_records;
   logic [4:0]             s9_passed;
   logic [7:0]             s9_total;
@@ -267,19 +425,14 @@ module sfe_compact
     end
   end
 
-  // The first sub-pass carries the decision of the record left open before
-  // the pass and the pass's record counts.
+  // The first sub-pass carries the pass's record counts.
   always_ff @(posedge clk) begin
     if (emit) begin
-      s9_kind        <= s8_kind;
-      s9_buf         <= s8_buf;
-      s9_roll        <= s8_roll && !s8_sub;
-      s9_commit      <= s8_commit && !s8_sub;
-      s9_new_open    <= |(s8_new_open & take);
-      s9_open_offset <= open_offset;
-      s9_records     <= s8_sub ? 5'd0 : s8_records;
-      s9_passed      <= s8_sub ? 5'd0 : s8_passed;
-      s9_total       <= sub_total;
+      s9_kind    <= s8_kind;
+      s9_buf     <= s8_buf;
+      s9_records <= s8_sub ? 5'd0 : s8_records;
+      s9_passed  <= s8_sub ? 5'd0 : s8_passed;
+      s9_total   <= sub_total;
     end
     if (is_pass8 && emit) begin
       s9_byte <= byte_offset;
@@ -309,19 +462,12 @@ module sfe_compact
   end
 
   // S9 FILL LEVEL
-  // A pass that closes a failed record starts again just after that
-  // record's pass bit.
   logic       is_pass9;
   logic [6:0] fill9;
-  logic [7:0] reopen9;    // bit after the open record's pass bit
-  logic [7:0] base9;
-  logic [8:0] end9;
-  logic [8:0] open_at9;
+  logic [7:0] end9;
 
   assign is_pass9 = s9_valid && s9_kind == TOKEN_PASS;
-  assign base9    = s9_roll ? reopen9 : {1'b0, fill9};
-  assign end9     = {1'b0, base9} + {1'b0, s9_total};
-  assign open_at9 = {1'b0, base9} + {1'b0, s9_open_offset};
+  assign end9     = {1'b0, fill9} + s9_total;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -331,24 +477,14 @@ module sfe_compact
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (is_pass9 && s9_new_open) begin
-      reopen9 <= {1'b0, open_at9[6:0]} + 8'd1;
-    end
-  end
-
   logic         s10_valid;
   logic [1:0]   s10_kind;
   logic         s10_buf;
-  logic         s10_roll;
-  logic         s10_commit;
-  logic         s10_new_open;
-  logic [8:0]   s10_open_at;
   logic [4:0]   s10_records;
   logic [4:0]   s10_passed;
   logic [7:0]   s10_total;
-  logic [7:0]   s10_base;
-  logic [8:0]   s10_end;
+  logic [6:0]   s10_base;
+  logic [7:0]   s10_end;
   logic [127:0] s10_chunk;
   logic         is_pass10;
 
@@ -362,17 +498,13 @@ module sfe_compact
 
   always_ff @(posedge clk) begin
     if (s9_valid) begin
-      s10_kind        <= s9_kind;
-      s10_buf         <= s9_buf;
-      s10_roll        <= s9_roll;
-      s10_commit      <= s9_commit;
-      s10_new_open    <= s9_new_open;
-      s10_open_at     <= open_at9;
-      s10_records     <= s9_records;
-      s10_passed      <= s9_passed;
-      s10_total       <= s9_total;
-      s10_base        <= base9;
-      s10_end         <= end9;
+      s10_kind    <= s9_kind;
+      s10_buf     <= s9_buf;
+      s10_records <= s9_records;
+      s10_passed  <= s9_passed;
+      s10_total   <= s9_total;
+      s10_base    <= fill9;
+      s10_end     <= end9;
     end
   end
 
@@ -390,20 +522,16 @@ module sfe_compact
   logic [127:0] aligned;
 
   assign is_pass10 = s10_valid && s10_kind == TOKEN_PASS;
-  assign aligned   = (s10_chunk << s10_base[6:0]) | (s10_chunk >> (8'd128 - {1'b0, s10_base[6:0]}));
+  assign aligned   = (s10_chunk << s10_base) | (s10_chunk >> (8'd128 - {1'b0, s10_base}));
 
   logic         s11_valid;
   logic [1:0]   s11_kind;
   logic         s11_buf;
-  logic         s11_roll;
-  logic         s11_commit;
-  logic         s11_new_open;
-  logic [8:0]   s11_open_at;
   logic [4:0]   s11_records;
   logic [4:0]   s11_passed;
   logic [7:0]   s11_total;
-  logic [7:0]   s11_base;
-  logic [8:0]   s11_end;
+  logic [6:0]   s11_base;
+  logic [7:0]   s11_end;
   logic [127:0] s11_chunk;
 
   always_ff @(posedge clk) begin
@@ -416,17 +544,13 @@ module sfe_compact
 
   always_ff @(posedge clk) begin
     if (s10_valid) begin
-      s11_kind     <= s10_kind;
-      s11_buf      <= s10_buf;
-      s11_roll     <= s10_roll;
-      s11_commit   <= s10_commit;
-      s11_new_open <= s10_new_open;
-      s11_open_at  <= s10_open_at;
-      s11_records  <= s10_records;
-      s11_passed   <= s10_passed;
-      s11_total    <= s10_total;
-      s11_base     <= s10_base;
-      s11_end      <= s10_end;
+      s11_kind    <= s10_kind;
+      s11_buf     <= s10_buf;
+      s11_records <= s10_records;
+      s11_passed  <= s10_passed;
+      s11_total   <= s10_total;
+      s11_base    <= s10_base;
+      s11_end     <= s10_end;
     end
   end
 
@@ -440,29 +564,16 @@ module sfe_compact
   );
 
   // S11 PACKER
-  // The pass bit of a record that is still open is written as 0 and its
-  // fields follow speculatively. If the record fails, the packer returns to
-  // the bit after that placeholder; if it passes, the placeholder is set.
-  // Words from the placeholder's word onward stay uncommitted until then.
   logic [127:0] acc;
   logic         acc_used;   // the accumulator holds payload bits
   logic [23:0]  stream_len;
   logic [15:0]  record_count;
   logic [15:0]  pass_count;
-  logic         open;
-  logic [6:0]   hold_pos;
-  logic         hold_pushed;
-  logic [3:0]   hold_entry;
-  logic [23:0]  hold_len;
-  logic [127:0] hold_word;
 
-  logic [3:0]   queue_head;
-  logic [3:0]   queue_commit;
-  logic [3:0]   queue_tail;
+  logic [3:0]              queue_head;
+  logic [3:0]              queue_tail;
   logic [DEPTH-1:0][127:0] queue_data;
   logic [DEPTH-1:0]        queue_last;
-  logic [DEPTH-1:0]        patch_flag;
-  logic [DEPTH-1:0][6:0]   patch_pos;
   logic                    queue_readable;
   logic [127:0]            queue_word;
   logic                    queue_word_last;
@@ -472,49 +583,24 @@ module sfe_compact
   logic         is_head;
   logic         is_flush;
   logic         is_tail;
-  logic [127:0] acc_base;
-  logic [23:0]  stream_base;
-  logic [3:0]   tail_base;
-  logic [4:0]   dropped;
   logic [127:0] low_mask;
   logic [127:0] word_low;
   logic [127:0] word_high;
   logic         pass_push;
-  logic [127:0] open_word;
 
   assign is_pass  = s11_valid && s11_kind == TOKEN_PASS;
   assign is_head  = s11_valid && s11_kind == TOKEN_HEAD;
   assign is_flush = s11_valid && s11_kind == TOKEN_FLUSH;
   assign is_tail  = s11_valid && s11_kind == TOKEN_TAIL;
 
+  assign low_mask  = {128{1'b1}} << s11_base;
+  assign word_low  = acc | (s11_chunk & low_mask);
+  assign word_high = s11_chunk & ~low_mask;
+  assign pass_push = s11_end[7];
+
   function automatic logic [3:0] queue_next(input logic [3:0] index);
     return (index == 4'(DEPTH - 1)) ? 4'd0 : index + 4'd1;
   endfunction
-
-  always_comb begin
-    acc_base    = acc;
-    stream_base = stream_len;
-    tail_base   = queue_tail;
-    dropped     = '0;
-    if (is_pass && s11_roll) begin
-      acc_base    = hold_word;
-      stream_base = hold_len + 24'd1;
-      if (hold_pushed) begin
-        tail_base = hold_entry;
-        dropped   = (queue_tail >= hold_entry) ? 5'(queue_tail - hold_entry) : 5'(queue_tail) + 5'(DEPTH) - 5'(hold_entry);
-      end
-    end else if (is_pass && s11_commit && !hold_pushed) begin
-      acc_base = acc | (128'd1 << hold_pos);
-    end
-
-    low_mask  = s11_base[7] ? 128'd0 : ({128{1'b1}} << s11_base[6:0]);
-    word_low  = acc_base | (s11_chunk & low_mask);
-    word_high = s11_chunk & ~low_mask;
-    pass_push = s11_end[8] || s11_end[7];
-
-    open_word = (s11_open_at >= 9'd128) ? word_high : word_low;
-    open_word = open_word & ~({128{1'b1}} << s11_open_at[6:0]);
-  end
 
   // PUSH INTO THE RESULT QUEUE
   logic         push;
@@ -540,40 +626,13 @@ module sfe_compact
     end
   end
 
-  logic         open_next;
-  logic         hold_pushed_next;
-  logic [3:0]   hold_entry_next;
-  logic [3:0]   tail_next;
-
-  always_comb begin
-    open_next        = 1'b0;
-    hold_pushed_next = hold_pushed;
-    hold_entry_next  = hold_entry;
-    if (is_pass && s11_new_open) begin
-      open_next        = 1'b1;
-      hold_pushed_next = s11_open_at < 9'd128 && pass_push;
-      hold_entry_next  = tail_base;
-    end else if (is_pass && open && !s11_roll && !s11_commit) begin
-      open_next = 1'b1;
-      if (!hold_pushed && pass_push) begin
-        hold_pushed_next = 1'b1;
-        hold_entry_next  = tail_base;
-      end
-    end
-    tail_next = push ? queue_next(tail_base) : tail_base;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      open         <= 1'b0;
-      queue_head   <= '0;
-      queue_commit <= '0;
-      queue_tail   <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
     end else begin
-      if (s11_valid) begin
-        open         <= open_next;
-        queue_tail   <= tail_next;
-        queue_commit <= (open_next && hold_pushed_next) ? hold_entry_next : tail_next;
+      if (push) begin
+        queue_tail <= queue_next(queue_tail);
       end
       if (queue_pop) begin
         queue_head <= queue_next(queue_head);
@@ -585,16 +644,9 @@ module sfe_compact
     if (is_pass) begin
       acc          <= pass_push ? word_high : word_low;
       acc_used     <= s11_end[6:0] != 7'd0;
-      stream_len   <= stream_base + {16'd0, s11_total};
+      stream_len   <= stream_len + {16'd0, s11_total};
       record_count <= record_count + {11'd0, s11_records};
       pass_count   <= pass_count + {11'd0, s11_passed};
-      hold_pushed  <= hold_pushed_next;
-      hold_entry   <= hold_entry_next;
-      if (s11_new_open) begin
-        hold_pos  <= s11_open_at[6:0];
-        hold_len  <= stream_base + 24'(s11_open_at - {1'b0, s11_base});
-        hold_word <= open_word;
-      end
     end else if (is_head || is_flush) begin
       acc      <= '0;
       acc_used <= 1'b0;
@@ -611,7 +663,7 @@ module sfe_compact
   for (genvar e = 0; e < DEPTH; e++) begin : g_queue
     logic write;
 
-    assign write = push && tail_base == 4'(e);
+    assign write = push && queue_tail == 4'(e);
 
     sfe_part_register #(.WIDTH(128)) u_entry (
       .clk     (clk),
@@ -625,34 +677,20 @@ module sfe_compact
     always_ff @(posedge clk) begin
       if (write) begin
         queue_last[e] <= push_last;
-        patch_flag[e] <= 1'b0;
-      end else if (is_pass && s11_commit && hold_pushed && hold_entry == 4'(e)) begin
-        patch_flag[e] <= 1'b1;
-        patch_pos[e]  <= hold_pos;
       end
     end
   end
 
-  assign queue_readable = queue_head != queue_commit;
+  assign queue_readable = queue_head != queue_tail;
 
   always_comb begin
-    logic       flag;
-    logic [6:0] patch_bit;
-
     queue_word      = '0;
     queue_word_last = 1'b0;
-    flag            = 1'b0;
-    patch_bit        = '0;
     for (int e = 0; e < DEPTH; e++) begin
       if (queue_head == 4'(e)) begin
         queue_word      = queue_data[e];
         queue_word_last = queue_last[e];
-        flag            = patch_flag[e];
-        patch_bit        = patch_pos[e];
       end
-    end
-    if (flag) begin
-      queue_word[patch_bit] = 1'b1;
     end
   end
 
@@ -670,8 +708,8 @@ module sfe_compact
       row_free      <= '0;
     end else begin
       credit        <= credit - 5'(emit) + credit_return;
-      credit_return <= 5'(queue_pop) + 5'(is_pass10 && !s10_end[8] && !s10_end[7])
-                     + 5'(s11_valid && s11_kind != TOKEN_PASS && !push) + dropped;
+      credit_return <= 5'(queue_pop) + 5'(is_pass10 && !s10_end[7])
+                     + 5'(s11_valid && s11_kind != TOKEN_PASS && !push);
       row_free      <= is_tail ? (s11_buf ? 2'b10 : 2'b01) : 2'b00;
     end
   end

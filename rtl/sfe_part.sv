@@ -138,7 +138,8 @@ module sfe_part
   );
 
   // S2 SCHEDULER
-  // The compaction holds S2 to S7 while a pass leaves it in parts or waits
+  // The compaction holds S2 to S7 while a pass leaves it in parts, while the
+  // open record's store drains ahead of its deciding pass, or while it waits
   // for room in the result queue.
   logic                   hold;
   logic                   token_valid;
@@ -227,7 +228,9 @@ module sfe_part
   logic                   decide_valid;
   logic [1:0]             decide_kind;
   logic                   decide_buf;
-  logic                   decide_open;
+  logic                   decide_record;
+  logic                   decide_record_pass;
+  logic [3:0]             decide_open_lane;
   logic [LANES-1:0]       decide_active;
   logic [LANES-1:0]       decide_first;
   logic [LANES-1:0]       decide_last;
@@ -237,33 +240,35 @@ module sfe_part
   logic [LANES-1:0][63:0] decide_field;
 
   sfe_terms #(.LANES(LANES)) u_terms (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .scan_en     (scan_en),
-    .hold        (hold),
-    .term_en     (term_en),
-    .token_valid (token_valid),
-    .token_kind  (token_kind),
-    .token_buf   (token_buf),
-    .lane_active (lane_active),
-    .lane_first  (lane_first),
-    .lane_last   (lane_last),
-    .lane_proj   (lane_proj),
-    .lane_wm1    (lane_wm1),
-    .lane_result (lane_result),
-    .lane_lit    (lane_lit),
-    .lane_field  (lane_field),
-    .out_valid   (decide_valid),
-    .out_kind    (decide_kind),
-    .out_buf     (decide_buf),
-    .out_open    (decide_open),
-    .out_active  (decide_active),
-    .out_first   (decide_first),
-    .out_last    (decide_last),
-    .out_pass    (decide_pass),
-    .out_proj    (decide_proj),
-    .out_length  (decide_length),
-    .out_field   (decide_field)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .scan_en         (scan_en),
+    .hold            (hold),
+    .term_en         (term_en),
+    .token_valid     (token_valid),
+    .token_kind      (token_kind),
+    .token_buf       (token_buf),
+    .lane_active     (lane_active),
+    .lane_first      (lane_first),
+    .lane_last       (lane_last),
+    .lane_proj       (lane_proj),
+    .lane_wm1        (lane_wm1),
+    .lane_result     (lane_result),
+    .lane_lit        (lane_lit),
+    .lane_field      (lane_field),
+    .out_valid       (decide_valid),
+    .out_kind        (decide_kind),
+    .out_buf         (decide_buf),
+    .out_decide      (decide_record),
+    .out_decide_pass (decide_record_pass),
+    .out_open_lane   (decide_open_lane),
+    .out_active      (decide_active),
+    .out_first       (decide_first),
+    .out_last        (decide_last),
+    .out_pass        (decide_pass),
+    .out_proj        (decide_proj),
+    .out_length      (decide_length),
+    .out_field       (decide_field)
   );
 
   // S7 TO S10 COMPACTION AND OUTPUT
@@ -274,32 +279,34 @@ module sfe_part
   logic [127:0] result_rdata;
 
   sfe_compact #(.LANES(LANES)) u_compact (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .in_valid      (decide_valid),
-    .in_kind       (decide_kind),
-    .in_buf        (decide_buf),
-    .in_open       (decide_open),
-    .in_active     (decide_active),
-    .in_first      (decide_first),
-    .in_last       (decide_last),
-    .in_pass       (decide_pass),
-    .in_proj       (decide_proj),
-    .in_length     (decide_length),
-    .in_field      (decide_field),
-    .hold          (hold),
-    .row_free      (row_free),
-    .result_ce     (result_ce),
-    .result_we     (result_we),
-    .result_addr   (result_addr),
-    .result_wdata  (result_wdata),
-    .result_rdata  (result_rdata),
-    .out_valid     (out_valid),
-    .out_last      (out_last),
-    .out_data      (out_data),
-    .out_ready     (out_ready)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .in_valid       (decide_valid),
+    .in_kind        (decide_kind),
+    .in_buf         (decide_buf),
+    .in_decide      (decide_record),
+    .in_decide_pass (decide_record_pass),
+    .in_open_lane   (decide_open_lane),
+    .in_active      (decide_active),
+    .in_first       (decide_first),
+    .in_last        (decide_last),
+    .in_pass        (decide_pass),
+    .in_proj        (decide_proj),
+    .in_length      (decide_length),
+    .in_field       (decide_field),
+    .hold           (hold),
+    .row_free       (row_free),
+    .result_ce      (result_ce),
+    .result_we      (result_we),
+    .result_addr    (result_addr),
+    .result_wdata   (result_wdata),
+    .result_rdata   (result_rdata),
+    .out_valid      (out_valid),
+    .out_last       (out_last),
+    .out_data       (out_data),
+    .out_ready      (out_ready)
   );
 
   sfe_sram u_result (

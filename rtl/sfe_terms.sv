@@ -29,7 +29,9 @@ module sfe_terms
   output logic                    out_valid,
   output logic [1:0]              out_kind,
   output logic                    out_buf,
-  output logic                    out_open,     // a record was open before this pass
+  output logic                    out_decide,       // the record open before this pass ends in it
+  output logic                    out_decide_pass,  // and passes
+  output logic [3:0]              out_open_lane,    // first lane of a record still open at the end
   output logic [LANES-1:0]        out_active,
   output logic [LANES-1:0]        out_first,
   output logic [LANES-1:0]        out_last,
@@ -95,6 +97,9 @@ module sfe_terms
   logic [LANES-1:0]      final_lane;
   logic                  open_next;
   logic [3:0]            open_terms_next;
+  logic                  decide;
+  logic                  decide_pass;
+  logic [3:0]            open_lane;
 
   for (genvar p = 0; p < LANES; p++) begin : g_scan_in
     assign scan_head[0][p]  = lane_active[p] && lane_first[p];
@@ -129,6 +134,24 @@ module sfe_terms
     end
   end
 
+  // OPEN RECORD DECISION
+  // Lanes ahead of the pass's first head belong to the record left open by
+  // the previous pass, so that record ends at the one last lane among them.
+  always_comb begin
+    decide      = 1'b0;
+    decide_pass = 1'b0;
+    open_lane   = '0;
+    for (int p = 0; p < LANES; p++) begin
+      if (lane_active[p] && lane_last[p]) begin
+        decide    = decide | !scan_head[LEVELS][p];
+        open_lane = 4'(p + 1);
+      end
+      decide_pass = decide_pass | (record_pass[p] && !scan_head[LEVELS][p]);
+    end
+    decide      = decide && open;
+    decide_pass = decide_pass && open;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open <= 1'b0;
@@ -158,15 +181,17 @@ module sfe_terms
 
   always_ff @(posedge clk) begin
     if (valid && !hold) begin
-      out_kind <= kind;
-      out_buf  <= row_buf;
-      out_open <= open;
+      out_kind        <= kind;
+      out_buf         <= row_buf;
+      out_decide      <= is_pass && decide;
+      out_decide_pass <= is_pass && decide_pass;
     end
     if (is_pass && !hold) begin
-      out_first <= lane_first;
-      out_last  <= lane_last;
-      out_pass  <= record_pass;
-      out_proj  <= lane_proj;
+      out_open_lane <= open_lane;
+      out_first     <= lane_first;
+      out_last      <= lane_last;
+      out_pass      <= record_pass;
+      out_proj      <= lane_proj;
       for (int p = 0; p < LANES; p++) begin
         out_length[p] <= 7'(lane_first[p]) + (lane_proj[p] ? {1'b0, lane_wm1[p]} + 7'd1 : 7'd0);
       end
