@@ -51,6 +51,12 @@ set non_scan_flops {}
 set cts_max_skew 30            ;# ps
 set clock_tree_options {-sink_clustering_size 16}  ;# registers a leaf
 
+# A BUFx16f leaf 2.7 um of rail from either strap read 0.57% of VDD drop
+# (run 51), over the partition's 0.5%. Within 0.6 um it reads about 40% of
+# that local drop.
+set clock_strap_cells {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_strap_distance 0.6   ;# um from the strap's centre
+
 # PORT BUFFERS
 set static_inputs {clk scan_en test_mode}  ;# no port buffer
 

@@ -406,6 +406,52 @@ estimate_parasitics -placement
 # REPAIR
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# CLOCK BUFFERS BESIDE THE STRAPS
+# A clock buffer switches on every edge and draws more current than any
+# other cell, and a rail takes it only from the M5 straps on either side.
+# Each large clock buffer is moved along its row to within
+# clock_strap_distance of the nearest VDD strap, and the legalizer then
+# makes room for it.
+if {[info exists clock_strap_distance]} {
+  set strap_x {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] < [$box getDX]} {
+        continue
+      }
+      lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  set strap_x [lsort -integer -unique $strap_x]
+  if {[llength $strap_x] == 0} {
+    error "no VDD strap on M5 for the clock buffers"
+  }
+  set reach [expr {round($clock_strap_distance * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_strap_cells} {
+      continue
+    }
+    set box [$inst getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set nearest [lindex $strap_x 0]
+    foreach x $strap_x {
+      if {abs($x - $center) < abs($nearest - $center)} {
+        set nearest $x
+      }
+    }
+    set offset [expr {$center - $nearest}]
+    if {abs($offset) <= $reach} {
+      continue
+    }
+    set shift [expr {$offset > 0 ? $reach - $offset : -$reach - $offset}]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift}] $y
+    incr moved
+  }
+  puts "clock buffers moved beside a VDD strap: $moved"
+}
 detailed_placement
 optimize_mirroring
 check_placement
