@@ -37,13 +37,13 @@ name = "shift"
 sdc = ["constraints/sfe_part.sdc"]
 
 # PORT BUDGETS
-# The routed tops of runs 42 to 45 with margin: -max from the
+# The routed tops of runs 42 to 45 and 54 with margin: -max from the
 # farthest instance at the slow corner, -min from the nearest at the fast
 # corner. Outputs come before the inputs that share their prefix.
 [[timing.port]]
 name = "row_free*"
 modes = ["func"]
-output_ns = [0.010, 0.500]
+output_ns = [0.000, 0.500]
 
 [[timing.port]]
 name = "row_*"
@@ -53,12 +53,12 @@ input_ns = [0.000, 0.330]
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.025, 0.440]
+input_ns = [0.025, 0.480]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.025, 0.370]
+input_ns = [0.025, 0.395]
 
 [[timing.port]]
 name = "out_ready"
