@@ -1,6 +1,23 @@
 Hand-off views
 ==============
 
+Views of runs 55 and 56
+-----------------------
+
+``make handoff``, ``make check-handoff`` and ``make check-handoff-fails``
+ran in the main build of commit 7c776e6 on the final databases of the
+partition (run 55, sha256 ``b39dfd48b94b...``) and the top (run 56,
+``d90b8ed89971...``). Every one of the 18 checks passes, and the 16 planted faults
+fail as they should:
+
+.. code-block:: text
+
+   check sfe_part/liberty_ss: PASS, 1264 arcs at 316 ports within 5 ps, worst -0.77 ps (out_last clock_to_output_min rise) [112 s]
+   check sfe_part/liberty_tt: PASS, 1264 arcs at 316 ports within 5 ps, worst -0.54 ps (out_last clock_to_output_min rise) [135 s]
+   check sfe_part/liberty_ff: PASS, 1264 arcs at 316 ports within 5 ps, worst -0.44 ps (out_last clock_to_output_min fall) [119 s]
+   check-handoff: 0 of 18 checks failed, logs in build/handoff/check
+   check-handoff-fails: 0 of 16 cases not as expected, logs in build/handoff/bad
+
 Views of runs 49 and 50
 -----------------------
 

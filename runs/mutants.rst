@@ -1,31 +1,41 @@
 Mutant survivors
 ================
 
-Both levels pass sign-off's mutant bars. On partition run 49 (the pass
-split, commit a4653d4) the draw catches 29 of 30 and 19 of 20, and the
-survivors are the same two as before under new numbers: 16 (the packer's
-``is_head || is_flush`` stuck at 0, 17 below) and 90 (a lane's
-``s4_active`` reset stuck at 1):
+Both levels pass sign-off's mutant bars. On partition run 53 (the open
+record's store, commit 6b4e939) the draw catches 28 of 30 and 19 of 20.
+Besides 16 and 90 (17 and 90 below), it leaves 11, a new one in the
+store's commit:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 1354 s
-           note: survivor 16 (all): rtl/sfe_compact.sv:598: 'is_head || is_flush' stuck at 0 as the condition of 'end else if (is_head || is_flush) begin', in the logic of u_compact.acc_used
+   PASS  mutants      2 of 2 items passed, 1636 s
+           note: survivor 11 (all): rtl/sfe_compact.sv:85: 's8_kind == TOKEN_PASS' stuck at 1, in the logic of u_compact.s8_busy
+           note: survivor 16 (all): rtl/sfe_compact.sv:650: 'is_head || is_flush' stuck at 0 as the condition of 'end else if (is_head || is_flush) begin', in the logic of u_compact.acc_used
            note: survivor 90 (control): rtl/sfe_lane.sv:60: reset_n stuck at 1 in 's4_active <= 1'b0;', in the logic of u_lane[1].u_lane.s4_active
 
-The top's draw on run 50 catches 27 of 30 and 19 of 20. Besides 30 and
-98 (28 and 97 below), it left two in the lanes of ``u_part3``, which the
-top bench's programs do not reach and for which tests are owed:
+Survivor 11 cannot be shown by any stimulus, by reading: ``s8_over`` is
+loaded with ``is_pass7 && kept_total > 128`` whenever S8 takes a token,
+so it is 0 for every header, flush and trailer, and while such a token
+waits for a credit S8 does not emit, so ``s8_over`` keeps that 0. The
+token-kind term in ``s8_busy`` is therefore redundant, and the mutant
+changes no register. No scratch copy was run for it.
+
+The top's draw on runs 52 and 56 (the store's RTL) catches 29 of 30 and
+19 of 20, with 30 and 99, the earlier 28 and 97 under new numbers. The
+partition's draw on run 55 is that of run 53. The new top run ``constants`` catches 26 and 29
+of run 50's draw: with each planted in a copy of the lane it fails with 4
+to 6 wrong packets on every seed, and passes without them. Run 50's
+draw had left them:
 
 .. code-block:: text
 
    note: survivor 26 (all): rtl/sfe_lane.sv:67: bit 31 of the value after 'if (in_active && !hold) begin' inverted, in the logic of u_part3.u_lane[2].u_lane.s4_col (Yosys's $mux, pin Y, bit 31 of 32)
    note: survivor 29 (all): rtl/sfe_lane.sv:131: u_part3.u_lane[4].u_lane.const_b[25] stuck at 0 in 'field[4*k +: 4] > const_b[4*k +: 4]', in the logic of u_part3.u_lane[4].u_lane.b_greater (Yosys's $gt, pin B, bit 1 of 4)
 
-Survivor 26 inverts lane 2's select of column 15 for the upper half of its constants,
-and 29 drops bit 25 of constant B from lane 4's greater-than compare. The
-rest of this record is from runs 44 and 45. A bench of the partition at its
-own ports, an extra bench of the partition's sign-off, now catches three of
+Survivor 26 inverts lane 2's select of column 15 for the upper half of its
+constants, and 29 drops bit 25 of constant B from lane 4's greater-than
+compare. The rest of this record is from runs 44 and 45. A bench of the
+partition at its own ports, an extra bench of the partition's sign-off, now catches three of
 the partition's five survivors: 101 and 109 fail its ``overflow`` run and
 105 its ``test_mode`` run. The partition's draw went from 29 of 30 and 16
 of 20 to 29 of 30 and 19 of 20. The top's draw is unchanged at 29 of 30

@@ -476,6 +476,41 @@ extraction, +10.7 ps at SS by the timer on the same wires, +12.4 ps hold
 at FF), and ``make part-abstract`` wrote its views, with which the top was
 built again as run 45.
 
+Measured on runs 54 and 56
+--------------------------
+
+On partition run 53 and top run 54 (commit 4514e8c) three groups proved
+looser than the top asked, all at ``u_part1``:
+
+.. code-block:: text
+
+   LOOSER func cfg_* -max: the partition is given 440.0 ps, the routed top needs 465.1 ps at u_part1/cfg_wdata[4] (-25.1 ps)
+   LOOSER func rst_n -max: the partition is given 370.0 ps, the routed top needs 381.8 ps at u_part1/rst_n (-11.8 ps)
+   LOOSER shift row_free* -min: the partition is given 10.0 ps, the routed top needs 7.0 ps at u_part1/row_free[1] (-3.0 ps)
+
+Partition run 55 closes on ``cfg_`` at -max 480 ps, ``rst_n`` at -max
+395 ps and ``row_free`` at -min 0 ps (commit 7c776e6). On it and top run
+56 those three groups are covered, and ``out_`` at -max, which had 27.1
+ps to spare on run 50, is now the one group that fails:
+
+.. code-block:: text
+
+   func   cfg_*      -max   480.0     418.8     689.5    +61.2  u_part1/cfg_addr[8], u_spine.u_pair0.pair_cfg_addr[8]$_DFFE_PP_/QN -> u_part1/cfg_addr[8]
+   func   rst_n      -max   395.0     384.6     655.3    +10.4  u_part1/rst_n, u_spine.u_pair0.part_rst_n$_DFF_P_/QN -> u_part1/rst_n
+   shift  row_free*  -min     0.0      18.4    -133.1    +18.4  u_part1/row_free[1], u_part1/row_free[1] -> u_spine.u_pair0.row_free[3]$_SDFF_PP0_/D
+   func   out_*      -max   575.0     601.5     330.8    -26.5  u_part3/out_valid, u_part3/out_valid -> u_spine.u_pair1.out_data[226]$_DFFE_PP_/D
+   LOOSER func out_* -max: the partition is given 575.0 ps, the routed top needs 601.5 ps at u_part3/out_valid (-26.5 ps)
+   port budgets: FAIL
+
+Each new top moves these figures by up to about 50 ps (``out_`` asked
+569.1, 547.9 and 601.5 ps on runs 45, 50 and 56), because the top is
+timed against the partition's Liberty and nothing in its flow holds the
+spine's capture registers to the budgets. ``out_`` keeps only about 5
+ps inside the partition, so moving its budget again would not close
+the partition. We have not yet traced which change of run 56 moved it;
+holding the top's side of each partition pin to its budget in the top's
+flow is the next step.
+
 Measured on runs 49 and 50
 --------------------------
 

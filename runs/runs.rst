@@ -667,6 +667,66 @@ and macros, taps included, fillers left out.
      - 0
      - 118,248
      - on run 49's views, the setup repair after routing with the wires 30% slower than the flow's extraction; sign-off's slack and electrical checks: setup +12.6 ps, hold +16.4 ps
+   * - 51
+     - sfe_part
+     - final
+     - -8.3 (sta: +5.7)
+     - -364.7 (sta: 0)
+     - +15.5 / +1.7 (sta: +15.5 / +1.7)
+     - none
+     - 0
+     - 15,659
+     - the open record's store (``open_record_store.rst``), 59,526 cells and 13,446 registers at synthesis; the laypnr figures are the ``out_`` ports; sign-off: setup +9.7 ps, hold +1.7 ps, failed ``ir`` (VDD 0.57% at a leaf clock buffer between two straps); not kept
+   * - 52
+     - sfe_top
+     - final
+     - +10.6 (sta: +19.8)
+     - 0
+     - +55.2 / +14.6 (sta: +76.1 / +30.4)
+     - none
+     - 0
+     - 118,247
+     - on run 51's views; sign-off stopped before ``drc`` with every earlier check passed; not kept
+   * - 53
+     - sfe_part
+     - final
+     - -4.4 (sta: +2.7)
+     - -21.9 (sta: 0)
+     - +15.2 / +1.7 (sta: +15.2 / +1.7)
+     - none
+     - 0
+     - 15,677
+     - run 51 with every BUFx12 and BUFx16f clock buffer moved to within 0.6 um of a VDD strap after the tree's repair (161 moved); sign-off: SIGNOFF PASS, setup +6.6 ps, hold +1.7 ps, drop 0.35% / 0.35%, clock skew 17.0 ps in ``make targets``; not kept
+   * - 54
+     - sfe_top
+     - final
+     - +9.1 (sta: +9.6)
+     - 0
+     - +44.8 / +10.9 (sta: +67.7 / +24.0)
+     - none
+     - 0
+     - 118,074
+     - on run 53's views, run 50's scripts; sign-off passed every check but ``levels``, because it started before partition run 53's own sign-off had ended, so it also counted the partitions without power (122.9 mW in all) in its power and drop; ``make part-budgets`` found ``cfg_`` and ``rst_n`` at -max and ``row_free`` at -min in shift looser than this top asks; not kept
+   * - 55
+     - sfe_part
+     - final
+     - -10.1 (sta: +5.0)
+     - -735.8 (sta: 0)
+     - +17.9 / +2.5 (sta: +17.9 / +2.5)
+     - none
+     - 0
+     - 15,757
+     - run 53 with ``cfg_`` at -max 480 ps, ``rst_n`` at -max 395 ps and ``row_free`` at -min 0 ps, from what top run 54 asked; views committed
+   * - 56
+     - sfe_top
+     - final
+     - +3.0 (sta: +13.8)
+     - 0
+     - +38.9 / +5.7 (sta: +61.8 / +22.7)
+     - none
+     - 0
+     - 118,392
+     - on run 55's views, run 50's scripts
 
 Stage times
 -----------

@@ -4,6 +4,79 @@ Sign-off excerpts
 Short excerpts of the sign-off command's reports behind the figures in the
 README. The partition's whole run is in ``part_signoff.rst``.
 
+CI at commit 7c776e6
+--------------------
+
+``bash .ci/run`` on a clean clone with an empty HOME and an empty build
+folder took 28 minutes (1,664 s), beside the top's sign-off run. The flow
+rebuilt partition run 55 and top run 56 with the same final DEF hashes as
+the main build (``0581e922c8b1...`` and ``dee14c197417...``). Later
+commits change documents and run records only.
+
+.. code-block:: text
+
+   == sim-part: pass in 174 s
+   == ci-signoff-top: pass in 994 s
+         check_floorplan sfe_part: 0 failed
+         check_floorplan sfe_top: 0 failed
+   pass  floorplan and scan targets
+   ci-flow took 1333 s
+   19 passed, 0 failed
+   7 passed, 0 failed
+
+Partition run 55 and top run 56
+-------------------------------
+
+The sign-off command ran once on each level in the main build of commit
+7c776e6, with ``--record``, which wrote ``runs/signoff.csv``: the
+partition with 7 jobs in about 31 minutes, then the top with 8 jobs. A
+top run started before the partition's own run has ended fails
+``levels`` and counts the partitions without power, as top run 54 did
+(``open_record_store.rst``).
+
+.. code-block:: text
+
+   signoff run signoff/sfe_part.toml -j 7 --record --out build/so/part55
+   PASS  slack        36 of 36 items passed, 856 s
+   PASS  mutants      2 of 2 items passed, 1834 s
+   SIGNOFF PASS sfe_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     setup/func/SS 0.009291 ns (at least 0), u_columns.stride_len[1]$_DFFE_PP_/QN to u_sched.gen_start[15]$_DFFE_PP_/D
+     hold/func/FF 0.002605 ns (at least 0), u_compact.g_output[0].u_entry.q[22]$_DFF_P_/QN to u_compact.g_output[2].u_entry.q[69]$_DFF_P_/SI
+     drop/VDD 0.44843 % (at most 0.5), 3.14 mV at clkbuf_leaf_6_clk (68.526, 117.45)
+     drop/VSS 0.40157 % (at most 0.5), 2.81 mV at _070328_ (68.607, 117.18)
+
+.. code-block:: text
+
+   signoff run signoff/sfe_top.toml -j 8 --record --out build/so/top56
+   PASS  ir           2 of 2 items passed, 1150 s
+   PASS  mutants      2 of 2 items passed, 2313 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sfe_top: 30 passed; not applicable: frozen, antenna, faults, record
+     setup/func/SS 0.009908 ns (at least 0), u_part3/out_valid to u_spine.u_pair1.out_data[226]$_DFFE_PP_/D
+     hold/shift/FF 0.008284 ns (at least 0), res_ready to u_merge.res_valid$_SDFF_PP0_/D
+     drop/VDD 1.1984 % (at most 1.5), 8.39 mV at u_part1 (265.836, 264.837)
+     drop/VSS 1.0887 % (at most 1.5), 7.62 mV at clkbuf_12_12__f_ctrl_clk (175.716, 191.7)
+
+Our own checks ran one by one on the same build: ``make flat-timing``
+passes (setup +5.0 ps at SS, hold +2.5 ps at FF), ``make scan-shift``,
+``make xcheck``, ``make xcheck-netlist`` and ``make check-handoff`` (18
+of 18, and the 16 planted faults fail) pass, ``make targets`` fails two of
+nine and ``make part-budgets`` fails one group:
+
+.. code-block:: text
+
+   target utilization: FAIL, partition utilization 55.23% at the floorplan (56 +/- 0.5%), 57.14% placed, 62.75% final
+   target clock_part: PASS, sfe_part clk_core at SS: skew 20.7 ps (at most 30), insertion 266.4 ps, mean 256.5 (at most 300), over 13446 sinks
+   target clock_top: FAIL, sfe_top clk_core at SS: skew 57.1 ps (at most 35.7), insertion 466.3 ps, mean 428.2 (at most 500), over 8049 sinks with 4 partitions
+   target phy_pins: PASS, PHY pins: setup inputs SS 133.5, setup outputs SS 25.5, hold inputs SS 124.1, hold outputs SS 108.4, setup inputs FF 353.7, setup outputs FF 177.6, hold inputs FF 44.1, hold outputs FF 38.4, VDD drop 0.59%, VSS drop 0.97% (slack ps at least 0, drop at most 1.5%)
+   target ir_split: PASS, IR drop over both levels VDD 1.65% at u_part1, VSS 1.15% at u_part3 (at most 2% per rail)
+   targets: 2 of 9 failed, logs in build/targets
+   LOOSER func out_* -max: the partition is given 575.0 ps, the routed top needs 601.5 ps at u_part3/out_valid (-26.5 ps)
+   port budgets: FAIL
+
+``make signoff`` from a clean clone was not run on these layouts, so no
+single run has rebuilt them and judged them with every check.
+
 CI at commit 96ce4d6
 --------------------
 
