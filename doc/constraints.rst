@@ -277,6 +277,9 @@ latest over the four instances at SS gives -max and the earliest at FF
 gives -min. We took the worse of runs 42 and 43 and added about 20 ps
 where the partition can carry it. ``out_`` at -max and ``scan_in`` at -max
 in ``func`` come from runs 44 and 45, which asked 569.1 and 348.7 ps.
+``cfg_`` and ``rst_n`` at -max and ``row_free`` at -min come from the
+routed top of run 54, which asked 465.1, 381.8 and 7.0 ps (the last in
+``shift``), all at ``u_part1``.
 
 .. list-table::
    :header-rows: 1
@@ -288,10 +291,10 @@ in ``func`` come from runs 44 and 45, which asked 569.1 and 348.7 ps.
      - **330**
      - **0**
    * - ``cfg_`` inputs
-     - **440**
+     - **480**
      - **25**
    * - ``rst_n``
-     - **370**
+     - **395**
      - **25**
    * - ``out_ready``
      - **200**
@@ -301,7 +304,7 @@ in ``func`` come from runs 44 and 45, which asked 569.1 and 348.7 ps.
      - **-10**
    * - ``row_free`` outputs
      - **500**
-     - **10**
+     - **0**
    * - ``scan_in``
      - 5000 (**370** in ``func``)
      - **-20**

@@ -595,8 +595,9 @@ expects to fail.
        to about 57.4%, before the removed take-back is counted, and 28
        slots at ``LANES`` = 14 where 15 are needed.
      - minor
-     - Only 15 entries are built. The trial synthesis is stated in
-       *Partition area*.
+     - Only 15 entries are built. Synthesis gives 1,505 cells more than
+       before the store, far below the estimate, and the partition reads
+       55.23% at the floorplan (*Partition area*).
      - ``make targets`` (utilization), floorplan check
    * - 60
      - The throughput rule gave only lower bounds for the store's rows, so
@@ -605,8 +606,8 @@ expects to fail.
      - The rule gives each row's sub-passes exactly.
      - partition bench run ``long_records``
 
-The thirteen runs of the top's bench, the six of the partition's and its two
-rate runs at ``LANES`` 14 pass, both models and all their variants behave
+The fourteen runs of the top's bench, the seven of the partition's and its
+three rate runs at ``LANES`` 14 pass, both models and all their variants behave
 as stated, and the floorplan check and the top's global route have run on
 the placed design. On run 42 the scan shift simulation passes (cases 10
 and 31), and the top's sign-off passes hold at the fast corner in both
@@ -614,4 +615,8 @@ modes (case 9). Flat timing across both levels passes on run 42 (cases
 15, 21 and 36): every path across the partition edge meets setup and
 hold, the scan paths into ``u_part2`` among them. On runs 49 and 50,
 after the pass split, the partition's and the top's sign-off pass their
-setup at SS (cases 42 and 43), and flat timing passes again.
+setup at SS (cases 42 and 43), and flat timing passes again. On
+partition run 53, after the open record's store, the partition's sign-off
+passes its setup at SS (case 57), and its synthesis gives 59,526 cells,
+55.23% at the floorplan against the plan's band of 55.5% to 56.5% (case
+59).
