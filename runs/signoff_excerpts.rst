@@ -10,8 +10,10 @@ CI at commit 7c776e6
 ``bash .ci/run`` on a clean clone with an empty HOME and an empty build
 folder took 28 minutes (1,664 s), beside the top's sign-off run. The flow
 rebuilt partition run 55 and top run 56 with the same final DEF hashes as
-the main build (``0581e922c8b1...`` and ``dee14c197417...``). Later
-commits change documents and run records only.
+the main build (``0581e922c8b1...`` and ``dee14c197417...``). A second
+run on a clean clone of 0f25fa9, on an idle machine, passed in 25
+minutes (1,490 s) with the same hashes. Later commits change documents
+and run records only.
 
 .. code-block:: text
 
