@@ -22,7 +22,9 @@ bits that its records keep (*Design plan*, Payload of a pass), and cases
 48 to 53 from a second reading of the fixed text, both made before the
 RTL was changed. Cases 54 to 60 come from two readings of the open
 record's store (case 44), one on operation and one on budgets, made
-before its RTL was written.
+before its RTL was written, and cases 61 to 71 from two such readings of
+the open record's prefix, which lets a passing record's stored fields
+lead its deciding pass (*Design plan*, Payload of a pass).
 
 A finding is serious when its case breaks a requirement or a target in
 normal use, and minor otherwise. Every serious finding names a test or run
@@ -552,9 +554,9 @@ expects to fail.
        columns ending in different words, every record passing, the rule
        gave 264 cycles a row and the plan 384.
      - serious
-     - The rule now puts a passing record's pass bit with its stored
-       fields, gives their rows' exact cost, and promises one cycle a
-       word only where no such record is decided.
+     - The rule put a passing record's pass bit with its stored fields
+       and gave their rows' cost. Since the prefix (case 61) it counts a
+       record's bits in the word where its last column ends.
      - partition bench run ``long_records``
    * - 55
      - The plan did not say what a store row brings into S8 (its flag that
@@ -603,8 +605,89 @@ expects to fail.
      - The throughput rule gave only lower bounds for the store's rows, so
        the bench could not check their rate.
      - minor
-     - The rule gives each row's sub-passes exactly.
+     - The rule gave each row's sub-passes exactly. Since the prefix,
+       rows are sent only for a record that adds more than 128 bits, and
+       the rule gives a lower bound there.
      - partition bench run ``long_records``
+   * - 61
+     - The prefix was to be added to lane 0's length, so with 128 stored bits
+       and a 64-bit deciding field lane 0 was 192 bits long and no
+       sub-pass could take it, and with ``P`` = 100 lane 1 would start at
+       ``2P`` plus lane 0's width.
+     - serious
+     - The prefix is a lane of its own ahead of lane 0, with offset 0 and
+       length ``P``, entering S7's sums as one more operand. Offsets in a
+       sub-pass count from its first bit.
+     - partition bench run ``long_passing``
+   * - 62
+     - With a full prefix a pass keeps up to ``65 LANES + 127`` bits: 1,024
+       at ``LANES`` = 14 with 128 stored bits and fourteen 64-bit deciding
+       fields, past the old 10-bit sums, so lane 13's end wraps to 0.
+     - serious
+     - Sums, offsets and ends are ``ceil(log2(65 LANES + 129))`` bits
+       wide (11 at ``LANES`` = 14).
+     - partition bench run ``long_passing`` at ``LANES`` 14
+   * - 63
+     - About 246 um2 of new cells at ``LANES`` = 8 would take the floorplan
+       figure from 55.23% to about 56.6%, above the band, with the outline
+       frozen.
+     - serious
+     - None in the plan. The partition's synthesis and floorplan give the
+       figure (*Partition area*).
+     - ``make targets`` (utilization)
+   * - 64
+     - The plan did not say when S7's own registers change while S8 holds
+       S7, so a pass held for a credit could write the store and the fill
+       level twice.
+     - minor
+     - They change only at the edge where S7's pass or a store row enters
+       S8.
+     - partition bench runs ``open_records``, ``long_passing`` (``out_ready`` low)
+   * - 65
+     - The plan did not say where a drained row's fields enter the data
+       path, so the next record's lanes, written at the same edge, could
+       replace them.
+     - minor
+     - A row's fields are selected into S8's lane data registers as the row
+       enters S8.
+     - partition bench run ``open_records``
+   * - 66
+     - The reset list left out the valid bits of S9 to S11, the packer's
+       fill level and the queues' pointers.
+     - minor
+     - The list names them.
+     - four-state simulation, bench runs ``reset_engine`` and ``reset_random``
+   * - 67
+     - The throughput rule held only while ``out_ready`` is high and the
+       result buffer is empty, since the filter stalls while it drains.
+     - minor
+     - The interface states the condition.
+     - partition bench run ``overflow``
+   * - 68
+     - An 8-bit fill level recomputed each pass could wrap past 256 and
+       clear its flag, so a prefix of 264 stored bits would be used as 8.
+     - minor
+     - The flag stays set until the prefix is emptied.
+     - partition bench run ``open_records`` (959 stored bits)
+   * - 69
+     - Adding ``P`` to lane 0's length put an adder ahead of the late
+       record pass select, about 50 ps on S7's path.
+     - minor
+     - ``P`` is one more operand of the sums, gated by a registered flag.
+     - the partition's setup at SS in sign-off
+   * - 70
+     - Each lane's shifted segment now loads two OR trees in the crossbar's
+       crowded area, about one gate level against 9.3 ps of slack.
+     - minor
+     - The plan budgets one gate level in S9.
+     - the partition's setup at SS in sign-off
+   * - 71
+     - The hold was said to come from the drain's row count, which needs
+       the entry count to tell the last row.
+     - minor
+     - The hold uses the drain's registered flag that its last row has
+       entered S8.
+     - partition bench run ``open_records``
 
 The fourteen runs of the top's bench, the seven of the partition's and its
 three rate runs at ``LANES`` 14 pass, both models and all their variants behave

@@ -636,18 +636,12 @@ starts at row bit ``k L``, and a row holds ``K = floor(32768 / L)``
 records. The bits after the last whole record are not read.
 
 Throughput: a partition filters a row word in one cycle when at most
-``LANES`` fields end in it, its records add at most 128 payload bits, and
-no record decided in it passes with projected fields that ended in earlier
-passes. A record adds its pass bit, and, only if it passes, the projected
-fields that end in the pass where its last column ends. A word in which
+``LANES`` fields end in it and its records add at most 128 payload bits.
+A record adds its pass bit and, if it passes, the widths of its projected
+columns, all in the word in which its last column ends. A word in which
 ``F`` fields end takes at least ``ceil(F / LANES)`` cycles, and one whose
-records add ``B`` bits at least ``ceil(B / 128)``. A record that passes
-with projected fields that ended in earlier passes puts its pass bit with
-those fields instead. They leave ahead of the pass that decides it, in
-groups of ``LANES`` of its earlier columns in order (projected or not),
-and each group takes one cycle for each of the longest runs of its
-columns, in order, that fit in 128 bits, the first column counting the
-pass bit. When every word
+records add ``B`` bits at least ``ceil(B / 128)``. These figures hold
+while ``out_ready`` is high and the result buffer holds no word. When every word
 of a row takes one cycle, the row takes 256 cycles and at most 8 more, and
 fewer when its last record ends before word 255.
 
