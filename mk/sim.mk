@@ -47,9 +47,9 @@ sim: $(SIM_BUILD)/obj/sfe_tb $(SIM_CASES)
 # the rate runs, whose words then hold 14 field ends.
 PART_SIM_BUILD := $(SIM_BUILD)/part
 PART_SIM_PERIOD_NS := 0.714
-PART_SIM_RUNS := overflow stalls test_mode filter_rate filter_lanes open_records long_records
+PART_SIM_RUNS := overflow stalls test_mode filter_rate filter_lanes open_records long_records long_passing
 PART_WIDE_LANES := 14
-PART_WIDE_RUNS := filter_rate filter_lanes long_records
+PART_WIDE_RUNS := filter_rate filter_lanes long_records long_passing
 PART_SIM_FILES := tb/tb_phy_pkg.sv tb/tb_ref_pkg.sv $(SIM_RTL_FILES) $(SIM_MODELS) tb/sfe_part_tb.sv
 
 .PHONY: sim-part

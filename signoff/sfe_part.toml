@@ -25,7 +25,7 @@ lib = { slow = "views/ddr5_phy_ss.lib", typical = "views/ddr5_phy_tt.lib", fast 
 [[extra_bench]]
 top = "sfe_part_tb"
 files = ["tb/tb_phy_pkg.sv", "tb/tb_ref_pkg.sv", "tb/sfe_part_tb.sv"]
-plusargs = ["+test=overflow", "+test=stalls", "+test=test_mode", "+test=filter_rate", "+test=filter_lanes", "+test=open_records", "+test=long_records"]
+plusargs = ["+test=overflow", "+test=stalls", "+test=test_mode", "+test=filter_rate", "+test=filter_lanes", "+test=open_records", "+test=long_records", "+test=long_passing"]
 timescale = "1ns/1ps"
 
 [[mode]]

@@ -655,95 +655,51 @@ module sfe_part_tb;
     return image;
   endfunction
 
+  int slowest_word;   // most cycles the rule gives one word, since last cleared
+
   // Fewest cycles that the throughput rule gives a row, from its expected
-  // packet. Passes are counted as the scheduler forms them, LANES field ends
-  // of a word at a time in bit order.
+  // packet. A record adds its pass bit and, if it passes, every projected
+  // field in the word where its last column ends, wherever the fields ended.
+  // Every word up to the end of the last record takes at least one cycle.
   function automatic int least_row_cycles(image_t image, logic [127:0] words [$]);
     int length;
     int last;
+    int kept;
     int position;
-    int word;
-    int index;
-    int ahead;
+    int end_word;
     int total;
     int fields [256];
     int bits [256];
 
     length = record_length(image);
     last = column_count(image) - 1;
+    kept = 0;
+    for (int c = 0; c <= last; c++) if (column_projected(image, c)) kept += column_width(image, c);
     foreach (fields[w]) begin
       fields[w] = 0;
       bits[w] = 0;
     end
+
     position = 0;
-    word = -1;
-    index = 0;
-    ahead = 0;
     for (int k = 0; k < ROW_BITS / length; k++) begin
-      int pass_of [16];
-      int stored;
-      int kept;
+      int decide_word;
       bit pass;
-
-      for (int c = 0; c <= last; c++) begin
-        int last_bit;
-        last_bit = k * length + column_offset(image, c) + column_width(image, c) - 1;
-        if (last_bit / 128 != word) begin
-          word = last_bit / 128;
-          index = 0;
-        end
-        pass_of[c] = 4096 * word + index / LANES;
-        fields[word]++;
-        index++;
-      end
-
+      for (int c = 0; c <= last; c++) fields[(k * length + column_offset(image, c) + column_width(image, c) - 1) / 128]++;
+      decide_word = (k * length + column_offset(image, last) + column_width(image, last) - 1) / 128;
       pass = words[1 + position / 128][position % 128];
-      stored = 0;
-      kept = 0;
-      for (int c = 0; c <= last; c++) begin
-        if (column_projected(image, c)) begin
-          kept += column_width(image, c);
-          if (pass_of[c] < pass_of[last]) stored += column_width(image, c);
-          else if (pass) bits[word] += column_width(image, c);
-        end
-      end
-
-      // A passing record's earlier columns leave ahead of its pass with its
-      // pass bit, in groups of LANES, a cycle for each run that fits 128 bits.
-      if (pass && stored > 0) begin
-        int fill;
-        int in_group;
-        fill = 1;
-        in_group = 0;
-        for (int c = 0; c < last && pass_of[c] < pass_of[last]; c++) begin
-          int width;
-          width = column_projected(image, c) ? column_width(image, c) : 0;
-          if (in_group == LANES) begin
-            ahead++;
-            fill = 0;
-            in_group = 0;
-          end
-          if (in_group > 0 && fill + width > 128) begin
-            ahead++;
-            fill = 0;
-          end
-          fill += width;
-          in_group++;
-        end
-        ahead++;
-      end else begin
-        bits[word]++;
-      end
+      bits[decide_word] += pass ? 1 + kept : 1;
       position += pass ? 1 + kept : 1;
     end
 
-    total = ahead;
+    end_word = (ROW_BITS / length * length - 1) / 128;
+    total = 0;
     foreach (fields[w]) begin
-      int by_lanes;
-      int by_bits;
-      by_lanes = (fields[w] + LANES - 1) / LANES;
-      by_bits = (bits[w] + 127) / 128;
-      total += (by_lanes > by_bits) ? by_lanes : by_bits;
+      int cycles;
+      cycles = (fields[w] + LANES - 1) / LANES;
+      if (w <= end_word && cycles == 0) cycles = 1;
+      if ((bits[w] + 127) / 128 > cycles) cycles = (bits[w] + 127) / 128;
+      if (cycles > slowest_word) slowest_word = cycles;
+      total += cycles;
     end
     return total;
   endfunction
@@ -999,6 +955,166 @@ module sfe_part_tb;
     end
   endtask
 
+  // LONG PASSING RECORDS
+  // Columns 0 to projected-1 start at bits 0, 1, 2 and so on of the record
+  // and end in its first word. The last column starts at bit 128, is never
+  // true and is not projected. Term 0 is empty, so every record passes, or
+  // holds the last column, so none does.
+  function automatic image_t spanning_program(int length, int projected, int width, int decider_width, bit passing);
+    image_t image;
+    image = make_image(projected + 1, length, 4'b0001);
+    for (int c = 0; c < projected; c++) set_column(image, c, c, width, 0, 1'b1, {$urandom(), $urandom()});
+    set_column(image, projected, 128, decider_width, 6, 1'b0, 64'h0);
+    if (!passing) set_literal(image, 0, projected, 1);
+    return image;
+  endfunction
+
+  function automatic void check_passed(string what, int seen_before, int passed_before, bit passing);
+    int seen;
+    int passed;
+    seen = records_seen - seen_before;
+    passed = records_passed - passed_before;
+    if (passed != (passing ? seen : 0)) begin
+      fail($sformatf("bench: %s, %0d of %0d records passed, expected %0s", what, passed, seen, passing ? "all" : "none"));
+    end
+  endfunction
+
+  // Every record passes, then none. Each word takes one cycle either way.
+  task automatic time_spanning(string name, int length, int projected, int width, int decider_width);
+    int seen_before;
+    int passed_before;
+    for (int passing = 1; passing >= 0; passing--) begin
+      seen_before = records_seen;
+      passed_before = records_passed;
+      time_rows(spanning_program(length, projected, width, decider_width, 1'(passing)), 6);
+      check_passed(passing ? name : {name, " control"}, seen_before, passed_before, 1'(passing));
+      if (passing) $display("FIGURE long_passing_%s_row_cycles %0d", name, slowest_row);
+    end
+  endtask
+
+  // Projected fields of stored bits in all end at random in the words
+  // before the record's last, and a 64-bit column in the last word passes
+  // about half the records.
+  function automatic image_t stored_program(int length, int stored);
+    image_t image;
+    int widths [$];
+    int ends [$];
+    int count;
+    int left;
+    int last_word;
+
+    count = (stored + 63) / 64 + $urandom_range(3);
+    for (int i = 0; i < count; i++) widths.push_back(1);
+    left = stored - count;
+    while (left > 0) begin
+      int i;
+      i = $urandom_range(count - 1);
+      if (widths[i] < 64) begin
+        widths[i]++;
+        left--;
+      end
+    end
+
+    // Every end is at bit 63 or later, so that every field fits below it.
+    last_word = length / 128 - 1;
+    for (int b = 63; b < 128 * last_word; b++) ends.push_back(b);
+    ends.shuffle();
+    ends = ends[0:count-1];
+    ends.sort();
+
+    image = make_image(count + 1, length, 4'b0001);
+    foreach (ends[i]) set_column(image, i, ends[i] + 1 - widths[i], widths[i], $urandom_range(7), 1'b1, {$urandom(), $urandom()});
+    set_column(image, count, 128 * last_word + $urandom_range(64), 64, 2, 1'b0, pass_limit(2));
+    set_literal(image, 0, count, 1);
+    return image;
+  endfunction
+
+  // Records of 120 bits, each column projected. Column 0 takes bits 0 to
+  // 63, column 1 ends at bit 111 and column 2 decides in bits 112 to 119.
+  // A record that starts at bit 16 of a word ends its first two columns
+  // there, up to 128 bits, and is decided in the next word, where the next
+  // record lies whole. When both pass, that word gets up to 274 bits.
+  function automatic image_t crowded_program();
+    image_t image;
+    int width;
+    width = $urandom_range(62, 64);
+    image = make_image(3, 120, 4'b0001);
+    set_column(image, 0, 0, 64, 0, 1'b1, {$urandom(), $urandom()});
+    set_column(image, 1, 112 - width, width, 0, 1'b1, {$urandom(), $urandom()});
+    set_column(image, 2, 112, 8, 2, 1'b1, 64'h80);
+    set_literal(image, 0, 2, 1);
+    return image;
+  endfunction
+
+  // Records of 320 bits, so every other record starts in the middle of a
+  // word. Its columns 0 and 1 end in that word, where the record before is
+  // decided with 127 projected bits from its first word.
+  function automatic image_t neighbor_program();
+    image_t image;
+    image = make_image(4, 320, 4'b0001);
+    set_column(image, 0, 0, 32, 0, 1'b1, {$urandom(), $urandom()});
+    set_column(image, 1, 32, 32, 0, 1'b1, {$urandom(), $urandom()});
+    set_column(image, 2, 64, 63, 0, 1'b1, {$urandom(), $urandom()});
+    set_column(image, 3, 256, 64, 2, 1'b0, pass_limit(2));
+    set_literal(image, 0, 3, 1);
+    return image;
+  endfunction
+
+  // Held to 256 + 8 cycles a row where the rule gives every word one cycle,
+  // and to the loose bound of time_long_rows elsewhere. The program must
+  // give its words the cycles that the caller expects of it.
+  task automatic time_mixed(string what, image_t image, bit one_cycle);
+    slowest_word = 0;
+    if (one_cycle) begin
+      int seen_before;
+      int passed_before;
+      seen_before = records_seen;
+      passed_before = records_passed;
+      time_rows(image, 6);
+      check_mixed(what, seen_before, passed_before);
+    end else begin
+      time_long_rows(what, image, 6);
+    end
+    if (one_cycle != (slowest_word == 1)) begin
+      fail($sformatf("bench: %s, the rule gives a word up to %0d cycles, which the run did not intend", what, slowest_word));
+    end
+  endtask
+
+  task automatic run_long_passing();
+    image_t image;
+    int number;
+    watchdog_cycles = 300000;
+
+    // one 64-bit field, one byte, LANES - 1 bytes
+    time_spanning("two_word", 256, 1, 64, 1);
+    time_spanning("byte", 136, 1, 8, 8);
+    time_spanning("lanes", 256, LANES - 1, 8, 1);
+
+    // 127, 128 and 129 bits with the pass bit, out_ready high, then low and random
+    number = 0;
+    for (int total = 127; total <= 129; total++) begin
+      for (int length = 256; length <= 384; length += 128) begin
+        string what;
+        what = $sformatf("%0d stored bits in records of %0d", total - 1, length);
+        image = stored_program(length, total - 1);
+        time_mixed(what, image, total <= 128);
+        stall_long_rows({what, ", out_ready low"}, number, image, 9);
+        number++;
+      end
+    end
+
+    // the deciding word over 128 bits with the next record's fields
+    image = crowded_program();
+    time_mixed("records of 120 bits", image, 1'b0);
+    stall_long_rows("records of 120 bits, out_ready low", number, image, 6);
+    number++;
+
+    // the next record's first columns in the deciding word
+    image = neighbor_program();
+    time_mixed("records of 320 bits", image, 1'b1);
+    stall_long_rows("records of 320 bits, out_ready low", number, image, 9);
+  endtask
+
   // WATCHDOG
   initial begin
     longint start;
@@ -1052,6 +1168,7 @@ module sfe_part_tb;
       "filter_lanes": run_filter_lanes();
       "open_records": run_open_records();
       "long_records": run_long_records();
+      "long_passing": run_long_passing();
       default: fail($sformatf("bench: no run named %s", test_name));
     endcase
     if (free_due.size() != 0 || packet_length.size() != 0) begin
