@@ -715,7 +715,7 @@ module sfe_part_tb;
 
   // The rule gives passing records only a lower bound, so their rows are held
   // to twice the rule's fewest cycles and 8 more.
-  task automatic time_long_rows(string what, image_t image, int rows);
+  task automatic time_long_rows(string what, image_t image, int rows, bit every_record = 1'b0);
     int seen_before;
     int passed_before;
     int least;
@@ -729,7 +729,8 @@ module sfe_part_tb;
     if (slowest_row > 2 * least + 8) begin
       fail($sformatf("bench: %s, rows freed up to %0d cycles apart, at most %0d allowed", what, slowest_row, 2 * least + 8));
     end
-    check_mixed(what, seen_before, passed_before);
+    if (every_record) check_passed(what, seen_before, passed_before, 1'b1);
+    else check_mixed(what, seen_before, passed_before);
   endtask
 
   // out_ready low until the filter stops on a full result path, then random.
@@ -1060,6 +1061,47 @@ module sfe_part_tb;
     return image;
   endfunction
 
+  // Columns 0 and 1 keep 127 bits that end in the record's first word, so a
+  // passing record's prefix holds exactly 128 with its pass bit. Column 1
+  // overlaps column 0 and ends two bits after it. The next columns are
+  // 64-bit projected fields that end at record bits 200 and up, in the
+  // second word, and the last of them decides. With fourteen of them the
+  // deciding pass keeps 1,024 bits (128 + 14 x 64).
+  function automatic image_t full_prefix_program(int length, int deciding, bit every_record);
+    image_t image;
+    int last;
+    last = 1 + deciding;
+    image = make_image(last + 1, length, 4'b0001);
+    set_column(image, 0, 0, 63, $urandom_range(7), 1'b1, {$urandom(), $urandom()});
+    set_column(image, 1, 1, 64, $urandom_range(7), 1'b1, {$urandom(), $urandom()});
+    for (int c = 2; c < last; c++) set_column(image, c, 137 + c - 2, 64, $urandom_range(7), 1'b1, {$urandom(), $urandom()});
+    set_column(image, last, 137 + last - 2, 64, 2, 1'b1, pass_limit(2));
+    if (!every_record) set_literal(image, 0, last, 1);
+    return image;
+  endfunction
+
+  // Timed against the loose bound with out_ready high, every record passing
+  // and then about half, and the second program again with out_ready low
+  // and random. The rule must give the deciding word the cycles of its kept
+  // bits, so that the rows carry the pass that was meant.
+  task automatic run_full_prefix(string what, int length, int deciding, int number);
+    image_t image;
+    int word_cycles;
+    word_cycles = (128 + 64 * deciding + 127) / 128;
+    for (int every_record = 1; every_record >= 0; every_record--) begin
+      string name;
+      name = every_record ? {what, ", every record passing"} : what;
+      image = full_prefix_program(length, deciding, 1'(every_record));
+      slowest_word = 0;
+      time_long_rows(name, image, 6, 1'(every_record));
+      if (slowest_word != word_cycles) begin
+        fail($sformatf("bench: %s, the rule gives a word up to %0d cycles, expected %0d", name, slowest_word, word_cycles));
+      end
+      if (every_record) $display("FIGURE long_passing_full_prefix_%0d_row_cycles %0d", deciding, slowest_row);
+    end
+    stall_long_rows({what, ", out_ready low"}, number, image, 6);
+  endtask
+
   // Held to 256 + 8 cycles a row where the rule gives every word one cycle,
   // and to the loose bound of time_long_rows elsewhere. The program must
   // give its words the cycles that the caller expects of it.
@@ -1113,6 +1155,12 @@ module sfe_part_tb;
     image = neighbor_program();
     time_mixed("records of 320 bits", image, 1'b1);
     stall_long_rows("records of 320 bits, out_ready low", number, image, 9);
+    number++;
+
+    // a full prefix ahead of one deciding field, then ahead of fourteen
+    run_full_prefix("full prefix and one field", 256, 1, number);
+    number++;
+    run_full_prefix("full prefix and fourteen fields", 1024, 14, number);
   endtask
 
   // WATCHDOG
