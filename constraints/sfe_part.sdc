@@ -64,15 +64,18 @@ set_load 5 [all_outputs]
 # mode, with about 20 ps to spare. out_ at -max and scan_in in function
 # mode come from the routed tops of runs 44 and 45, which asked 569.1 and
 # 348.7 ps. cfg_, rst_n and row_free's -min come from the routed top of
-# run 54, which asked 465.1, 381.8 and 7.0 ps at u_part1. out_ keeps only
-# 5 ps, because its registers stand behind a clock gate and launch about
-# 40 ps after the mean edge. A negative -min lets the data change before
-# the partition's mean clock edge, because the top's registers are clocked
+# run 54, which asked 465.1, 381.8 and 7.0 ps at u_part1, and out_'s -min
+# from the routed top of run 56, which asked 22.3 ps in shift mode at
+# u_part0. out_ keeps only 5 ps at -max, because its registers stand
+# behind a clock gate and launch about 40 ps after the mean edge at SS,
+# while at FF they launch before it, so a -min below 0 made hold repair
+# buffer every out_ pin. A negative -min lets the data change before the
+# partition's mean clock edge, because the top's registers are clocked
 # ahead of it.
 set input_latest    {row_* 330 cfg_* 480 rst_n 395 out_ready 200}
 set input_earliest  {row_* 0 cfg_* 25 rst_n 25 out_ready -10}
 set output_required {out_* 575 row_free* 500}
-set output_hold     {out_* -10 row_free* 0}
+set output_hold     {out_* 0 row_free* 0}
 set scan_in_earliest -20
 set scan_in_latest 370
 set partition_edge [at_mean_arrival $partition_clock]

@@ -279,7 +279,9 @@ where the partition can carry it. ``out_`` at -max and ``scan_in`` at -max
 in ``func`` come from runs 44 and 45, which asked 569.1 and 348.7 ps.
 ``cfg_`` and ``rst_n`` at -max and ``row_free`` at -min come from the
 routed top of run 54, which asked 465.1, 381.8 and 7.0 ps (the last in
-``shift``), all at ``u_part1``.
+``shift``), all at ``u_part1``. ``out_`` at -min comes from the routed top
+of run 56, which asked 22.3 ps in ``shift`` and 40.1 ps in ``func`` at
+``u_part0``.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +303,7 @@ routed top of run 54, which asked 465.1, 381.8 and 7.0 ps (the last in
      - **-10**
    * - ``out_`` outputs
      - **575**
-     - **-10**
+     - **0**
    * - ``row_free`` outputs
      - **500**
      - **0**
@@ -315,7 +317,9 @@ are captured early against it. The -min figures are therefore small or
 negative, and a negative figure lets the data change before the
 partition's mean edge. ``out_`` keeps only 5 ps at -max, because its
 registers stand behind a clock gate and launch about 40 ps after the mean
-edge.
+edge at SS. At FF they launch before it, and with -10 ps at -min the
+hold repair of a trial layout of the open record's prefix put a buffer of
+about 47 ps at SS on the ``out_data`` pins, so the -min figure is 0.
 
 The scan ports keep the same bound as at the top in ``func`` (5000 ps).
 ``scan_in`` also takes a -max figure of its own in ``func``, because

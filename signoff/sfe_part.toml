@@ -37,7 +37,7 @@ name = "shift"
 sdc = ["constraints/sfe_part.sdc"]
 
 # PORT BUDGETS
-# The routed tops of runs 42 to 45 and 54 with margin: -max from the
+# The routed tops of runs 42 to 45, 54 and 56 with margin: -max from the
 # farthest instance at the slow corner, -min from the nearest at the fast
 # corner. Outputs come before the inputs that share their prefix.
 [[timing.port]]
@@ -68,7 +68,7 @@ input_ns = [-0.010, 0.200]
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-output_ns = [-0.010, 0.575]
+output_ns = [0.000, 0.575]
 
 # In shift every port gets half the shift period, and hold keeps the
 # functional figures.
