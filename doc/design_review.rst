@@ -616,7 +616,7 @@ expects to fail.
        ``2P`` plus lane 0's width.
      - serious
      - The prefix is a lane of its own ahead of lane 0, with offset 0 and
-       length ``P``, entering S7's sums as one more operand. Offsets in a
+       length ``P``, and S8 gives lane 0 the offset ``P``. Offsets in a
        sub-pass count from its first bit.
      - partition bench run ``long_passing``
    * - 62
@@ -673,7 +673,10 @@ expects to fail.
      - Adding ``P`` to lane 0's length put an adder ahead of the late
        record pass select, about 50 ps on S7's path.
      - minor
-     - ``P`` is one more operand of the sums, gated by a registered flag.
+     - ``P`` is added to lane 0's term from registers, under the
+       registered flag that the record passes, so the term needs no late
+       select. A trial layout with ``P`` as one more operand of the sums
+       missed setup by 7.1 ps at S8's sub-pass flag.
      - the partition's setup at SS in sign-off
    * - 70
      - Each lane's shifted segment now loads two OR trees in the crossbar's

@@ -647,11 +647,6 @@ The README's open list holds each of these.
        (runs 55 and 56, ``make part-budgets``)
      - flat timing across both levels passes, but the budget does not
        describe run 56's capture of ``out_valid`` from ``u_part3``
-   * - long passing records
-     - a passing record's projected fields from earlier passes leave
-       ahead of its deciding pass (*Interface*, Predicate program)
-     - a scan of long, mostly passing records with wide projected columns
-       takes more than a cycle a word
    * - clock trunk's span to the upper pair
      - about 20 ps slower at FF than the global route prices it (review
        case 35)

@@ -18,7 +18,8 @@ module sfe_compact
   input  logic [3:0]              in_open_lane,     // first lane of a record still open at the end
   input  logic [LANES-1:0]        in_active,
   input  logic [LANES-1:0]        in_first,
-  input  logic [LANES-1:0]        in_last,
+  input  logic [LANES-1:0]        in_done,          // active and the record's last lane
+  input  logic [LANES-1:0]        in_closed,        // active and its record ends in the pass
   input  logic [LANES-1:0]        in_pass,
   input  logic [LANES-1:0]        in_proj,
   input  logic [LANES-1:0][6:0]   in_length,
@@ -49,21 +50,26 @@ module sfe_compact
   localparam int ENTRIES   = 15;                     // lanes of a record ahead of its deciding pass
   localparam int ROWS      = (ENTRIES + LANES - 1) / LANES;
   localparam int ROW_BITS  = (ROWS > 1) ? $clog2(ROWS) : 1;
+  localparam int SPAN      = $clog2(128 + 65 * LANES + 1);   // offsets of a pass led by a full prefix
 
   logic                   s8_valid;
   logic [1:0]             s8_kind;
   logic                   s8_buf;
   logic [4:0]             s8_records;
   logic [4:0]             s8_passed;
-  logic [LANES-1:0][9:0]  s8_offset;
-  logic [9:0]             s8_total;
+  logic [LANES-1:0][SPAN-1:0] s8_offset;
+  logic [SPAN-1:0]        s8_total;
   logic [LANES-1:0]       s8_first;
   logic [LANES-1:0]       s8_pass_bit;
   logic [LANES-1:0]       s8_kept;
   logic [LANES-1:0][63:0] s8_field;
+  logic [LANES-1:0]       s8_open;          // the lane's record is still open
+  logic [LANES-1:0][7:0]  s8_open_offset;   // in the prefix, 128 when past its end
+  logic                   s8_prefix;        // the open record's prefix leads the pass
+  logic                   s8_decide;
   logic                   s8_over;    // bits are left after the current sub-pass
   logic                   s8_sub;     // a sub-pass after the first
-  logic [9:0]             s8_taken;   // bits of the pass already sent
+  logic [SPAN-1:0]        s8_taken;   // bits of the pass already sent
   logic                   s8_busy;    // S8 keeps its token
   logic                   credit_ok;
 
@@ -80,13 +86,17 @@ module sfe_compact
   logic                   entry_fields;   // a stored lane is projected
   logic [ROW_BITS-1:0]    drain_row;
   logic                   drain_done;     // the last row has entered S8
+  logic [7:0]             prefix_fill;    // bits in the open record's prefix
+  logic                   prefix_over;    // its stored bits passed 128
+  logic                   prefix_lead;    // the prefix leads the deciding pass
 
-  assign is_pass7   = in_valid && in_kind == TOKEN_PASS;
-  assign s8_busy    = s8_valid && (!credit_ok || (s8_kind == TOKEN_PASS && s8_over));
-  assign row_select = in_decide_pass && entry_fields && !drain_done;
-  assign drain      = in_valid && row_select;
-  assign hold       = s8_busy || drain;
-  assign lead       = in_valid && in_decide && !(in_decide_pass && entry_fields);
+  assign is_pass7    = in_valid && in_kind == TOKEN_PASS;
+  assign s8_busy     = s8_valid && (!credit_ok || (s8_kind == TOKEN_PASS && s8_over));
+  assign prefix_lead = in_decide_pass && entry_fields && !prefix_over;
+  assign row_select  = in_decide_pass && entry_fields && prefix_over && !drain_done;
+  assign drain       = in_valid && row_select;
+  assign hold        = s8_busy || drain;
+  assign lead        = in_valid && in_decide && !(in_decide_pass && entry_fields);
 
   // OPEN RECORD STORE
   // Entry e lies in bank e % LANES of row e / LANES. The open lanes reach the
@@ -120,7 +130,7 @@ module sfe_compact
   always_comb begin
     open_count = '0;
     for (int p = 0; p < LANES; p++) begin
-      open_mask[p] = in_active[p] && 4'(p) >= in_open_lane;
+      open_mask[p] = in_active[p] && !in_closed[p];
       open_count   = open_count + 4'(open_mask[p]);
     end
   end
@@ -177,6 +187,54 @@ module sfe_compact
     end
   end
 
+  // PREFIX OFFSETS
+  // Open lanes are placed behind the bits that the record's earlier passes
+  // left in the prefix, or from bit 0 for a record that opens in the pass
+  // that decides the one before.
+  logic [LANES-1:0][6:0]      open_length;
+  logic [LANES-1:0][8:0]      open_local;
+  logic [GROUPS-1:0][8:0]     open_group;
+  logic [LANES-1:0][SPAN-1:0] open_offset;
+  logic [SPAN-1:0]            open_base;
+  logic [SPAN-1:0]            open_total;
+
+  assign open_base = in_decide ? '0 : SPAN'(prefix_fill);
+
+  always_comb begin
+    open_group = '0;
+    for (int p = 0; p < LANES; p++) begin
+      open_length[p] = open_mask[p] ? in_length[p] : 7'd0;
+      open_local[p]  = '0;
+      for (int q = (p / GROUP) * GROUP; q < p; q++) begin
+        open_local[p] = open_local[p] + 9'(open_length[q]);
+      end
+      open_group[p / GROUP] = open_group[p / GROUP] + 9'(open_length[p]);
+    end
+    for (int p = 0; p < LANES; p++) begin
+      open_offset[p] = open_base + SPAN'(open_local[p]);
+      for (int g = 0; g < p / GROUP; g++) begin
+        open_offset[p] = open_offset[p] + SPAN'(open_group[g]);
+      end
+    end
+    open_total = open_base;
+    for (int g = 0; g < GROUPS; g++) begin
+      open_total = open_total + SPAN'(open_group[g]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefix_fill <= '0;
+      prefix_over <= 1'b0;
+    end else if (in_valid && !hold && in_kind == TOKEN_HEAD) begin
+      prefix_fill <= '0;
+      prefix_over <= 1'b0;
+    end else if (is_pass7 && !hold) begin
+      prefix_fill <= 8'(open_total);
+      prefix_over <= (prefix_over && !in_decide) || open_total > SPAN'(128);
+    end
+  end
+
   // STORE DRAIN
   logic                   drain_last;   // no entry lies past the row that S8 takes
   logic [LANES-1:0][6:0]  row_length;
@@ -219,7 +277,7 @@ module sfe_compact
   // pass. Lanes of a record that stays open add nothing to the pass.
   logic [LEVELS-1:0][LANES-1:0] find_done;
   logic [LEVELS:0][LANES-1:0]   find_pass;
-  logic [LANES-1:0][6:0]      length;
+  logic [LANES-1:0][7:0]      length;
   logic [LANES-1:0]           pass_bit;
   logic [LANES-1:0]           field_kept;
   logic [LANES-1:0]           closed;         // the lane's record ends in this pass
@@ -228,13 +286,13 @@ module sfe_compact
   logic [LANES-1:0][6:0]      fail_length;
   logic [4:0]                 records;
   logic [4:0]                 passed;
-  logic [LANES-1:0][7:0]      local_offset;   // within the lane's group
+  logic [LANES-1:0][8:0]      local_offset;   // within the lane's group
   logic [GROUPS-1:0][8:0]     group_total;
-  logic [LANES-1:0][9:0]      lane_offset;    // from the pass's first bit
-  logic [9:0]                 kept_total;
+  logic [LANES-1:0][SPAN-1:0] lane_offset;    // from the pass's first bit
+  logic [SPAN-1:0]            kept_total;
 
   for (genvar p = 0; p < LANES; p++) begin : g_find_in
-    assign find_done[0][p] = in_active[p] && in_last[p];
+    assign find_done[0][p] = in_done[p];
     assign find_pass[0][p] = in_pass[p];
   end
 
@@ -259,7 +317,7 @@ module sfe_compact
   // wide S8 muxes hang on drain and not on this path.
   always_comb begin
     for (int p = 0; p < LANES; p++) begin
-      closed[p]      = in_active[p] && 4'(p) < in_open_lane;
+      closed[p]      = in_closed[p];
       lane_closed[p] = closed[p] && !row_select;
       if (p == 0) begin
         pass_length[p] = lead ? in_length[0] + 7'd1 : in_length[0];
@@ -271,6 +329,12 @@ module sfe_compact
     end
   end
 
+  // A leading prefix counts in lane 0's term of the sums. Its record is
+  // known from registers to pass, so the term needs no late select.
+  logic [7:0] lead_length;
+
+  assign lead_length = {1'b0, in_length[0]} + prefix_fill;
+
   // A row of the store enters the same sums as a pass.
   always_comb begin
     records     = '0;
@@ -279,32 +343,34 @@ module sfe_compact
     for (int p = 0; p < LANES; p++) begin
       pass_bit[p]   = closed[p] && find_pass[LEVELS][p];
       field_kept[p] = pass_bit[p] && in_proj[p];
-      if (!lane_closed[p]) begin
-        length[p] = row_length[p];
+      if (p == 0 && prefix_lead) begin
+        length[p] = lead_length;
+      end else if (!lane_closed[p]) begin
+        length[p] = {1'b0, row_length[p]};
       end else if (find_pass[LEVELS][p]) begin
-        length[p] = pass_length[p];
+        length[p] = {1'b0, pass_length[p]};
       end else begin
-        length[p] = fail_length[p];
+        length[p] = {1'b0, fail_length[p]};
       end
-      records = records + 5'(in_active[p] && in_last[p]);
-      passed  = passed + 5'(in_active[p] && in_last[p] && in_pass[p]);
+      records = records + 5'(in_done[p]);
+      passed  = passed + 5'(in_done[p] && in_pass[p]);
     end
     for (int p = 0; p < LANES; p++) begin
       local_offset[p] = '0;
       for (int q = (p / GROUP) * GROUP; q < p; q++) begin
-        local_offset[p] = local_offset[p] + {1'b0, length[q]};
+        local_offset[p] = local_offset[p] + 9'(length[q]);
       end
       group_total[p / GROUP] = group_total[p / GROUP] + 9'(length[p]);
     end
     for (int p = 0; p < LANES; p++) begin
-      lane_offset[p] = 10'(local_offset[p]);
+      lane_offset[p] = SPAN'(local_offset[p]);
       for (int g = 0; g < p / GROUP; g++) begin
-        lane_offset[p] = lane_offset[p] + 10'(group_total[g]);
+        lane_offset[p] = lane_offset[p] + SPAN'(group_total[g]);
       end
     end
     kept_total = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      kept_total = kept_total + 10'(group_total[g]);
+      kept_total = kept_total + SPAN'(group_total[g]);
     end
   end
 
@@ -317,7 +383,8 @@ module sfe_compact
   end
 
   // A row of the store has no record counts, and its row 0 carries the pass
-  // bit in front of entry 0, whose kept length already counts it.
+  // bit in front of entry 0, whose kept length already counts it. Open lanes
+  // go to the prefix as if their record passed.
   always_ff @(posedge clk) begin
     if (in_valid && !s8_busy) begin
       s8_kind     <= in_kind;
@@ -327,8 +394,17 @@ module sfe_compact
       s8_offset   <= lane_offset;
       s8_total    <= kept_total;
       s8_first    <= drain ? LANES'(drain_row == '0) : (in_active & in_first) | LANES'(lead);
-      s8_pass_bit <= drain ? LANES'(1) : pass_bit;
-      s8_kept     <= drain ? row_kept : field_kept;
+      s8_pass_bit <= drain ? LANES'(1) : pass_bit | open_mask;
+      s8_kept     <= drain ? row_kept : field_kept | (open_mask & in_proj);
+      s8_open     <= (is_pass7 && !drain) ? open_mask : '0;
+      s8_prefix   <= prefix_lead;
+      s8_decide   <= is_pass7 && in_decide && !drain;
+      if (prefix_lead) begin
+        s8_offset[0] <= SPAN'(prefix_fill);
+      end
+      for (int p = 0; p < LANES; p++) begin
+        s8_open_offset[p] <= (open_offset[p] > SPAN'(127)) ? 8'd128 : 8'(open_offset[p]);
+      end
     end
   end
 
@@ -350,12 +426,12 @@ module sfe_compact
   // an offset are applied here and the byte rotation in S9.
   logic                   is_pass8;
   logic                   emit;
-  logic [9:0]             pass_total;
-  logic [LANES-1:0][9:0]  offset;
-  logic [LANES-1:0][9:0]  lane_end;
-  logic [9:0]             sub_limit;
-  logic [9:0]             sub_end;
-  logic [9:0]             rest;
+  logic [SPAN-1:0]        pass_total;
+  logic [LANES-1:0][SPAN-1:0] offset;
+  logic [LANES-1:0][SPAN-1:0] lane_end;
+  logic [SPAN-1:0]        sub_limit;
+  logic [SPAN-1:0]        sub_end;
+  logic [SPAN-1:0]        rest;
   logic [7:0]             sub_total;
   logic [LANES-1:0]       take;
   logic [LANES-1:0][3:0]  byte_offset;
@@ -371,9 +447,10 @@ module sfe_compact
       lane_end[p] = (p == LANES - 1) ? pass_total : offset[(p + 1) % LANES];
     end
 
-    // Ends rise with the lane, so the last one within the limit closes the sub-pass.
-    sub_limit = s8_taken + 10'd128;
-    sub_end   = s8_taken;
+    // Ends rise with the lane, so the last one within the limit closes the
+    // sub-pass. A leading prefix always goes in the first.
+    sub_limit = s8_taken + SPAN'(128);
+    sub_end   = (s8_prefix && !s8_sub) ? offset[0] : s8_taken;
     for (int p = 0; p < LANES; p++) begin
       if (lane_end[p] <= sub_limit) begin
         sub_end = lane_end[p];
@@ -387,8 +464,13 @@ module sfe_compact
       logic [63:0] kept_field;
       logic [64:0] segment;
 
-      relative       = 7'(offset[p] - s8_taken);
-      take[p]        = offset[p] >= s8_taken && lane_end[p] <= sub_limit;
+      if (s8_open[p]) begin
+        relative = s8_open_offset[p][6:0];
+        take[p]  = !s8_sub && !s8_open_offset[p][7];
+      end else begin
+        relative = 7'(offset[p] - s8_taken);
+        take[p]  = offset[p] >= s8_taken && lane_end[p] <= sub_limit;
+      end
       byte_offset[p] = relative[6:3];
       kept_field     = s8_kept[p] ? s8_field[p] : 64'd0;
       segment        = s8_first[p] ? {kept_field, s8_pass_bit[p]} : {1'b0, kept_field};
@@ -398,11 +480,11 @@ module sfe_compact
 
   always_ff @(posedge clk) begin
     if (!s8_busy) begin
-      s8_over  <= is_pass7 && kept_total > 10'd128;
+      s8_over  <= is_pass7 && kept_total > SPAN'(128);
       s8_sub   <= 1'b0;
       s8_taken <= '0;
     end else if (emit) begin
-      s8_over  <= rest > 10'd128;
+      s8_over  <= rest > SPAN'(128);
       s8_sub   <= 1'b1;
       s8_taken <= sub_end;
     end
@@ -416,6 +498,10 @@ module sfe_compact
   logic [7:0]             s9_total;
   logic [LANES-1:0][3:0]  s9_byte;
   logic [LANES-1:0][71:0] s9_fine;
+  logic [LANES-1:0]       s9_open;
+  logic                   s9_first;   // the pass's first sub-pass
+  logic                   s9_prefix;
+  logic                   s9_decide;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -435,7 +521,11 @@ module sfe_compact
       s9_total   <= sub_total;
     end
     if (is_pass8 && emit) begin
-      s9_byte <= byte_offset;
+      s9_byte   <= byte_offset;
+      s9_open   <= s8_open;
+      s9_first  <= !s8_sub;
+      s9_prefix <= s8_prefix && !s8_sub;
+      s9_decide <= s8_decide;
     end
   end
 
@@ -451,15 +541,40 @@ module sfe_compact
   end
 
   // S9 CROSSBAR
-  // A sub-pass adds at most 128 bits, so the segments never overlap.
+  // A sub-pass adds at most 128 bits, so the segments never overlap. Open
+  // lanes go to the prefix, and a leading prefix fills the chunk's low bits.
   logic [127:0] chunk;
+  logic [127:0] chunk_open;
+  logic [127:0] prefix;
+  logic         prefix_write;
 
   always_comb begin
-    chunk = '0;
+    chunk      = s9_prefix ? prefix : '0;
+    chunk_open = '0;
     for (int p = 0; p < LANES; p++) begin
-      chunk = chunk | 128'({56'd0, s9_fine[p]} << {s9_byte[p], 3'd0});
+      logic [127:0] placed;
+      placed = 128'({56'd0, s9_fine[p]} << {s9_byte[p], 3'd0});
+      if (s9_open[p]) begin
+        chunk_open = chunk_open | placed;
+      end else begin
+        chunk = chunk | placed;
+      end
     end
   end
+
+  // OPEN RECORD PREFIX
+  // Emptied by a row's header and by the first sub-pass of a deciding pass,
+  // which reads it in the same cycle.
+  assign prefix_write = s9_valid && (s9_kind == TOKEN_HEAD || (s9_kind == TOKEN_PASS && s9_first));
+
+  sfe_part_register #(.WIDTH(128)) u_prefix (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (prefix_write),
+    .d       (s9_kind == TOKEN_HEAD ? '0 : s9_decide ? chunk_open : prefix | chunk_open),
+    .q       (prefix)
+  );
 
   // S9 FILL LEVEL
   logic       is_pass9;

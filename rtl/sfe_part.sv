@@ -233,7 +233,8 @@ module sfe_part
   logic [3:0]             decide_open_lane;
   logic [LANES-1:0]       decide_active;
   logic [LANES-1:0]       decide_first;
-  logic [LANES-1:0]       decide_last;
+  logic [LANES-1:0]       decide_done;
+  logic [LANES-1:0]       decide_closed;
   logic [LANES-1:0]       decide_pass;
   logic [LANES-1:0]       decide_proj;
   logic [LANES-1:0][6:0]  decide_length;
@@ -264,7 +265,8 @@ module sfe_part
     .out_open_lane   (decide_open_lane),
     .out_active      (decide_active),
     .out_first       (decide_first),
-    .out_last        (decide_last),
+    .out_done        (decide_done),
+    .out_closed      (decide_closed),
     .out_pass        (decide_pass),
     .out_proj        (decide_proj),
     .out_length      (decide_length),
@@ -291,7 +293,8 @@ module sfe_part
     .in_open_lane   (decide_open_lane),
     .in_active      (decide_active),
     .in_first       (decide_first),
-    .in_last        (decide_last),
+    .in_done        (decide_done),
+    .in_closed      (decide_closed),
     .in_pass        (decide_pass),
     .in_proj        (decide_proj),
     .in_length      (decide_length),

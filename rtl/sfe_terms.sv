@@ -34,7 +34,8 @@ module sfe_terms
   output logic [3:0]              out_open_lane,    // first lane of a record still open at the end
   output logic [LANES-1:0]        out_active,
   output logic [LANES-1:0]        out_first,
-  output logic [LANES-1:0]        out_last,
+  output logic [LANES-1:0]        out_done,     // active and the record's last lane
+  output logic [LANES-1:0]        out_closed,   // active and its record ends in the pass
   output logic [LANES-1:0]        out_pass,     // record pass, at its last column
   output logic [LANES-1:0]        out_proj,
   output logic [LANES-1:0][6:0]   out_length,   // bits the lane adds if its record passes
@@ -169,13 +170,27 @@ module sfe_terms
   end
 
   // S7 REGISTER
+  // Each lane's done and closed flags are registered here rather than
+  // formed in S7, whose sums select on them and have no time to spare.
+  logic [LANES-1:0] lane_closed;
+
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      lane_closed[p] = lane_active[p] && 4'(p) < open_lane;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
       out_active <= '0;
+      out_done   <= '0;
+      out_closed <= '0;
     end else if (!hold) begin
       out_valid  <= valid;
       out_active <= is_pass ? lane_active : '0;
+      out_done   <= is_pass ? lane_active & lane_last : '0;
+      out_closed <= is_pass ? lane_closed : '0;
     end
   end
 
@@ -189,7 +204,6 @@ module sfe_terms
     if (is_pass && !hold) begin
       out_open_lane <= open_lane;
       out_first     <= lane_first;
-      out_last      <= lane_last;
       out_pass      <= record_pass;
       out_proj      <= lane_proj;
       for (int p = 0; p < LANES; p++) begin
