@@ -76,5 +76,10 @@ set setup_margin 0             ;# ps
 # alone, so the block keeps more than the constraints' uncertainty.
 set hold_margin 15             ;# ps
 
+# SETUP ON EXTRACTED WIRES
+# S7's sums end 1 ps short of setup on the routed partition of run 60, and
+# repair at global route found no move for them.
+set routed_setup_vt SL
+
 # PLACE
 set place_density 0.66

@@ -116,6 +116,32 @@ if {[info exists routed_hold_margin]} {
   extract_wires 5_route
 }
 
+# SETUP ON EXTRACTED WIRES
+# Where the level sets routed_setup_vt, a register that ends a path still
+# short of setup at SS takes that threshold flavour of its own cell, and
+# then the register that starts such a path. Flavours share one footprint,
+# so no cell or wire moves. Paths from or to ports are left to their
+# budgets, which this timer reads pessimistically.
+if {[info exists routed_setup_vt]} {
+  foreach side {endpoint startpoint} {
+    foreach path [find_timing_paths -path_delay max -scene ss -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      if {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]} {
+        continue
+      }
+      set pin [expr {$side eq "endpoint" ? $end : $start}]
+      set cell [get_cells -of_objects [get_pins $pin]]
+      set master [get_property $cell ref_name]
+      regsub {_(L|R|SL)$} $master "_$routed_setup_vt" flavour
+      if {$flavour ne $master && [llength [get_lib_cells -quiet */$flavour]]} {
+        replace_cell [get_full_name $cell] $flavour
+        puts "setup on extracted wires: [get_full_name $cell] $master to $flavour"
+      }
+    }
+  }
+}
+
 # Setup and hold left on extracted wires are for the ECO stage.
 write_summary route_before_fill
 
