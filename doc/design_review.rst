@@ -466,7 +466,8 @@ expects to fail.
      - The lanes of a record still open at the end of a pass go into the
        open record's store (15 entries), not the crossbar. A failing
        record adds its pass bit in front of its deciding pass, and a
-       passing one sends the store's rows ahead of it. The packer no
+       passing one sends the store's rows ahead of it (since case 61 only
+       past 128 stored bits, the prefix serving the rest). The packer no
        longer takes bits back. Cases 54 to 60 come from the reading of
        this change.
      - partition bench run ``long_records``
@@ -705,4 +706,8 @@ setup at SS (cases 42 and 43), and flat timing passes again. On
 partition run 53, after the open record's store, the partition's sign-off
 passes its setup at SS (case 57), and its synthesis gives 59,526 cells,
 55.23% at the floorplan against the plan's band of 55.5% to 56.5% (case
-59).
+59). On partition run 62, after the open record's prefix, the bench run
+``long_passing`` passes at ``LANES`` 8 and 14 (cases 61 and 62), the
+partition's sign-off passes its setup at SS with 7.4 ps to spare (cases
+69 and 70), and its synthesis gives 61,406 cells, 56.85% at the
+floorplan, 0.35% over the band (case 63).

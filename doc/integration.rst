@@ -6,19 +6,19 @@ macro and four instances of the hardened partition ``sfe_part`` inside it.
 Its outline is an L whose notch, at the bottom-right corner, is left for
 the memory controller. The block talks to the controller across the two
 notch edges and to the host over APB and the tester on its west edge.
-Every figure below names the run that it was read from: run 55 is the
-partition's routed layout and run 56 the top's. Run 55 is the partition
-with the open record's store, closed on port budgets taken from the
-routed tops, and run 56 is the top's flow on run 55's views. A figure
-that was not measured again keeps the name of the run that gave it.
+Every figure below names the run that it was read from: run 62 is the
+partition's routed layout and run 63 the top's. Run 62 is the partition
+with the open record's store and its prefix, closed on port budgets taken
+from the routed tops, and run 63 is the top's flow on run 62's views. A
+figure that was not measured again keeps the name of the run that gave
+it.
 
 Release 1.0 is commit b04ed65 (runs 41 and 43). The layouts described
-here come from commit 7c776e6, on which the sign-off command gives
-SIGNOFF PASS at both levels in the main build. The design is
-not signed off, because the partition misses the plan's utilization, the
-top misses the plan's clock skew, one partition budget is looser than
-the routed top asks, and no ``make signoff`` from a clean checkout has
-run on these layouts.
+here come from commit 8669563, on which the sign-off command gives
+SIGNOFF PASS at both levels in the main build. The design is not signed off, because the partition misses the
+plan's utilization, the top misses the plan's clock skew, one partition
+budget is looser than the routed top asks, and no ``make signoff`` from a
+clean checkout has run on these layouts.
 
 Outline
 -------
@@ -173,8 +173,8 @@ reference edge.
   ``clk_core`` on the output port, and the ``mc_`` and ``res_`` budgets are
   set against the register nearest the mean arrival. Sign-off checks
   that the port registers lie within 35.7 ps of the mean, and reads
-  21.6 ps on run 56 at SS (8.9 ps on run 50). Sign-off's setup and
-  hold pass at every port on run 56, in both modes at SS, TT and FF.
+  9.9 ps on run 63 at SS (21.6 ps on run 56). Sign-off's setup and
+  hold pass at every port on run 63, in both modes at SS, TT and FF.
 - In shift mode ``ctrl_clk`` carries ``scan_clk``. The ``mc_`` and ``res_``
   budgets apply only in the functional mode.
 - APB is timed on ``pclk`` (200 MHz), asynchronous to ``clk_core``, with
@@ -197,8 +197,8 @@ each of them.
 
 Sign-off measures the static drop at the typical corner (0.7 V) on the
 activity of the bench run ``workload``, with 6 mW for each SRAM and the
-PHY's 70 mW. The whole block draws 312.2 mW there (run 56), each
-partition 47.25 mW (run 55). The specification's 2% per rail is shared
+PHY's 70 mW. The whole block draws 313.9 mW there (run 63), each
+partition 47.78 mW (run 62). The specification's 2% per rail is shared
 out as 0.5% inside a partition, counted from its M6 supply pins, and
 1.5% at the top, counted from the bumps, which sign-off takes as ideal
 sources.
@@ -210,30 +210,30 @@ sources.
      - VDD
      - VSS
      - limit
-   * - inside a partition (run 55)
-     - 0.45%
-     - 0.40%
+   * - inside a partition (run 62)
+     - 0.32%
+     - 0.29%
      - 0.5%
-   * - top, worst node (run 56)
-     - 1.20%
-     - 1.09%
+   * - top, worst node (run 63)
+     - 1.21%
+     - 0.97%
      - 1.5%
-   * - both levels added at the partitions' pins (run 56, ``make
+   * - both levels added at the partitions' pins (run 63, ``make
        targets``)
-     - 1.65% (``u_part1``)
-     - 1.15% (``u_part3``)
+     - 1.54% (``u_part1``)
+     - 1.04% (``u_part3``)
      - 2%
-   * - at the PHY's supply pins (run 56, ``make targets``)
+   * - at the PHY's supply pins (run 63, ``make targets``)
      - 0.59%
      - 0.97%
      - 1.5%
    * - left to the chip of the 2%: bumps, package and board
-     - 0.35% (2.5 mV)
-     - 0.85% (6.0 mV)
+     - 0.46% (3.2 mV)
+     - 0.96% (6.7 mV)
      -
 
-The top's worst node on VDD is at ``u_part1``'s supply pins (8.39 mV on
-run 56) and on VSS at a clock buffer of the ``ctrl_clk`` leg (7.62 mV). Run 42 read
+The top's worst node on VDD is at ``u_part1``'s supply pins (8.48 mV on
+run 63) and on VSS at the PHY (6.8 mV). Run 42 read
 1.54% on VSS at a clock buffer in the pin channel between ``u_rbuf0``
 and ``u_rbuf1``, whose rows ended 0.08 um short of the next M5 strap
 pair, and run 43 adds a pair in the middle of that channel. On both rails
@@ -272,13 +272,13 @@ are the assumptions that a difference would move:
 
    * - assumption
      - value in our views
-     - measured at the PHY's pins, run 56
+     - measured at the PHY's pins, run 63
    * - input setup and hold to ``dfi_clk``
      - 90 ps and 30 ps at every corner
-     - worst setup slack 133.5 ps (SS), hold 44.1 ps (FF)
+     - worst setup slack 95.5 ps (SS), hold 44.1 ps (FF)
    * - outputs valid after ``dfi_clk``
      - 260 ps at SS and TT, 0 ps at FF (no earliest figure is given)
-     - worst setup slack 25.5 ps (SS), hold 38.4 ps (FF)
+     - worst setup slack 44.7 ps (SS), hold 41.0 ps (FF)
    * - ``clk_core`` after ``ck_ref``
      - 150 ps at SS, 106 ps at TT, 79 ps at FF, a figure of our own
      -
@@ -505,8 +505,8 @@ The budgets stand in the partition's constraints (*Timing constraints*,
 Partition port budgets). Each counts from the partition's reference
 register, the register nearest its mean clock arrival, whose late edge
 the timer takes for -max and its early edge for -min. They were taken
-from the routed tops of runs 42 to 45 and 54 with margin, and partition run 55
-closes on them. We measured what the routed top of run 56 asks of each
+from the routed tops of runs 42 to 45, 54 and 56 with margin, and partition
+run 62 closes on them. We measured what the routed top of run 63 asks of each
 group at SS (-max) and FF (-min), the worst of the four instances, on
 sign-off's parasitics and propagated clocks (``make part-budgets``). The
 margin is the budget's room against that figure. A negative margin would
@@ -524,60 +524,60 @@ mean the partition is allowed more than the top gives it.
      - set by
    * - ``row_`` inputs
      - 330
-     - +40.5
+     - +26.1
      - ``u_part1``
      - 0
-     - +6.7
+     - +12.9
      - ``u_part3``
    * - ``cfg_`` inputs
      - 480
-     - +61.2
-     - ``u_part1``
+     - +39.6
+     - ``u_part2``
      - 25
-     - +14.3
-     - ``u_part0``
+     - +10.7
+     - ``u_part3``
    * - ``rst_n``
      - 395
-     - +10.4
+     - +84.0
      - ``u_part1``
      - 25
-     - +45.9
-     - ``u_part0``
+     - +33.0
+     - ``u_part2``
    * - ``out_ready``
      - 200
-     - +41.0
+     - +34.1
      - ``u_part1``
      - -10
-     - +19.4
-     - ``u_part3``
+     - +26.4
+     - ``u_part2``
    * - ``scan_in``
      - 370 under a 5000 ps bound
-     - +30.0
+     - +11.5
      - ``u_part1``
      - -20
-     - +21.4
+     - +28.7
      - ``u_part2``
    * - ``row_free`` outputs
      - 500
-     - +75.2
+     - +84.7
      - ``u_part3``
      - 0
-     - +36.3
-     - ``u_part1``
+     - +55.6
+     - ``u_part0``
    * - ``out_`` outputs
      - 575
-     - **-26.5**
-     - ``u_part3`` (``out_valid``)
-     - -10
-     - +50.1
+     - +17.9
      - ``u_part0`` (``out_valid``)
+     - 0
+     - +40.9
+     - ``u_part2`` (``out_data``)
 
-In shift every port has 5000 ps at -max, with 490.4 ps of margin or more
+In shift every port has 5000 ps at -max, with 401.4 ps of margin or more
 (``scan_out``). The -min budgets are those of the function mode, and the
-smallest margin is ``row_``'s +6.6 ps. ``out_`` at -max is the one budget
-that the routed top of run 56 does not hold: its capture of ``out_valid``
-from ``u_part3`` asks 601.5 ps, where run 50 asked 547.9 ps, and the
-partition keeps only about 5 ps on its side of that budget.
+smallest margin is ``cfg_``'s +10.7 ps. ``out_`` at -max keeps only
+about 5 ps on the partition's side, and its margin at the top has moved
+with each top: -26.5 ps on run 56 (601.5 ps asked at ``u_part3``), +17.9
+ps on run 63.
 
 A change of the top's floorplan or clock structure is checked against the
 budgets once both levels are routed and signed off:
@@ -596,10 +596,10 @@ budgets once both levels are routed and signed off:
   budgets.
 
 Static IR drop is shared out as 0.5% inside a partition and 1.5% at the
-top, the PHY's supply pins included. Sign-off measures 0.45% inside the
-partition (run 55, VDD) and 1.20% at the top (run 56, VDD at
-``u_part1``). Added at the partitions' pins the two levels reach 1.65% on
-VDD (run 56), within the specification's 2%.
+top, the PHY's supply pins included. Sign-off measures 0.32% inside the
+partition (run 62, VDD) and 1.21% at the top (run 63, VDD at
+``u_part1``). Added at the partitions' pins the two levels reach 1.54% on
+VDD (run 63), within the specification's 2%.
 
 What the integrator provides
 ----------------------------
@@ -633,20 +633,26 @@ The README's open list holds each of these.
      - 31.5 ps at SS (run 42)
      - the controller takes it from its share
    * - top's clock skew
-     - 57.1 ps against the plan's 35.7 ps, insertion 466.3 ps within
-       500 ps (run 56, ``make targets``); the upper pair's partitions are
-       clocked about 31 ps after the lower pair's
-     - none at the pins: the port registers lie within 21.6 ps of the
-       mean, and sign-off's timing and flat timing pass (run 56)
+     - 39.4 ps against the plan's 35.7 ps, insertion 441.7 ps within
+       500 ps (run 63, ``make targets``); the upper pair's partitions are
+       clocked about 27 ps after the lower pair's
+     - none at the pins: the port registers lie within 9.9 ps of the
+       mean, and sign-off's timing and flat timing pass (run 63)
+   * - partition's clock skew
+     - 36.0 ps against the plan's 30 ps, insertion 251.7 ps within 300
+       ps (run 62, ``make targets``)
+     - none at the pins: the port registers lie within 18.0 ps of the
+       mean, and sign-off's timing passes (run 62)
+   * - partition's Liberty views
+     - ``out_ready``'s setup arc 16.8 ps pessimistic at SS against the
+       layout (run 62, ``make check-handoff``)
+     - the top must bring ``out_ready`` to each partition up to 16.8 ps
+       earlier than the layout needs; run 63 does
    * - partition's utilization
-     - 55.23% at the floorplan against the plan's 56% (run 55)
+     - 56.85% at the floorplan against the plan's 56% (run 62)
      - none: the outline is the frozen one, and the partition is a little
-       less full than planned
-   * - partition's ``out_`` budget
-     - the routed top asks 601.5 ps at -max against the budget's 575 ps
-       (runs 55 and 56, ``make part-budgets``)
-     - flat timing across both levels passes, but the budget does not
-       describe run 56's capture of ``out_valid`` from ``u_part3``
+       fuller than planned (59.2% placed, within the floorplan check's
+       band)
    * - clock trunk's span to the upper pair
      - about 20 ps slower at FF than the global route prices it (review
        case 35)
@@ -662,6 +668,6 @@ The README's open list holds each of these.
      - a scan whose records nearly all pass slows to about two thirds of
        its input rate
    * - verification
-     - five mutants survive, the partition's 11, 16 and 90 and the top's
-       30 and 99 (runs 55 and 56)
+     - five mutants survive, the partition's 11, 16 and 90 (run 62) and
+       the top's 32 and 98 (run 63)
      - no stimulus that the specification allows shows them

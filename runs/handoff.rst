@@ -1,6 +1,30 @@
 Hand-off views
 ==============
 
+Views of runs 62 and 63
+-----------------------
+
+``make handoff``, ``make check-handoff`` and ``make check-handoff-fails``
+ran in the main build of commit 8669563 on the final databases of the
+partition (run 62, sha256 ``ad5498ad04fc...``) and the top (run 63,
+``f6743ebfa0eb...``). Fifteen of the 18 checks pass, and the 16 planted faults
+fail as they should. The partition's Liberty views are pessimistic on one
+arc, ``out_ready``'s setup, by more than the check's 5 ps. The views come
+from the layout tool's timer, which credits no clock reconvergence on
+port paths that count from a register's clock pin, and ``out_ready``'s
+input delay counts from the partition's reference register. That is the
+likely cause, not yet traced. Partition run 60's views failed the same
+way (16.78 ps), before the flop at the end of S7's sums changed flavour.
+
+.. code-block:: text
+
+   check sfe_part/liberty_ss: FAIL, 1 faults, 1264 arcs at 316 ports within 5 ps, worst +16.78 ps (out_ready setup rise) [146 s]
+   check sfe_part/liberty_tt: FAIL, 1 faults, 1264 arcs at 316 ports within 5 ps, worst +10.23 ps (out_ready setup rise) [135 s]
+   check sfe_part/liberty_ff: FAIL, 1 faults, 1264 arcs at 316 ports within 5 ps, worst +8.69 ps (out_ready setup rise) [130 s]
+     out_ready setup rise: view 202.92 ps, layout 186.14 ps, +16.78 ps, pessimistic
+   check-handoff: 3 of 18 checks failed, logs in build/handoff/check
+   check-handoff-fails: 0 of 16 cases not as expected, logs in build/handoff/bad
+
 Views of runs 55 and 56
 -----------------------
 

@@ -1,7 +1,42 @@
 Mutant survivors
 ================
 
-Both levels pass sign-off's mutant bars. On partition run 53 (the open
+Both levels pass sign-off's mutant bars. On partition run 62 (the open
+record's prefix, commit 8669563) the partition's draw catches 28 of 30
+and 19 of 20 and leaves 11, 16 and 90, the same survivors as below. The
+top's draw on run 63 catches 29 of 30 and 19 of 20 and leaves two new
+ones, since the RTL's change gave a new draw:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2522 s
+           note: survivor 32 (all): rtl/sfe_columns.sv:129: u_part2.u_columns.cfg_valid_q inverted in 'cfg_valid_q && (cfg_addr_q == 10'h090)', in the logic of u_part2.u_columns.u_control.enable
+           note: survivor 98 (control): rtl/sfe_stage.sv:95: '!read_addr[8]' stuck at 1 in 'read_active && !read_addr[8]', in the logic of u_part1.u_staging.read_issue
+
+Both were planted alone, each in its one instance, in scratch copies of
+the RTL with monitors, and every top run passes with either. No test has
+been written for them, and they stay listed. The two copies served as
+each other's reference, since the bench's random data differ from build
+to build: their ``out_`` streams and ``row_free`` pulses match cycle for
+cycle in 13 of the 14 runs, and ``reset_mc`` was not comparable.
+Survivor 32 made term 0's control register differ from an unmutated
+shadow in 7,428 cycles, never while a row was filtered. Survivor 98 made
+346 extra staging reads past word 255 (at most 3 a row), of which 277
+entered the prefetch queue and none was popped. Survivor 32 loads term 0's control
+word in the cycle after a write to it, while the write's address and data
+are still held, instead of in the write's own cycle. At the top the
+program reaches a partition through the APB crossing, one ``cfg_`` write
+several core cycles after the one before, so only two ``cfg_`` writes in
+successive cycles would show it, which the top cannot make. After
+``rst_n`` it also reloads the last word written at 0x090, which the spine
+still holds, where the correct design holds 0; only a scan after a reset
+without that word written again, an invalid program, would show it. Survivor 98
+lets the staging reader go on reading past word 255 until the row stops.
+The extra words go into the prefetch queue, which the row's stop empties,
+and the scheduler pops no word past the row's last, so only the extra
+reads of the staging memory differ.
+
+On partition run 53 (the open
 record's store, commit 6b4e939) the draw catches 28 of 30 and 19 of 20.
 Besides 16 and 90 (17 and 90 below), it leaves 11, a new one in the
 store's commit:

@@ -476,6 +476,29 @@ extraction, +10.7 ps at SS by the timer on the same wires, +12.4 ps hold
 at FF), and ``make part-abstract`` wrote its views, with which the top was
 built again as run 45.
 
+Measured on runs 62 and 63
+--------------------------
+
+``out_`` at -min went to 0 ps (commit abeddeb), which the routed top of
+run 56 allowed with 22.3 ps to spare, so that hold repair no longer
+buffers the ``out_data`` pins. ``make part-budgets`` on partition run 62
+and top run 63, with the sign-off runs of both in the main build of
+commit 8669563, finds every group covered. ``out_`` at -max, which failed
+on run 56, has 17.9 ps to spare:
+
+.. code-block:: text
+
+   func   cfg_*      -max   480.0     440.4     683.9    +39.6  u_part2/cfg_addr[2], u_spine.u_pair1.pair_cfg_addr[2]$_DFFE_PP_/QN -> u_part2/cfg_addr[2]
+   func   cfg_*      -min    25.0      35.7     172.2    +10.7  u_part3/cfg_valid, u_spine.u_pair1.pair_cfg_valid$_SDFF_PP0_/QN -> u_part3/cfg_valid
+   func   out_*      -max   575.0     557.1     313.6    +17.9  u_part0/out_valid, u_part0/out_valid -> u_spine.u_pair0.out_data[86]$_DFFE_PP_/D
+   func   out_*      -min     0.0      40.9     -95.6    +40.9  u_part2/out_data[127], u_part2/out_data[127] -> u_spine.u_pair1.out_data[127]$_DFFE_PP_/D
+   shift  out_*      -min     0.0      21.4    -115.1    +21.4  u_part2/out_data[127], u_part2/out_data[127] -> u_spine.u_pair1.out_data[127]$_DFFE_PP_/D
+   port budgets: PASS
+
+The top's side of the partition pins is still not held to the budgets in
+the top's flow, so ``out_`` at -max may move again with the next top
+(569.1, 547.9, 601.5 and 557.1 ps on runs 45, 50, 56 and 63).
+
 Measured on runs 54 and 56
 --------------------------
 

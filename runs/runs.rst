@@ -727,6 +727,76 @@ and macros, taps included, fillers left out.
      - 0
      - 118,392
      - on run 55's views, run 50's scripts
+   * - 57
+     - sfe_part
+     - global route
+     - -52.4
+     - -3,714.7
+     - +20.9 / +4.7
+     - none
+     - 
+     - 15,987
+     - trial of the prefix RTL with the prefix as a ninth operand of S7's sums, ``out_`` at -min -10 ps: hold buffers of about 47 ps on ``out_data``, stopped at the gate (``open_record_prefix.rst``)
+   * - 58
+     - sfe_part
+     - final
+     - -17.2 (sta: -7.1)
+     - -1,474.8 (sta: -7.1)
+     - +22.7 / +7.2 (sta: +22.6 / +7.1)
+     - none
+     - 0
+     - 15,973
+     - run 57 with ``out_`` at -min 0 ps; one end misses in OpenSTA, ``s8_over``
+   * - 59
+     - sfe_part
+     - global route
+     - -39.2
+     - -1,686.1
+     - +24.6 / +7.3
+     - none
+     - 
+     - 16,095
+     - trial with the prefix in lane 0's term: the lanes' compares and the scheduler miss, stopped at the gate
+   * - 60
+     - sfe_part
+     - final
+     - -18.8 (sta: -1.0)
+     - -1,740.1 (sta: -1.0)
+     - +20.2 / +4.0 (sta: +20.2 / +4.0)
+     - none
+     - 0
+     - 16,033
+     - commit db53743, the prefix with S6's done and closed flags; 61,406 cells and 13,676 registers at synthesis; the laypnr figures are the ``out_`` ports; views committed
+   * - 61
+     - sfe_top
+     - final
+     - +12.2 (sta: +15.1)
+     - 0
+     - +39.8 / +14.1 (sta: +64.7 / +26.7)
+     - none
+     - 0
+     - 118,217
+     - on run 60's views; sign-off stopped after its slack check failed at the partition view's min_period (-1.1 ps, ``open_record_prefix.rst``)
+   * - 62
+     - sfe_part
+     - final
+     - -18.8 (sta: +2.5)
+     - -1,738.7 (sta: 0)
+     - +20.2 / +4.0 (sta: +20.2 / +4.0)
+     - none
+     - 0
+     - 16,033
+     - commit cfcd8b2: run 60 with ``u_compact.s8_over`` swapped to SDFHx1 SL after routing; the laypnr figures are the ``out_`` ports; views committed (8669563)
+   * - 63
+     - sfe_top
+     - final
+     - +12.2 (sta: +15.1)
+     - 0
+     - +39.8 / +14.1 (sta: +64.7 / +26.7)
+     - none
+     - 0
+     - 118,217
+     - on run 62's views; the flow's figures equal run 61's
 
 Stage times
 -----------

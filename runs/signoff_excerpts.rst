@@ -4,6 +4,76 @@ Sign-off excerpts
 Short excerpts of the sign-off command's reports behind the figures in the
 README. The partition's whole run is in ``part_signoff.rst``.
 
+CI at commit 8669563
+--------------------
+
+``bash .ci/run`` on a clean clone with an empty HOME and an empty build
+folder took 30 minutes (1,819 s), beside the partition's sign-off run. The
+flow rebuilt partition run 62 and top run 63 with the same final DEF
+hashes as the main build (``3d044e40dc0d...`` and ``e31d0604fcca...``).
+Later commits change documents, run records and RTL comments only.
+
+.. code-block:: text
+
+   == sim-part: pass in 296 s
+   == ci-signoff-top: pass in 925 s
+         check_floorplan sfe_part: 0 failed
+         check_floorplan sfe_top: 0 failed
+   pass  floorplan and scan targets
+   ci-flow took 1221 s
+   19 passed, 0 failed
+   7 passed, 0 failed
+
+Partition run 62 and top run 63
+-------------------------------
+
+The sign-off command ran once on each level in the main build of commit
+8669563, with ``--record``, which wrote ``runs/signoff.csv``: the
+partition with 7 jobs in about 35 minutes, then the top with 8 jobs.
+
+.. code-block:: text
+
+   signoff run signoff/sfe_part.toml -j 7 --record --out build/so/part62
+   PASS  slack        36 of 36 items passed, 468 s
+   PASS  mutants      2 of 2 items passed, 1966 s
+   SIGNOFF PASS sfe_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     setup/func/SS 0.007392 ns (at least 0), u_terms.out_done[6]$_SDFFE_PP0P_/QN to u_compact.s8_over$_DFFE_PP_/D
+     hold/func/FF 0.003959 ns (at least 0), u_compact.g_output[0].u_entry.q[107]$_DFF_P_/QN to u_compact.g_output[2].u_entry.q[97]$_DFF_P_/SI
+     drop/VDD 0.32457 % (at most 0.5), 2.27 mV at clkbuf_leaf_246_clk (109.89, 87.75)
+     drop/VSS 0.28586 % (at most 0.5), 2 mV at clkbuf_leaf_7_clk (12.366, 106.92)
+
+.. code-block:: text
+
+   signoff run signoff/sfe_top.toml -j 8 --record --out build/so/top63b
+   PASS  slack        39 of 39 items passed, 575 s
+   PASS  ir           2 of 2 items passed, 1623 s
+   PASS  mutants      2 of 2 items passed, 3009 s
+   PASS  drc          3 of 3 items passed, 3856 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sfe_top: 30 passed; not applicable: frozen, antenna, faults, record
+     setup/func/SS 0.018854 ns (at least 0), u_merge.u_lane0.input_read[0]$_SDFFE_PP0P_/QN to u_merge.u_lane0.buffer_count[7]$_SDFF_PP0_/D
+     min_period/func/SS 0.002461 ns (at least 0), u_part0/clk
+     hold/shift/FF 0.011229 ns (at least 0), res_ready to u_merge.u_lane1.skid_valid$_SDFF_PP0_/D
+     drop/VDD 1.2119 % (at most 1.5), 8.48 mV at u_part1 (265.836, 264.837)
+     drop/VSS 0.97171 % (at most 1.5), 6.8 mV at u_phy (127.952, 27.298)
+
+A first top run on the same layout (``build/so/top63``) passed 29 checks
+and failed ``levels`` alone, since two RTL comments had been edited after
+the partition's run:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail sfe_part: /var/cache/tombua-sfe/build/so/part62/report.json says PASS, but changed since: rtl/sfe_compact.sv, rtl/sfe_part.sv
+
+The comments were restored byte for byte and the top was run again.
+
+On the partition of commit db53743 (run 60, before the flop at the end
+of S7's sums took its SLVT flavour) the partition's sign-off also gave
+SIGNOFF PASS (setup +3.0 ps), but top run 61 failed the top's slack
+check at the partition view's clock pin, and was stopped there
+(``open_record_prefix.rst``).
+
 CI at commit 7c776e6
 --------------------
 
