@@ -74,10 +74,12 @@ module sfe_compact
   logic                   credit_ok;
 
   // S7 HOLD
-  // A record that passes with field bits in the store sends the store's rows
-  // to S8 while its deciding pass waits in S7. The hold and the row select
-  // are formed from registers alone, since the hold reaches every stage
-  // back to S2 and the row select enters S7's sums.
+  // A record that passes with more than 128 stored bits, its pass bit
+  // included, sends the store's rows to S8 while its deciding pass waits in
+  // S7. A shorter one has its prefix lead the deciding pass, and the rows
+  // are not sent. The hold and the row select are formed from registers
+  // alone, since the hold reaches every stage back to S2 and the row select
+  // enters S7's sums.
   logic                   is_pass7;
   logic                   row_select;     // S7's sums take a row of the store
   logic                   drain;

@@ -139,8 +139,9 @@ module sfe_part
 
   // S2 SCHEDULER
   // The compaction holds S2 to S7 while a pass leaves it in parts, while the
-  // open record's store drains ahead of its deciding pass, or while it waits
-  // for room in the result queue.
+  // open record's store drains ahead of the deciding pass of a record that
+  // passes with more than 128 stored bits, or while it waits for room in the
+  // result queue.
   logic                   hold;
   logic                   token_valid;
   logic [1:0]             token_kind;
