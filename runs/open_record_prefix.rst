@@ -148,3 +148,20 @@ mutant survivors 32 and 98, which reach no port (``mutants.rst``).
 
 Synthesis gives 61,406 cells and 13,676 registers against 59,526 and
 13,446 before; the review had estimated about 246 um2 of new cells.
+
+Comments and sign-off at commit 5f428e5
+---------------------------------------
+
+Two comments still described the store's drain as it was before the
+prefix: the S7 hold comment in the compaction and the S2 comment in the
+partition said that a passing record with stored field bits sends the
+store's rows to S8. Since the prefix that holds only for a record that
+passes with more than 128 stored bits. Commit 5f428e5 corrects both and
+changes no logic. Synthesis gives the same netlist, and the flow rebuilds
+runs 62 and 63 byte for byte.
+
+A first correction of these comments had been made after partition run
+62's sign-off, and the top's sign-off then failed ``levels``, which
+compares the RTL that the partition's run judged. So both levels were
+signed off again on the new commit, the partition first: SIGNOFF PASS at
+both, with every figure as before (``signoff_excerpts.rst``).

@@ -4,6 +4,69 @@ Sign-off excerpts
 Short excerpts of the sign-off command's reports behind the figures in the
 README. The partition's whole run is in ``part_signoff.rst``.
 
+CI at commit 5f428e5
+--------------------
+
+``bash .ci/run`` on a clean clone with an empty HOME and an empty build
+folder took 30 minutes (about 1,770 s), beside the top's sign-off run.
+The flow rebuilt partition run 62 and top run 63 with the same final DEF
+hashes as the main build. Later commits change documents and run records
+only.
+
+.. code-block:: text
+
+   == sim-part: pass in 353 s
+   == ci-signoff-top: pass in 884 s
+         check_floorplan sfe_part: 0 failed
+         check_floorplan sfe_top: 0 failed
+   pass  floorplan and scan targets
+   ci-flow took 1175 s
+   19 passed, 0 failed
+   7 passed, 0 failed
+
+Commit 5f428e5
+--------------
+
+Commit 5f428e5 corrects two comments in the partition's RTL and changes
+no logic. In the main build, synthesis gives the same netlist and the
+flow rebuilds partition run 62 and top run 63 byte for byte (final DEF
+MD5 ``3d044e40dc0d...`` and ``e31d0604fcca...``). The sign-off command
+ran on each level with ``--record``, the top after the partition's run
+had ended. Both give the figures of the runs at commit 8669563 below,
+the same mutant survivors included, and ``runs/signoff.csv`` came out
+unchanged.
+
+.. code-block:: text
+
+   signoff run signoff/sfe_part.toml -j 7 --record --out build/so/part62c
+   PASS  slack        36 of 36 items passed, 566 s
+   PASS  mutants      2 of 2 items passed, 1939 s
+   SIGNOFF PASS sfe_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   signoff run signoff/sfe_top.toml -j 8 --record --out build/so/top63c
+   PASS  slack        39 of 39 items passed, 564 s
+   PASS  mutants      2 of 2 items passed, 2469 s
+   PASS  drc          3 of 3 items passed, 2855 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sfe_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Our own checks then ran one by one in the same build, with the same
+results as on commit 8669563: flat timing, scan shift, both four-state
+checks and the port budgets pass, ``make targets`` fails 3 of 9
+(utilization, clock_part, clock_top), ``make check-handoff`` fails 3 of
+18 (the partition's Liberty at SS, TT and FF), and every one of the 16
+planted hand-off faults fails as it should.
+
+.. code-block:: text
+
+   flat timing: PASS
+   scan-shift: PASS
+   sfe_top      3.2 s  XCHECK NETLIST PASS: 22 control outputs known from 13.400 ns to 368.282 ns
+   port budgets: PASS
+   targets: 3 of 9 failed, logs in build/targets
+   check-handoff: 3 of 18 checks failed, logs in build/handoff/check
+   check-handoff-fails: 0 of 16 cases not as expected, logs in build/handoff/bad
+
 CI at commit 8669563
 --------------------
 
@@ -11,7 +74,6 @@ CI at commit 8669563
 folder took 30 minutes (1,819 s), beside the partition's sign-off run. The
 flow rebuilt partition run 62 and top run 63 with the same final DEF
 hashes as the main build (``3d044e40dc0d...`` and ``e31d0604fcca...``).
-Later commits change documents, run records and RTL comments only.
 
 .. code-block:: text
 
